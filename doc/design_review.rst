@@ -1,0 +1,205 @@
+Design review
+=============
+
+The plan of the rail profile engine was reviewed before design work by
+reviewers who had only the requirements and the plan. They worked concrete
+cases through it and reported the faults that they could show. A second
+review of the plan followed with six more cases. Every fault below was
+fixed in the specification before the RTL was written, and each row names
+the bench run or flow run that covers it. The bench runs are described in
+the testbench guide (RPE testbench, section Runs).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With 5 words passed, a core reset alone sets the FIFO read pointer to
+       0 and 5 old words are read again, so a profile tail is parsed as a
+       header. A fabric reset alone makes the core count 27 words in a
+       16-word FIFO.
+     - serious
+     - Both FIFO sides are reset by either reset, synchronized into each
+       domain. `host_tready` stays low until both domains are out of reset.
+       The decoder drops bad packets and restarts at the next header.
+     - bench runs `core_reset` and `fabric_reset`: each reset alone in
+       mid-packet, then a packet in the first cycle that `host_tready` is
+       high
+   * - R2
+     - After a core reset, frame 0's windows come from a buffer that was
+       never written, so `meas_tvalid` goes to X in a four-state simulation.
+     - serious
+     - A written flag per buffer, cleared by reset and disable. While it is
+       clear, windows are open, the second pass skips the buffer and wear is
+       flagged invalid. Point words carry a valid bit.
+     - bench runs `core_reset` (first frame after reset) and
+       `profile_load` (after re-enable), and the four-state reset simulation
+   * - R3
+     - A profile load right after a disable meets the running second pass
+       of the previous frame, and settings changed at frame N reach frame
+       N-1's second pass.
+     - serious
+     - A load waits, with `host_tready` falling, until the disable is
+       applied and the last second pass has ended. Each frame's settings
+       are latched for its own second pass.
+     - bench run `profile_load`: a load right after a disable, and a
+       calibration change at a frame boundary
+   * - R4
+     - With camera B 300 cycles behind camera A, A's next window comes 68
+       cycles late, and a stopped camera stops every pose update.
+     - serious
+     - The update starts when both enabled rails have ended, or 192 cycles
+       after the first. A missing rail is flagged. The 128-cycle skew is an
+       integration requirement, and window latency counts from each rail's
+       own last beat.
+     - bench runs `hidden_stripe` (128 cycles of skew) and `skew` (camera B
+       300 cycles late, a stopped camera and a short frame)
+   * - R5
+     - With every point gated out the normal equations are zero, the
+       saturated quotient moves the pose by metres, and no window finds the
+       stripe again.
+     - serious
+     - Below the minimum point count or pivot, only the predict step runs,
+       and the frame is flagged. The zero-divisor result is defined. After
+       the set number of misses every window opens.
+     - bench run `hidden_stripe`
+   * - R6
+     - Both rails' point records are due in the same cycle, so a fixed
+       record offset reads 33 or 34 cycles against the bound of 32.
+     - serious
+     - A point record carries its write cycle, and a pose record carries
+       each rail's window latency.
+     - bench run `workload` (tracing on, aligned cameras), figure
+       `row_latency_cycles`
+   * - R7
+     - Row r is gated while row r+1's window must already be loaded.
+     - moderate
+     - Two window entries, selected by row parity.
+     - bench run `workload` (the stripe moves about 12 pixels a row on the
+       gauge face)
+   * - R8
+     - Gauge (1,435 mm) and cant (up to 180 mm) saturate in Q8.8.
+     - moderate
+     - Both are signed Q16.16 mm, computed by the pose filter's program.
+     - bench run `hidden_stripe` (standard gauge and 180 mm of cant)
+   * - R9
+     - Uncut rows put about 53 Metal1 rails and 150 via stacks into the
+       keep-out.
+     - moderate
+     - Rows are cut before the grid is built, and Metal1 to Metal5 are
+       blocked over the square.
+     - floorplan check in CI
+   * - R10
+     - The host, configuration and formatter line cannot hold 1,000 cells,
+       and clock-tree and hold buffers had no line.
+     - moderate
+     - The formatter has its own line of about 800 cells, and buffers are
+       counted apart.
+     - cell count per unit at the first synthesis (run record
+       `trial-synthesis`)
+   * - R11
+     - A 6.5 ns stage leaves 0.53 ns for wires after clock-to-output,
+       setup, OCV and uncertainty.
+     - moderate
+     - Stages hold about 5.5 ns of logic before placement, and any stage
+       added to the row chain counts against its 32 cycles.
+     - placed timing at the slow corner (run record `trial-placement`)
+   * - R12
+     - Fed along the whole TopMetal1 pins, the IR drop reads near 0.01%
+       whatever the grid is.
+     - moderate
+     - The drop is computed with the supply fed only where the top level's
+       TopMetal2 straps will cross the pins.
+     - sign-off IR-drop check with those sources
+   * - R13
+     - SRAM inputs need about 0.9 ns of hold at the slow corner, against
+       0.47 ns of clock-to-output.
+     - moderate
+     - The flow adds hold delay on the inputs, or clocks the macros later
+       within the read path's slack.
+     - hold at both corners after the clock tree
+   * - R14
+     - A core reset at beat 2 of a frame record drops its `tlast`, and the
+       receiver merges the next record into it.
+     - moderate
+     - Beat 0 of every record carries its kind, and the interface
+       specification says that a reset can cut a record short.
+     - bench run `core_reset` (reset in the middle of a frame record)
+   * - R15
+     - At 2.2 mm, rail B's point buffers cannot sit east of the centre.
+     - minor
+     - The pair ends 40 um west of the keep-out, with at least 40 um of
+       channel to rail A's pair.
+     - floorplan check in CI (macro positions)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A brighter steady reflection wins a row once, is stored as valid, and
+       then steers that row's window in every later frame, because the
+       outlier gate leaves the stored point unchanged.
+     - serious
+     - The first pass writes its outlier result back into the row's point
+       word, and the window generator skips such rows.
+     - bench run `workload` (a brighter reflection beside the stripe)
+   * - S2
+     - A profile load sent while the rail is enabled holds `host_tready` low
+       until a reset, because the disable can only come behind it. A
+       disable sent while the camera is stopped never takes effect.
+     - serious
+     - A load with no disable applied or pending is dropped and counted. A
+       pending disable takes effect at once between frames or after 1,500
+       cycles without a beat.
+     - bench runs `fabric_reset` (a load without a disable) and `skew` (a
+       disable applied after 1,500 idle cycles with a load waiting)
+   * - S3
+     - A buffer that held a complete frame keeps its written flag while a
+       later frame that stops after 300 rows refills it, so old rows pass as
+       new.
+     - serious
+     - The `tuser` beat that starts a frame clears its buffer's flag, and
+       only the end of its 512th row sets it again.
+     - bench run `skew` (a camera stopped in a buffer that held an older
+       frame)
+   * - S4
+     - A reset of one domain changes the other side of the FIFO between
+       clock edges while that side keeps running.
+     - serious
+     - The other domain's reset reaches each FIFO side through a
+       synchronizer of that side's domain, so both assertion and release
+       are synchronous there.
+     - bench run `fabric_reset` (reset while a settings packet is read),
+       and the crossing check of sign-off
+   * - S5
+     - A frame that loses one row ends only at the next `tuser`, and its
+       pose update runs during the next frame.
+     - moderate
+     - A frame ended by `tuser` is void: it starts no update, its sums are
+       discarded, its flag stays clear, and the next frame's windows are
+       open.
+     - bench run `skew` (a frame that loses its last row)
+   * - S6
+     - A window written early replaces the entry that the previous row
+       still needs.
+     - moderate
+     - The window of row r+2 is written 19 to 31 cycles after row r's last
+       beat, and only rows 0 and 1 are written before a frame starts.
+     - bench run `workload` (the stripe moves about 12 pixels a row)
