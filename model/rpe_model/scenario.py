@@ -1,0 +1,94 @@
+"""Timed scenario of one run"""
+
+from dataclasses import dataclass, field
+
+FLAG_SHORT_ROW = 1
+FLAG_NO_LAST = 2
+FLAG_IDLE = 4
+
+EVENT_FRAME = 1
+EVENT_PACKET = 2
+EVENT_CORE_RESET = 3
+EVENT_FABRIC_RESET = 4
+EVENT_STOP = 5
+EVENT_END = 9
+
+
+@dataclass
+class CameraFrame:
+    cycle: int
+    rail: int
+    descriptor: int
+    rows: int = 512
+    flags: int = 0
+    note: str = ""
+
+    def special_row(self):
+        return (self.flags >> 8) & 511
+
+    def row_beats(self, row):
+        if self.flags & FLAG_SHORT_ROW and row == self.special_row():
+            return 32
+        return 64
+
+    def row_ends(self):
+        """Cycle of the last beat of every delivered row."""
+        ends = []
+        beat = 0
+        for row in range(self.rows):
+            beat += self.row_beats(row)
+            last = beat - 1
+            if self.flags & FLAG_IDLE:
+                ends.append(self.cycle + last + last // 7)
+            else:
+                ends.append(self.cycle + last)
+        return ends
+
+    def schedule_flags(self):
+        return self.flags
+
+
+@dataclass
+class Burst:
+    cycle: int
+    first: int
+    count: int
+    note: str = ""
+    pinned: bool = False
+
+
+@dataclass
+class Scenario:
+    name: str
+    descriptors: list = field(default_factory=list)
+    host_words: list = field(default_factory=list)
+    frames: list = field(default_factory=list)
+    bursts: list = field(default_factory=list)
+    core_resets: list = field(default_factory=list)
+    fabric_resets: list = field(default_factory=list)
+    stops: list = field(default_factory=list)
+    end: int = 0
+    notes: list = field(default_factory=list)
+
+    def add_packet(self, cycle, words, note="", pinned=False):
+        first = len(self.host_words)
+        self.host_words.extend(words)
+        self.bursts.append(Burst(cycle, first, len(words), note, pinned))
+        return first
+
+    def schedule_lines(self):
+        events = []
+        for frame in self.frames:
+            events.append((frame.cycle, EVENT_FRAME, frame.rail, frame.descriptor, frame.rows,
+                           frame.flags, frame.note))
+        for burst in self.bursts:
+            events.append((burst.cycle, EVENT_PACKET, burst.first, burst.count, 0, 0, burst.note))
+        for cycle, length in self.core_resets:
+            events.append((cycle, EVENT_CORE_RESET, length, 0, 0, 0, "core reset"))
+        for cycle, length in self.fabric_resets:
+            events.append((cycle, EVENT_FABRIC_RESET, length, 0, 0, 0, "fabric reset"))
+        for cycle, length in self.stops:
+            events.append((cycle, EVENT_STOP, length, 0, 0, 0, "meas_tready low"))
+        events.append((self.end, EVENT_END, 0, 0, 0, 0, "end of run"))
+        events.sort(key=lambda event: (event[0], event[1]))
+        return events

@@ -1,0 +1,174 @@
+"""Settings timing, trigger and host rules of the block model"""
+
+import pytest
+
+from rpe_model import config, records
+from rpe_model.arith import q8, q16
+from rpe_model.engine import PeakCache, RaceError, simulate
+from rpe_model.pixels import FrameDescriptor, Spot
+from rpe_model.scenario import CameraFrame, Scenario
+from rpe_model.track import Camera, Pose, design_points, stripe
+
+CAMERA = Camera(q8(-33.0), 51, q8(-32.0), 20)
+PROFILE = design_points()
+FRAME_END = 32767
+
+
+def rail_settings(**changes):
+    values = dict(enable=1, trace=0, threshold=24, gate=10, row_origin=CAMERA.row_origin,
+                  row_pitch=CAMERA.row_pitch, column_origin=CAMERA.column_origin,
+                  column_pitch=CAMERA.column_pitch, profile_origin=q8(-48.0), pitch_shift=6,
+                  outlier_gate=q8(3.0), columns_per_mm=3277, crown_low=q8(-15.0),
+                  crown_high=q8(15.0), gauge_band=q8(2.0), design_gauge_point=q8(35.9))
+    values.update(changes)
+    return config.RailSettings(**values)
+
+
+POSE_SETTINGS = config.PoseSettings(minimum_points=64, open_count=3, minimum_pivot=q16(0.01),
+                                    measurement_noise=q16(0.02), offset_noise=q16(0.01),
+                                    rate_noise=q16(0.005), gauge_base=q16(1506.8))
+
+
+def scenario(rails=(0, 1), trace=0):
+    result = Scenario("test")
+    for rail in (0, 1):
+        spots = stripe(CAMERA, Pose(0.1, 0.2, 0.05), rail, 77 + rail)
+        result.descriptors.append(FrameDescriptor(77 + rail, 0x0F, spots, [Spot()] * 512))
+    for rail in rails:
+        result.add_packet(16, config.profile_packet(rail, PROFILE))
+    for rail in rails:
+        result.add_packet(16, config.rail_packet(rail, rail_settings(trace=trace)))
+    result.add_packet(16, config.pose_packet(POSE_SETTINGS))
+    return result
+
+
+def frame(result, cycle, rail=0, rows=512):
+    result.frames.append(CameraFrame(cycle, rail, rail, rows))
+
+
+def events(block, text):
+    return [time for time, line in block.log if text in line]
+
+
+@pytest.fixture(scope="module")
+def cache():
+    return PeakCache(scenario().descriptors)
+
+
+def test_rail_settings_wait_for_the_next_tuser(cache):
+    run = scenario(rails=(0,))
+    frame(run, 2600)
+    frame(run, 2600 + FRAME_END + 1501)
+    run.add_packet(10000, config.rail_packet(0, rail_settings(trace=1)))
+    run.end = 80000
+    block, delivered = simulate(run, cache=cache)
+    numbers = {record.beats[0] & 0xFFFF for record in delivered if record.kind == records.POINT_A}
+    assert numbers == {1}
+    assert events(block, "rail A settings applied at tuser") == [2600, 2600 + FRAME_END + 1501]
+
+
+def test_disable_between_frames_applies_at_once(cache):
+    run = scenario(rails=(0,))
+    frame(run, 2600)
+    run.add_packet(2600 + FRAME_END + 600, config.rail_packet(0, rail_settings(enable=0)))
+    run.end = 50000
+    block, _ = simulate(run, cache=cache)
+    completed = events(block, "packet 0x10 complete")[-1]
+    assert events(block, "rail A settings applied at once") == [completed]
+
+
+def test_disable_of_a_stopped_camera_waits_for_1500_idle_cycles(cache):
+    run = scenario(rails=(0,))
+    frame(run, 2600, rows=100)
+    last_beat = 2600 + 100 * 64 - 1
+    run.add_packet(last_beat + 200, config.rail_packet(0, rail_settings(enable=0)))
+    run.end = 20000
+    block, _ = simulate(run, cache=cache)
+    assert events(block, "rail A settings applied at once") == [last_beat + 1500]
+
+
+def test_disable_pending_at_a_frame_end_is_refused(cache):
+    run = scenario(rails=(0,))
+    frame(run, 2600)
+    run.add_packet(20000, config.rail_packet(0, rail_settings(enable=0)))
+    run.end = 40000
+    with pytest.raises(RaceError):
+        simulate(run, cache=cache)
+
+
+@pytest.mark.parametrize("skew, present", [(191, [True, True]), (193, [True, False])])
+def test_update_waits_at_most_192_cycles(cache, skew, present):
+    run = scenario()
+    frame(run, 2600, rail=0)
+    frame(run, 2600 + skew, rail=1)
+    run.end = 40000
+    block, _ = simulate(run, cache=cache)
+    update = block.updates[0]
+    assert update.present == present
+    assert update.start == 2600 + FRAME_END + min(skew, 192)
+
+
+def test_profile_load_without_a_disable_is_dropped_and_does_not_block(cache):
+    run = scenario()
+    frame(run, 2600, rail=0)
+    frame(run, 2600, rail=1)
+    run.add_packet(10000, config.profile_packet(0, PROFILE))
+    run.add_packet(10000, config.pose_packet(POSE_SETTINGS))
+    run.end = 50000
+    block, delivered = simulate(run, cache=cache)
+    dropped = events(block, "host packet dropped")
+    assert len(dropped) == 1 and 10000 < dropped[0] < 10010
+    assert events(block, "packet 0x20 complete")[-1] < 11000
+    frames = [record for record in delivered if record.kind == records.FRAME]
+    assert frames[0].beats[0] & 0xFFFF == 1
+
+
+def test_accepted_load_waits_for_the_disable(cache):
+    run = scenario(rails=(0,))
+    frame(run, 2600, rows=100)
+    last_beat = 2600 + 100 * 64 - 1
+    run.add_packet(last_beat + 200, config.rail_packet(0, rail_settings(enable=0)))
+    run.add_packet(last_beat + 200, config.profile_packet(0, PROFILE))
+    run.end = 20000
+    block, _ = simulate(run, cache=cache)
+    assert events(block, "profile load resumes") == [last_beat + 1500]
+    assert block.packets_dropped == 0
+
+
+def test_pose_settings_take_effect_at_the_next_update(cache):
+    run = scenario()
+    frame(run, 2600, rail=0)
+    frame(run, 2600, rail=1)
+    run.add_packet(20000, config.pose_packet(config.PoseSettings(minimum_points=64,
+                                                                 open_count=7)))
+    run.end = 36000
+    block, _ = simulate(run, cache=cache)
+    assert block.updates[0].settings.open_count == 7
+    assert block.open_count == 7
+
+
+def test_frame_cut_by_tuser_is_void_and_never_arms(cache):
+    run = scenario(rails=(0,))
+    frame(run, 2600, rows=511)
+    frame(run, 2600 + 511 * 64 + 1500)
+    run.end = 2600 + 511 * 64 + 1500 + 2000
+    block, _ = simulate(run, cache=cache)
+    assert events(block, "void (cut by tuser)") == [2600 + 511 * 64 + 1500]
+    assert block.updates == []
+    assert block.rails[0].entries[0][2] is None and block.rails[0].entries[1][2] is None
+
+
+class ShortRowFrame(CameraFrame):
+    def row_beats(self, row):
+        return 20 if row == 100 else 64
+
+
+def test_row_of_fewer_than_32_beats_voids_the_frame(cache):
+    run = scenario(rails=(0,), trace=1)
+    run.frames.append(ShortRowFrame(2600, 0, 0, 512))
+    run.end = 40000
+    block, delivered = simulate(run, cache=cache)
+    rows = [(record.beats[0] >> 50) & 511 for record in delivered]
+    assert 100 not in rows and 99 in rows and 101 in rows
+    assert block.updates == []
+    assert block.rails[0].written == [False, False]
