@@ -1,0 +1,156 @@
+// Host FIFO across the clock domains
+
+module rpe_async_fifo #(
+  parameter int WIDTH = 33
+) (
+  // Each reset is also sampled as data by the other domain's synchronizer
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic             write_clk,
+  input  logic             write_rst_n,
+  input  logic             read_clk,
+  input  logic             read_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic             test_mode,
+  input  logic             scan_en,
+
+  // Write side
+  output logic             write_side_rst_n,
+  input  logic             write_valid,
+  input  logic [WIDTH-1:0] write_data,
+  output logic [4:0]       write_level,
+
+  // Read side
+  output logic             read_side_rst_n,
+  output logic             read_valid,
+  output logic [WIDTH-1:0] read_data,
+  input  logic             read_ready
+);
+
+  localparam int DEPTH = 16;
+
+  logic             read_reset_in_write;
+  logic             write_reset_in_read;
+
+  logic [4:0]       write_pointer;
+  logic [4:0]       write_pointer_gray;
+  logic [4:0]       write_pointer_next;
+  logic [4:0]       read_pointer_gray_synced;
+  logic [4:0]       read_pointer_synced;
+
+  logic [4:0]       read_pointer;
+  logic [4:0]       read_pointer_gray;
+  logic [4:0]       read_pointer_next;
+  logic [4:0]       write_pointer_gray_synced;
+  logic [4:0]       write_pointer_gray_seen;
+
+  logic [DEPTH-1:0] word_clock;
+  logic [WIDTH-1:0] storage [DEPTH];
+
+  // Bring each domain's reset into the other domain
+  rpe_sync #(
+    .WIDTH(1)
+  ) u_read_reset_sync (
+    .clk     (write_clk),
+    .rst_n   (write_rst_n),
+    .data_in (read_rst_n),
+    .data_out(read_reset_in_write)
+  );
+
+  rpe_sync #(
+    .WIDTH(1)
+  ) u_write_reset_sync (
+    .clk     (read_clk),
+    .rst_n   (read_rst_n),
+    .data_in (write_rst_n),
+    .data_out(write_reset_in_read)
+  );
+
+  // Reset each side from both domains; in test mode only its own reset pin acts
+  assign write_side_rst_n = test_mode ? write_rst_n : (write_rst_n & read_reset_in_write);
+  assign read_side_rst_n  = test_mode ? read_rst_n : (read_rst_n & write_reset_in_read);
+
+  // Advance the write pointer
+  assign write_pointer_next = write_pointer + 5'd1;
+
+  always_ff @(posedge write_clk or negedge write_side_rst_n) begin
+    if (!write_side_rst_n) begin
+      write_pointer      <= '0;
+      write_pointer_gray <= '0;
+    end else if (write_valid) begin
+      write_pointer      <= write_pointer_next;
+      write_pointer_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+    end
+  end
+
+  // Store the words behind one clock gate each
+  for (genvar word = 0; word < DEPTH; word++) begin : g_word
+    rpe_clock_gate u_gate (
+      .clk        (write_clk),
+      .enable     (write_valid && (write_pointer[3:0] == 4'(word))),
+      .test_enable(scan_en),
+      .gated_clk  (word_clock[word])
+    );
+
+    // The constraints find the words by this name
+    logic [WIDTH-1:0] memory;
+
+    always_ff @(posedge word_clock[word]) begin
+      memory <= write_data;
+    end
+
+    assign storage[word] = memory;
+  end
+
+  // Count the words in use as the write side sees them
+  rpe_sync #(
+    .WIDTH(5)
+  ) u_read_pointer_sync (
+    .clk     (write_clk),
+    .rst_n   (write_side_rst_n),
+    .data_in (read_pointer_gray),
+    .data_out(read_pointer_gray_synced)
+  );
+
+  for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : g_binary
+    assign read_pointer_synced[bit_index] = ^read_pointer_gray_synced[4:bit_index];
+  end
+
+  assign write_level = write_pointer - read_pointer_synced;
+
+  // Synchronize the write pointer
+  rpe_sync #(
+    .WIDTH(5)
+  ) u_write_pointer_sync (
+    .clk     (read_clk),
+    .rst_n   (read_side_rst_n),
+    .data_in (write_pointer_gray),
+    .data_out(write_pointer_gray_synced)
+  );
+
+  // Hold the pointer one more cycle because an asynchronous write-side
+  // reset can change several of its bits at once. The read side is then
+  // already in reset when a torn value reaches the compare.
+  always_ff @(posedge read_clk or negedge read_side_rst_n) begin
+    if (!read_side_rst_n) begin
+      write_pointer_gray_seen <= '0;
+    end else begin
+      write_pointer_gray_seen <= write_pointer_gray_synced;
+    end
+  end
+
+  // Read the oldest word
+  assign read_valid        = (read_pointer_gray != write_pointer_gray_seen);
+  assign read_data         = storage[read_pointer[3:0]];
+  assign read_pointer_next = read_pointer + 5'd1;
+
+  always_ff @(posedge read_clk or negedge read_side_rst_n) begin
+    if (!read_side_rst_n) begin
+      read_pointer      <= '0;
+      read_pointer_gray <= '0;
+    end else if (read_valid && read_ready) begin
+      read_pointer      <= read_pointer_next;
+      read_pointer_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+    end
+  end
+
+endmodule
