@@ -471,8 +471,8 @@ Resets
    * - Either reset released
      - `host_tready` rises once both domains are out of reset, and the first
        word accepted is taken as a header. `cam_a_tready` and `cam_b_tready`
-       rise with the release of the core reset, and the first beat accepted
-       is handled like any other.
+       rise at the third `clk_core` edge after `rst_core_n` rises, and the
+       first beat accepted is handled like any other.
 
 A packet that a reset cuts is lost. Its remaining words, if the host sends
 them, are parsed from the next header position and are normally dropped as a

@@ -302,11 +302,19 @@ module rpe #(
     .rst_out_n(fabric_rst_n)
   );
 
-  // Accept camera beats whenever the core domain is out of reset. The
-  // synchronizer's last stage falls at once with rst_core_n and rises in the
-  // cycle before the front ends take their first beat.
-  assign cam_a_tready = core_rst_n;
-  assign cam_b_tready = core_rst_n;
+  // Accept camera beats whenever the core domain is out of reset
+  // Each tready comes from a flop of its own beside its camera pins, because
+  // the synchronized reset drives every core register and cannot meet the
+  // 3.4 ns output budget. It rises one edge after the core reset releases.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cam_a_tready <= 1'b0;
+      cam_b_tready <= 1'b0;
+    end else begin
+      cam_a_tready <= 1'b1;
+      cam_b_tready <= 1'b1;
+    end
+  end
 
   // Rail A stripe front end
   rpe_stripe_front u_front_a (

@@ -31,15 +31,14 @@ module rpe_meas_tx (
   localparam int POINT_A = 2;
   localparam int POINT_B = 3;
 
-  localparam int FIFO_BEATS   = 8;
-  localparam int BUFFER_BEATS = FIFO_BEATS - 1;
+  // The 8 beats of the FIFO are the output register and 7 entries
+  localparam int ENTRIES = 7;
 
   // Listed bits of each record; the kind and the counts are inserted here
   localparam logic [63:0] FRAME_BEAT0_BITS = 64'h0FFF_F7FF_0000_0000;
   localparam logic [63:0] FRAME_BEAT3_BITS = 64'h03FF_03FF_03FF_03FF;
   localparam logic [63:0] POSE_BEAT0_BITS  = 64'h0FFF_F41F_FFFF_FFFF;
   localparam logic [63:0] POINT_BITS       = 64'h0FFF_FFFF_FFFE_FFFF;
-
 
   logic [3:0]   record_valid;
   logic [27:0]  frame_incoming_head;
@@ -58,21 +57,18 @@ module rpe_meas_tx (
   logic [59:0]  point_slot_a;
   logic [59:0]  point_slot_b;
 
-  logic [3:0]   candidate;
-  logic [3:0]   fits;
-  logic [1:0]   chosen;
-  logic [2:0]   chosen_length;
   logic [3:0]   level;
-  logic [3:0]   free_beats;
-  logic         start;
+  logic [3:0]   fits;
+  logic [3:0]   take;
+  logic         writer_free;
 
-  logic         moving;
-  logic [1:0]   moving_kind;
   logic [1:0]   moving_beat;
+  logic         moving_frame;
   logic         moving_last;
+  logic [2:0]   frame_tail_select;
+  logic [1:0]   pose_tail_select;
 
   logic [3:0]   release_slot;
-  logic [3:0]   bypass;
   logic [3:0]   capture;
   logic [3:0]   drop;
   logic [2:0]   drop_count;
@@ -80,26 +76,20 @@ module rpe_meas_tx (
   logic [17:0]  dropped_records_sum;
   logic [15:0]  dropped_records_now;
 
-  logic [63:0]  frame_beat0;
-  logic [63:0]  pose_beat0;
-  logic [63:0]  point_beat_a;
-  logic [63:0]  point_beat_b;
-
   logic         write_valid;
   logic [63:0]  write_data;
   logic         write_last;
 
-  logic         pop;
-  logic         head_load;
-  logic         head_clock;
   logic         buffer_empty;
-  logic         buffer_write;
-  logic         buffer_read;
+  logic         beat_ready;
+  logic         head_load;
+  logic         head_take;
+  logic         head_clock;
   logic [2:0]   buffer_count;
-  logic [2:0]   buffer_write_pointer;
-  logic [2:0]   buffer_read_pointer;
-  logic [BUFFER_BEATS-1:0] buffer_clock;
-  logic [64:0]  buffer [BUFFER_BEATS];
+  logic [2:0]   buffer_count_written;
+  logic         buffer_clock;
+  logic [64:0]  buffer [ENTRIES];
+  logic [64:0]  head_sources [ENTRIES + 1];
 
   assign record_valid = {point_record_valid_b, point_record_valid_a, pose_record_valid, frame_record_valid};
 
@@ -111,64 +101,59 @@ module rpe_meas_tx (
   assign point_incoming_a    = point_record_data_a[59:0] & POINT_BITS[59:0];
   assign point_incoming_b    = point_record_data_b[59:0] & POINT_BITS[59:0];
 
-  // Move the first waiting or arriving record, in priority order, that the FIFO has room for
-  assign candidate  = slot_full | record_valid;
-  assign pop        = meas_tvalid && meas_tready;
-  assign level      = 4'(meas_tvalid) + 4'(buffer_count);
-  assign free_beats = 4'(FIFO_BEATS) - level + 4'(pop);
-  assign fits       = candidate & {(free_beats >= 4'd1), (free_beats >= 4'd1), (free_beats >= 4'd3), (free_beats >= 4'd4)};
+  // Count the room from registers alone, so a beat leaving in this cycle is not yet free.
+  // This keeps meas_tready out of the record moves, the places and the FIFO entries.
+  assign level       = 4'(meas_tvalid) + 4'(buffer_count);
+  assign fits        = (slot_full | record_valid) & {(level <= 4'd7), (level <= 4'd7), (level <= 4'd5), (level <= 4'd4)};
+  assign writer_free = (moving_beat == 2'd0);
 
-  always_comb begin
-    if (fits[FRAME]) begin
-      chosen        = 2'(FRAME);
-      chosen_length = 3'd4;
-    end else if (fits[POSE]) begin
-      chosen        = 2'(POSE);
-      chosen_length = 3'd3;
-    end else if (fits[POINT_A]) begin
-      chosen        = 2'(POINT_A);
-      chosen_length = 3'd1;
-    end else begin
-      chosen        = 2'(POINT_B);
-      chosen_length = 3'd1;
-    end
-  end
+  // Start the first record that fits, in priority order
+  assign take[FRAME]   = writer_free && fits[FRAME];
+  assign take[POSE]    = writer_free && fits[POSE] && !fits[FRAME];
+  assign take[POINT_A] = writer_free && fits[POINT_A] && (fits[1:0] == 2'b00);
+  assign take[POINT_B] = writer_free && fits[POINT_B] && (fits[2:0] == 3'b000);
 
-  assign start = !moving && (fits != 4'b0000);
-
-  assign moving_last = (moving_kind == 2'(FRAME)) ? (moving_beat == 2'd3) : (moving_beat == 2'd2);
+  // Move the later beats of a frame or pose record, one a cycle; the room for all of them
+  // was counted at the first beat, so no other record starts before the last
+  assign moving_last = moving_frame ? (moving_beat == 2'd3) : (moving_beat == 2'd2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      moving      <= 1'b0;
-      moving_kind <= 2'(FRAME);
-      moving_beat <= 2'd0;
-    end else if (start && (chosen_length != 3'd1)) begin
-      moving      <= 1'b1;
-      moving_kind <= chosen;
-      moving_beat <= 2'd1;
-    end else if (moving) begin
-      moving      <= !moving_last;
-      moving_beat <= moving_beat + 2'd1;
+      moving_beat  <= 2'd0;
+      moving_frame <= 1'b0;
+    end else if (take[FRAME] || take[POSE]) begin
+      moving_beat  <= 2'd1;
+      moving_frame <= take[FRAME];
+    end else if (!writer_free) begin
+      moving_beat  <= moving_last ? 2'd0 : moving_beat + 2'd1;
     end
   end
+
+  // Select the later beats
+  assign frame_tail_select[0] = moving_frame && (moving_beat == 2'd1);
+  assign frame_tail_select[1] = moving_frame && (moving_beat == 2'd2);
+  assign frame_tail_select[2] = moving_frame && (moving_beat == 2'd3);
+  assign pose_tail_select[0]  = !moving_frame && (moving_beat == 2'd1);
+  assign pose_tail_select[1]  = !moving_frame && (moving_beat == 2'd2);
 
   // Take a record into a free place, and free it once its last beat has moved.
   // A record that finds its place taken is dropped even if the place frees in the same cycle.
   for (genvar kind = 0; kind < 4; kind++) begin : g_slot
     localparam bit SINGLE = (kind == POINT_A) || (kind == POINT_B);
 
-    assign release_slot[kind] = (start && (chosen == 2'(kind)) && SINGLE)
-                             || (moving && (moving_kind == 2'(kind)) && moving_last);
-    assign bypass[kind]       = start && (chosen == 2'(kind)) && !slot_full[kind];
-    assign capture[kind]      = record_valid[kind] && !slot_full[kind];
-    assign drop[kind]         = record_valid[kind] && slot_full[kind];
+    if (SINGLE) begin : g_single
+      assign release_slot[kind] = take[kind];
+    end else begin : g_multiple
+      assign release_slot[kind] = moving_last && (moving_frame == (kind == FRAME));
+    end
+    assign capture[kind] = record_valid[kind] && !slot_full[kind];
+    assign drop[kind]    = record_valid[kind] && slot_full[kind];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         slot_full[kind] <= 1'b0;
       end else if (capture[kind]) begin
-        slot_full[kind] <= !(bypass[kind] && SINGLE);
+        slot_full[kind] <= !(take[kind] && SINGLE);
       end else if (release_slot[kind]) begin
         slot_full[kind] <= 1'b0;
       end
@@ -226,63 +211,72 @@ module rpe_meas_tx (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped_records <= '0;
-    end else if (start && (chosen == 2'(FRAME))) begin
+    end else if (take[FRAME]) begin
       dropped_records <= '0;
     end else begin
       dropped_records <= dropped_records_now;
     end
   end
 
-  // Form the first beat from the place, or straight from the record
-  assign frame_beat0  = {4'd1, (slot_full[FRAME] ? frame_slot_head : frame_incoming_head),
-                         dropped_records_now, dropped_packets};
-  assign pose_beat0   = {4'd2, (slot_full[POSE] ? pose_slot_head : pose_incoming_head)};
-  assign point_beat_a = {4'd3, (slot_full[POINT_A] ? point_slot_a : point_incoming_a)};
-  assign point_beat_b = {4'd3, (slot_full[POINT_B] ? point_slot_b : point_incoming_b)};
+  // Select the beat that enters the FIFO; a first beat comes from its place, or straight
+  // from the record when the record moves in the cycle it arrives
+  assign write_valid = take[FRAME] || take[POSE] || take[POINT_A] || take[POINT_B] || !writer_free;
+  assign write_last  = take[POINT_A] || take[POINT_B] || moving_last;
+  assign write_data  = ({64{take[FRAME]}} & {4'd1, 28'd0, dropped_records_now, dropped_packets})
+                     | ({64{take[FRAME] && slot_full[FRAME]}} & {4'd0, frame_slot_head, 32'd0})
+                     | ({64{take[FRAME] && !slot_full[FRAME]}} & {4'd0, frame_incoming_head, 32'd0})
+                     | ({64{take[POSE]}} & {4'd2, 60'd0})
+                     | ({64{take[POSE] && slot_full[POSE]}} & {4'd0, pose_slot_head})
+                     | ({64{take[POSE] && !slot_full[POSE]}} & {4'd0, pose_incoming_head})
+                     | ({64{take[POINT_A] || take[POINT_B]}} & {4'd3, 60'd0})
+                     | ({64{take[POINT_A] && slot_full[POINT_A]}} & {4'd0, point_slot_a})
+                     | ({64{take[POINT_A] && !slot_full[POINT_A]}} & {4'd0, point_incoming_a})
+                     | ({64{take[POINT_B] && slot_full[POINT_B]}} & {4'd0, point_slot_b})
+                     | ({64{take[POINT_B] && !slot_full[POINT_B]}} & {4'd0, point_incoming_b})
+                     | ({64{frame_tail_select[0]}} & frame_slot_tail[63:0])
+                     | ({64{frame_tail_select[1]}} & frame_slot_tail[127:64])
+                     | ({64{frame_tail_select[2]}} & frame_slot_tail[191:128])
+                     | ({64{pose_tail_select[0]}} & pose_slot_tail[63:0])
+                     | ({64{pose_tail_select[1]}} & pose_slot_tail[127:64]);
 
-  // Select the beat that enters the FIFO
-  assign write_valid = start || moving;
-
-  always_comb begin
-    write_data = '0;
-    write_last = 1'b0;
-    if (start) begin
-      write_last = (chosen_length == 3'd1);
-      case (chosen)
-        2'(FRAME):   write_data = frame_beat0;
-        2'(POSE):    write_data = pose_beat0;
-        2'(POINT_A): write_data = point_beat_a;
-        default:     write_data = point_beat_b;
-      endcase
-    end else begin
-      write_last = moving_last;
-      case ({moving_kind[0], moving_beat})
-        3'b0_01: write_data = frame_slot_tail[63:0];
-        3'b0_10: write_data = frame_slot_tail[127:64];
-        3'b0_11: write_data = frame_slot_tail[191:128];
-        3'b1_01: write_data = pose_slot_tail[63:0];
-        default: write_data = pose_slot_tail[127:64];
-      endcase
-    end
-  end
-
-  // Refill the output register from the buffer, or directly when it is empty
+  // Shift every beat into the FIFO, so that the oldest beat sits in entry buffer_count - 1.
+  // When the FIFO is empty, the output register takes the beat at once and the count stays 0.
   assign buffer_empty = (buffer_count == 3'd0);
-  assign head_load    = !meas_tvalid || pop;
-  assign buffer_read  = head_load && !buffer_empty;
-  assign buffer_write = write_valid && !(head_load && buffer_empty);
+  assign beat_ready   = !buffer_empty || write_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rpe_clock_gate u_buffer_gate (
+    .clk        (clk),
+    .enable     (write_valid),
+    .test_enable(scan_en),
+    .gated_clk  (buffer_clock)
+  );
+
+  always_ff @(posedge buffer_clock or negedge rst_n) begin
     if (!rst_n) begin
-      meas_tvalid <= 1'b0;
-    end else if (head_load) begin
-      meas_tvalid <= !buffer_empty || write_valid;
+      buffer <= '{default: '0};
+    end else begin
+      buffer[0] <= {write_last, write_data};
+      for (int entry = 1; entry < ENTRIES; entry++) begin
+        buffer[entry] <= buffer[entry - 1];
+      end
     end
   end
+
+  assign head_sources[0] = {write_last, write_data};
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_head_source
+    assign head_sources[entry + 1] = buffer[entry];
+  end
+
+  // Load the output register when it is empty or its beat is taken.
+  // meas_tready arrives late, so it only enables this load and selects the next count and
+  // meas_tvalid; everything it chooses between is formed from registers.
+  assign head_load = !meas_tvalid || meas_tready;
+  assign head_take = head_load && beat_ready;
 
   rpe_clock_gate u_head_gate (
     .clk        (clk),
-    .enable     (head_load && (!buffer_empty || write_valid)),
+    .enable     (head_take),
     .test_enable(scan_en),
     .gated_clk  (head_clock)
   );
@@ -291,51 +285,24 @@ module rpe_meas_tx (
     if (!rst_n) begin
       meas_tlast <= 1'b0;
       meas_tdata <= '0;
-    end else if (buffer_empty) begin
-      meas_tlast <= write_last;
-      meas_tdata <= write_data;
     end else begin
-      meas_tlast <= buffer[buffer_read_pointer][64];
-      meas_tdata <= buffer[buffer_read_pointer][63:0];
+      {meas_tlast, meas_tdata} <= head_sources[buffer_count];
     end
   end
 
-  // Buffer the beats behind the output register
+  // Count the beats behind the output register
+  assign buffer_count_written = buffer_count + 3'(write_valid);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer_count         <= '0;
-      buffer_write_pointer <= '0;
-      buffer_read_pointer  <= '0;
+      meas_tvalid  <= 1'b0;
+      buffer_count <= '0;
     end else begin
-      buffer_count <= buffer_count + 3'(buffer_write) - 3'(buffer_read);
-      if (buffer_write) begin
-        buffer_write_pointer <= (buffer_write_pointer == 3'(BUFFER_BEATS - 1)) ? 3'd0 : buffer_write_pointer + 3'd1;
+      if (head_load) begin
+        meas_tvalid <= beat_ready;
       end
-      if (buffer_read) begin
-        buffer_read_pointer <= (buffer_read_pointer == 3'(BUFFER_BEATS - 1)) ? 3'd0 : buffer_read_pointer + 3'd1;
-      end
+      buffer_count <= head_take ? buffer_count_written - 3'd1 : buffer_count_written;
     end
-  end
-
-  for (genvar entry = 0; entry < BUFFER_BEATS; entry++) begin : g_buffer
-    logic [64:0] stored;
-
-    rpe_clock_gate u_gate (
-      .clk        (clk),
-      .enable     (buffer_write && (buffer_write_pointer == 3'(entry))),
-      .test_enable(scan_en),
-      .gated_clk  (buffer_clock[entry])
-    );
-
-    always_ff @(posedge buffer_clock[entry] or negedge rst_n) begin
-      if (!rst_n) begin
-        stored <= '0;
-      end else begin
-        stored <= {write_last, write_data};
-      end
-    end
-
-    assign buffer[entry] = stored;
   end
 
 endmodule

@@ -19,8 +19,8 @@ module rpe_tb;
   longint period_ps = 8474;
   logic clk_core = 1'b0;
   logic clk_fabric = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_fabric_n = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_fabric_n = 1'b1;
   longint cycle = -longint'(RESET_CYCLES);
 
   // Device ports

@@ -408,8 +408,8 @@ module rpe_tb_monitor (
     bit stalled;
     int slot;
 
-    // Count the core as out of reset once its two-stage reset synchronizer has released
-    out_of_reset = rst_core_n && core_high_edges >= 2;
+    // Count the core as out of reset once its two-stage reset synchronizer and the tready register have released
+    out_of_reset = rst_core_n && core_high_edges >= 3;
     stalled = 1'b0;
     if (cycle >= 0 && !rst_core_n) begin
       last_reset_cycle = cycle;

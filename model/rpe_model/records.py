@@ -1,5 +1,6 @@
 """Measurement records and the formatter queue"""
 
+from bisect import bisect_right
 from collections import deque
 from dataclasses import dataclass, field
 
@@ -67,23 +68,44 @@ def point_record(time, rail, row, column, frame_number):
     return Record(POINT_B if rail else POINT_A, time, [beat], [ALL & ~(0x1FFFF << 17)])
 
 
-def _ready(time, windows):
-    for start, length in windows:
-        if start <= time < start + length:
-            return False
-    return True
+def _merge(windows):
+    """Sorted, disjoint (start, end) stretches covering the given (start, length) windows."""
+    merged = []
+    for start, length in sorted(windows):
+        if length <= 0:
+            continue
+        if merged and start <= merged[-1][1]:
+            merged[-1][1] = max(merged[-1][1], start + length)
+        else:
+            merged.append([start, start + length])
+    return merged
+
+
+def _first_ready(time, stretches):
+    """The first cycle at or after time in which meas_tready is high."""
+    index = bisect_right(stretches, [time, float("inf")]) - 1
+    if index >= 0 and stretches[index][0] <= time < stretches[index][1]:
+        return stretches[index][1]
+    return time
 
 
 def run_formatter(records, tready_low, resets, end, fifo_depth=8):
-    """Pass records through the waiting places and the FIFO to the port.
+    """Pass records through the waiting places and the FIFO to the port, cycle by cycle.
 
-    Returns the records that leave whole before end, in order of leaving, and
-    the number dropped. A record cut or held at a core reset is lost.
+    The room for a waiting record is counted at the start of the cycle, so a beat that
+    leaves in the same cycle is not yet free. A record's beats enter the FIFO one a cycle,
+    and its place stays taken until the last has entered; the next record starts in the
+    cycle after that. A record that finds its place taken is dropped, even when the waiting
+    record moves in the same cycle.
+
+    Returns the records that leave whole before end, in order of leaving, and the number
+    dropped. A record cut or held at a core reset is lost.
     """
     pending = deque(sorted(records, key=lambda record: record.time))
     resets = sorted(resets)
-    stops = sorted(tready_low)
+    stretches = _merge(tready_low)
     waiting = {}
+    moving = None
     fifo = deque()
     occupancy = 0
     delivered = []
@@ -96,6 +118,7 @@ def run_formatter(records, tready_low, resets, end, fifo_depth=8):
         if resets and resets[0][0] <= time:
             start, length = resets.pop(0)
             waiting.clear()
+            moving = None
             fifo.clear()
             occupancy = 0
             since_frame = 0
@@ -104,8 +127,16 @@ def run_formatter(records, tready_low, resets, end, fifo_depth=8):
             time = max(time, start + length)
             continue
 
+        # free the place of a record whose last beat moved
+        if moving is not None and moving[1] < time:
+            del waiting[moving[0]]
+            moving = None
+
+        # count the room before this cycle's beat leaves
+        room = fifo_depth - occupancy
+
         # send one beat
-        if fifo and _ready(time, stops):
+        if fifo and _first_ready(time, stretches) == time:
             fifo[0][1] -= 1
             occupancy -= 1
             if fifo[0][1] == 0:
@@ -120,30 +151,31 @@ def run_formatter(records, tready_low, resets, end, fifo_depth=8):
             else:
                 waiting[record.kind] = record
 
-        # move one waiting record
-        for kind in KINDS:
-            record = waiting.get(kind)
-            if record is not None and fifo_depth - occupancy >= len(record.beats):
-                del waiting[kind]
-                if kind == FRAME:
-                    record.beats[0] = (record.beats[0] & ~DROPPED_FIELD) \
-                        | (min(since_frame, 0xFFFF) << 16)
-                    since_frame = 0
-                fifo.append([record, len(record.beats)])
-                occupancy += len(record.beats)
-                break
+        # start moving one waiting record
+        if moving is None:
+            for kind in KINDS:
+                record = waiting.get(kind)
+                if record is not None and room >= len(record.beats):
+                    if kind == FRAME:
+                        record.beats[0] = (record.beats[0] & ~DROPPED_FIELD) \
+                            | (min(since_frame, 0xFFFF) << 16)
+                        since_frame = 0
+                    moving = (kind, time + len(record.beats) - 1)
+                    fifo.append([record, len(record.beats)])
+                    occupancy += len(record.beats)
+                    break
 
         # jump over idle stretches
-        movable = any(fifo_depth - occupancy >= len(record.beats) for record in waiting.values())
-        if movable or (fifo and _ready(time + 1, stops)):
+        room = fifo_depth - occupancy
+        movable = any(room >= len(record.beats) for record in waiting.values())
+        if moving is not None or movable:
             next_time = time + 1
         else:
             choices = [end]
             if pending:
                 choices.append(max(pending[0].time, time + 1))
             if fifo:
-                choices.append(min((start + length for start, length in stops
-                                    if start <= time + 1 < start + length), default=time + 1))
+                choices.append(_first_ready(time + 1, stretches))
             next_time = min(choices)
         if resets:
             next_time = min(next_time, max(resets[0][0], time + 1))

@@ -14,7 +14,7 @@ def test_committed_cases_match_the_generator(tmp_path):
     committed = os.path.join(ROOT, "tests", "cases")
     runs = sorted(entry.name for entry in tmp_path.iterdir())
     assert runs == sorted(name for name in os.listdir(committed)
-                          if os.path.isdir(os.path.join(committed, name)))
+                          if os.path.isfile(os.path.join(committed, name, "schedule.txt")))
     for run in runs:
         names = sorted(os.listdir(tmp_path / run))
         match, mismatch, errors = filecmp.cmpfiles(tmp_path / run, os.path.join(committed, run),

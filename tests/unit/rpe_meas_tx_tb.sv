@@ -35,6 +35,9 @@ module rpe_meas_tx_tb;
   int           kinds_out [$];
   int           last_inserted = 0;
   int           ready_percent = 100;
+  int           cycle = 0;
+  int           dump_file = 0;
+  string        dump_name;
 
   always #4.237 clk = ~clk;
 
@@ -162,8 +165,27 @@ module rpe_meas_tx_tb;
         $display("ERROR kind %0d record %0d beat %0d: tlast %0d", kind, record_sequence, beat, meas_tlast);
         errors++;
       end
+      if (meas_tlast && (dump_file != 0)) begin
+        $fdisplay(dump_file, "sent %0d %0d %0d %0d", cycle, kind, record_sequence, (kind == 1) ? last_inserted : 0);
+      end
       beat = meas_tlast ? 0 : beat + 1;
     end
+  end
+
+  // Log the records, meas_tready and the resets for the model check, one line an event
+  always @(posedge clk) begin
+    if (dump_file != 0) begin
+      if (!rst_n) begin
+        $fdisplay(dump_file, "reset %0d", cycle);
+      end else begin
+        if (frame_record_valid)   $fdisplay(dump_file, "record %0d 1 %0d", cycle, frame_record_data[59:44]);
+        if (pose_record_valid)    $fdisplay(dump_file, "record %0d 2 %0d", cycle, pose_record_data[59:44]);
+        if (point_record_valid_a) $fdisplay(dump_file, "record %0d 3 %0d", cycle, point_record_data_a[59:44]);
+        if (point_record_valid_b) $fdisplay(dump_file, "record %0d 4 %0d", cycle, point_record_data_b[59:44]);
+        if (!meas_tready)         $fdisplay(dump_file, "stop %0d", cycle);
+      end
+    end
+    cycle <= cycle + 1;
   end
 
   always @(negedge clk) begin
@@ -180,7 +202,12 @@ module rpe_meas_tx_tb;
 
   initial begin
     int missing_before;
+    int dropped_before;
     $display("rpe_meas_tx_tb: start");
+    if ($value$plusargs("dump=%s", dump_name)) begin
+      dump_file = $fopen(dump_name, "w");
+      $display("  logging records and meas_tready to %s", dump_name);
+    end
     cycles(3);
     rst_n = 1'b1;
     cycles(2);
@@ -263,6 +290,42 @@ module rpe_meas_tx_tb;
     cycles(30);
     check(last_inserted == 1, $sformatf("frame record carries %0d drops of its own cycle", last_inserted));
 
+    // The room counts only registered state, so a waiting record moves in the cycle after
+    // the first beat leaves a full FIFO, and a record of its kind arriving then is dropped
+    $display("  room without the leaving beat");
+    cycles(20);
+    missing_before = missing_records();
+    dropped_before = int'(u_meas.dropped_records);
+    meas_tready = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      issue(4);
+      cycles(1);
+      end_issue();
+    end
+    issue(3);
+    cycles(1);
+    end_issue();
+    cycles(2);
+    check(u_meas.slot_full[2], "point A record not waiting behind a full FIFO");
+    meas_tready = 1'b1;
+    cycles(1);
+    check(u_meas.slot_full[2], "point A record moved in the cycle of the first pop");
+    issue(3);
+    cycles(1);
+    end_issue();
+    check(!u_meas.slot_full[2], "point A record did not move in the cycle after the first pop");
+    check(int'(u_meas.dropped_records) == dropped_before + 1, "point A record in the cycle of the move not dropped");
+    issue(3);
+    cycles(1);
+    end_issue();
+    cycles(20);
+    check(missing_records() == missing_before + 1, "point A record after the move dropped");
+    issue(1);
+    cycles(1);
+    end_issue();
+    cycles(10);
+    check(last_inserted == dropped_before + 1, $sformatf("frame record after the room check carries %0d drops", last_inserted));
+
     // Row-rate point records with frame and pose records between them lose nothing
     $display("  row-rate traffic");
     missing_before = missing_records();
@@ -323,6 +386,10 @@ module rpe_meas_tx_tb;
     cycles(10);
     check((received[1] == 1) && (received[2] == 1), "records after the reset");
 
+    if (dump_file != 0) begin
+      $fdisplay(dump_file, "end %0d", cycle);
+      $fclose(dump_file);
+    end
     if (errors == 0) begin
       $display("1 passed, 0 failed");
     end else begin
