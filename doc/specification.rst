@@ -389,10 +389,13 @@ window and row r+1, which has at least 32 beats, is not yet gated. A void frame 
 Sizing
 ------
 
-The sizing parameter `CANDIDATES` is 4, the planned value. The trial
-synthesis counts the logic cells of every unit and keeps this value
-unless another value between 2 and 6 brings the whole design nearer
-33,000 cells (see the run record of the trial synthesis).
+The sizing parameter `CANDIDATES` is 2. The plan set it at 4 and let the
+trial synthesis choose a value from 2 to 6 that brings the logic cells
+nearest 33,000. The trial synthesis counted about 52,800 logic cells at 4,
+and each candidate costs about 550 cells a rail, so 2 is the value nearest
+the plan (run record of the trial synthesis). Every bench run gives the
+same records at 2 and at 4, because no generated row holds more than two
+spots brighter than the noise.
 
 Settings
 --------

@@ -490,7 +490,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="*", help="runs to write (all by default)")
     parser.add_argument("--output", default=os.path.join(REPOSITORY, "tests", "cases"))
-    parser.add_argument("--candidates", type=int, default=4)
+    parser.add_argument("--candidates", type=int, default=2)
     arguments = parser.parse_args()
     names = arguments.runs or list(RUNS)
     for name in names:

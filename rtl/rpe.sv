@@ -1,7 +1,7 @@
 // Rail profile engine
 
 module rpe #(
-  parameter int CANDIDATES = 4
+  parameter int CANDIDATES = 2
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

@@ -2,7 +2,7 @@
 
 from .arith import round_divide, saturate_unsigned
 
-DEFAULT_CANDIDATES = 4
+DEFAULT_CANDIDATES = 2
 
 
 def rank(peaks, candidates=DEFAULT_CANDIDATES):
