@@ -1,0 +1,336 @@
+Implementation flow
+===================
+
+The rail profile engine is hardened as one flat block in IHP SG13G2. The flow is the
+OpenROAD flow scripts (ORFS) platform ``ihp-sg13g2``, driven by ``flow/config.mk`` and a set of
+hook scripts in ``flow/scripts`` that place the SRAMs, pins, keep-out and power grid by query.
+Every stage writes its database under ``build/flow/results/ihp-sg13g2/rpe/<variant>``, with
+logs and reports beside it under ``build/flow/logs`` and ``build/flow/reports``.
+
+Running the flow
+----------------
+
+You run each stage from the repository's root. Every target runs the stages before it when
+they are out of date.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make synth``
+     - ``1_2_yosys.v`` (hierarchical netlist) and ``1_synth.odb`` with scan flip-flops
+   * - ``make floorplan``
+     - ``2_floorplan.odb``: outline, keep-out, SRAMs, pins, rows and power grid
+   * - ``make place``
+     - ``3_place.odb``: global placement, resizing and detailed placement, with the checks
+   * - ``make early``
+     - ``signoff run signoff/rpe.toml --early`` on ``3_place.odb``
+   * - ``make check-floorplan``
+     - ``scripts/check_floorplan.py`` on ``3_place.odb`` and the outline record
+   * - ``make test-floorplan-check``
+     - the same check on a deliberately wrong floorplan, which it must reject
+
+``NUM_CORES`` sets the thread count (default 4) and ``FLOW_VARIANT`` the result folder (default
+``base``). To freeze the outline, give its die size in microns, for example
+``make place DIE_WIDTH=2200.32 DIE_HEIGHT=1300.32``. The flow then keeps that outline and only
+reports the utilization that the netlist reaches in it.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - What it does
+   * - Synthesis
+     - ``synth_keep.tcl``
+     - Yosys with the slang front end, ``ABC_AREA = 1`` and ``SYNTH_ARGS = -noabc``. The plan's
+       units, the SRAM and clock-gate wrappers and ``rpe_sync`` keep their hierarchy, so that
+       their cells keep their instance names. Everything else is flattened into them.
+   * - Scan flip-flops
+     - ``scan.tcl``
+     - ``scan_replace`` swaps every flip-flop for its scan twin (``sg13g2_sdfrbpq_1``) in a
+       session of its own, before the power grid exists.
+   * - Outline
+     - ``outline.tcl``
+     - Removes the synthesis buffers, measures the cells and SRAMs and derives the die.
+   * - Floorplan
+     - ``floorplan.tcl``, ``tracks.tcl``, ``layers.tcl``
+     - Keep-out blockages and cut rows, routing tracks on the cells' grid, signal layers
+       Metal2 to Metal5.
+   * - Macros and pins
+     - ``macros.tcl``, ``pins.tcl``
+     - Places the six SRAMs and the soft channel blockages, then the pins by edge.
+   * - Rows
+     - ``rows.tcl``
+     - Cuts the rows under each SRAM and its halo.
+   * - Power grid
+     - ``pdn.tcl``, ``check_grid.tcl``
+     - Builds the grid and checks both supply nets.
+   * - Placement
+     - ``scan_chains.tcl``, ``check_global_place.tcl``, ``check_detail_place.tcl``
+     - Plans the scan chains, then checks constraints, SRAMs, supplies and legality after global
+       and after detailed placement.
+
+A stage stops with an error, and ``make`` with it, on any of these faults: a constraint pattern
+that matches nothing (the SDC raises it), an unconstrained endpoint, an input with neither an
+input delay nor a ``set_max_delay``, an SRAM that is not fixed, leaves the core, lies off the
+manufacturing grid, overlaps another or enters the keep-out, a supply pin on no net, a supply
+net that ``check_power_grid`` finds broken, and a placement violation. The scan inputs of the
+flip-flops (SCD, SCE) stay unconnected until the chains are stitched, and the checks count them
+apart.
+
+Constraints
+-----------
+
+``constraints/rpe.sdc`` holds every constraint. ``constraints/func.sdc`` and
+``constraints/shift.sdc`` name their sign-off mode and read it, and the flow reads it directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks (``clk_core``, ``clk_fabric``)
+     - ``scan_en``, ``test_mode``
+     - Stream port budgets
+   * - ``func``
+     - 8.474 ns, 16.0 ns
+     - 0, 0 by case analysis
+     - cameras 3.4 ns, host 7.2 ns, measurement 4.2 ns
+   * - ``shift``
+     - 40 ns, 40 ns
+     - 1, 1 by case analysis
+     - 40% of the period
+   * - flow
+     - 8.474 ns, 16.0 ns
+     - free, so that shift paths get hold repair
+     - as ``func``
+
+Every budget counts from the mean clock arrival at the registers (``at_mean_arrival``). The scan
+ports take 40% of the period in every mode. The crossings keep a bound of 8.0 ns
+(``set_max_delay -ignore_clock_latency``) with ``set_false_path -hold``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Found by
+   * - ``rst_core_n``, ``rst_fabric_n`` to the reset and synchroniser pins
+     - port names
+   * - the other clock to every ``rpe_sync`` first stage (Gray pointers, released resets)
+     - ``*sync*/meta_q*``, split by clock
+   * - host FIFO words to ``clk_core``
+     - ``u_host_fifo/*memory*`` on ``clk_fabric``
+
+A pattern that matches nothing stops the SDC with an error. In the flow the test controls take
+an input delay on ``clk_core`` and a bound of 40% of the fabric period into ``clk_fabric``,
+because the func periods of the two clocks have no common multiple.
+
+Outline
+-------
+
+The outline is sized at the first synthesis for 47% utilization, defined as
+
+.. math::
+
+   U = \frac{A_\mathrm{cells} + A_\mathrm{SRAM}}{W_\mathrm{core} H_\mathrm{core} - A_\mathrm{keep\text{-}out}}
+
+where :math:`A_\mathrm{cells}` is the area of the standard cells after scan replacement and
+without the synthesis buffers, :math:`A_\mathrm{SRAM}` that of the six SRAMs (505,241 um²), and
+:math:`A_\mathrm{keep\text{-}out}` the part of the 200 um square that lies inside the core.
+``outline.tcl`` solves this for a core of aspect ratio 1.7, rounds the width up to whole sites
+(0.48 um) and the height up to whole rows (3.78 um), and adds a margin of 10.08 um (21 sites)
+at the sides and 11.34 um (3 rows) at the top and bottom. The core is never narrower than the
+north edge needs:
+
+.. math::
+
+   W_\mathrm{core} \ge 4 W_\mathrm{point} + 4 \cdot 40 + (200 - 10.08) + 3 \cdot 0.48 = 2017.92\ \mathrm{um}
+
+which holds rail A's pair, the channel to rail B's pair, that pair, the channel to the keep-out
+and the keep-out's part of the core. The south edge needs less (both design profiles and the
+124 south pins at four Metal2 tracks). ``outline.tcl`` writes the derivation to
+``reports/.../outline.rpt`` and the numbers that the floorplan check reads to
+``results/.../outline.json``.
+
+At the first synthesis of the RTL the outline comes out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells after scan replacement
+     - 57,580 cells (10,076 scan flip-flops), 1,067,874 um²
+   * - Six SRAMs
+     - 505,241 um²
+   * - Core area needed at 47%
+     - 1,573,115 / 0.47 + 35,830 = 3,382,883 um²
+   * - Core
+     - 2398.56 x 1413.72 um (4,997 sites by 374 rows), aspect 1.70
+   * - Die
+     - 2418.72 x 1436.40 um, aspect 1.68
+   * - Keep-out inside the core
+     - 189.92 x 188.66 um = 35,830 um²
+   * - Utilization
+     - 46.89%
+
+The plan's estimate of 33,000 cells gave about 2.2 mm by 1.3 mm. The RTL synthesizes to 57,580
+cells, so the die is larger by the same ratio of areas.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Orientation
+     - Position
+   * - ``u_mem_a.u_point0``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - R0 (pins south)
+     - north-west corner of the core
+   * - ``u_mem_a.u_point1``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - R0
+     - 40 um east of ``u_mem_a.u_point0``, flush with the north edge
+   * - ``u_mem_b.u_point0``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - R0
+     - 40 um west of ``u_mem_b.u_point1``, flush with the north edge
+   * - ``u_mem_b.u_point1``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - R0
+     - ends 40 um west of the keep-out, flush with the north edge
+   * - ``u_mem_a.u_profile``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - MX (pins north)
+     - south-west corner of the core
+   * - ``u_mem_b.u_profile``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - MX
+     - south-east corner of the core
+
+The SRAMs are found by their master and instance pattern (``u_mem_a[./]u_point0[./]*``) and
+snapped to the site grid in the direction that keeps every channel at 40 um or more. Rows are
+cut 20 um around each SRAM, so a 40 um channel holds no rows and is left to routing: pdngen
+cannot feed a short row that no TopMetal1 strap crosses. Every gap of up to 80 um between the
+north SRAMs, and the one between rail B's pair and the keep-out, also carries a soft placement
+blockage, which keeps global placement out and still lets buffers in. A wider gap is placement
+area. At the size above, the gap between the rail pairs is 421 um wide and holds ``u_resid``.
+
+The keep-out is the 200 um square at the die's north-east corner. It carries a hard placement
+blockage over its part of the core and routing obstructions on Metal1 to Metal5 over the whole
+square. The rows are cut 20 um short of it, west and south, before the power grid is built, so
+no follow-pin and no via stack below TopMetal1 reaches into it.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Placement
+   * - ``cam_a_*`` (68)
+     - west
+     - Metal3
+     - 3.36 um pitch, centred on the edge, ``cam_a_tdata[0]`` lowest
+   * - ``cam_b_*`` (68)
+     - east
+     - Metal3
+     - 3.36 um pitch, centred on the part of the edge below the keep-out
+   * - test, ``scan_*``, ``host_*``, ``rst_fabric_n``, ``clk_fabric`` (55)
+     - south
+     - Metal2
+     - west of ``clk_core``
+   * - ``clk_core``
+     - south
+     - Metal2
+     - middle of the edge
+   * - ``rst_core_n``, ``meas_*`` (68)
+     - south
+     - Metal2
+     - east of ``clk_core``
+
+The south pins take four Metal2 tracks (1.92 um) each where the gap between the design
+profiles allows, and never fewer than two. ``pins.tcl`` stops when a port has no place, when
+camera B would reach the keep-out, or when the south pins do not fit between the profiles.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch
+     - Role
+   * - Metal1
+     - east-west
+     - 0.44 um
+     - 7.56 um (every row boundary)
+     - follow-pins
+   * - Metal5
+     - east-west
+     - 1.6 um
+     - 12.6 um, over the SRAMs
+     - joins the SRAMs' Metal4 pins (VDD!, VDDARRAY!, VSS!)
+   * - TopMetal1
+     - north-south
+     - 4.0 um
+     - 75.6 um a net pair, to the die edge
+     - block supply pins VDD and VSS
+
+The follow-pins join TopMetal1 through via stacks. VDD! runs only along the bottom 38.8 um of
+each SRAM (its periphery) and VDDARRAY! over the array, so the 12.6 um pitch puts at least two
+VDD straps over the periphery in either orientation. Both join VDD, and VSS! joins VSS. The
+Metal5 straps lie over the SRAMs only, because pdngen counts a follow-pin under a parallel
+Metal5 strap as a channel that it cannot repair, and they stop short of the keep-out. TopMetal1
+crosses the keep-out. TopMetal2 is left to the top level.
+
+Run times
+---------
+
+Measured on this machine with ``NUM_CORES = 4`` on the RTL's first synthesis (57,580 cells).
+Synthesis and the stages before global placement run on one thread. The flow reaches global
+placement in about 6 minutes and detailed placement in about 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Peak memory
+   * - Synthesis and scan replacement
+     - 1 min 21 s
+     - 0.28 GB
+   * - Floorplan, outline, SRAMs and pins
+     - 1 min 1 s
+     - 0.41 GB
+   * - Rows and power grid
+     - 8 s
+     - 0.38 GB
+   * - Global placement
+     - 3 min 15 s
+     - 0.93 GB
+   * - Resizing
+     - 2 min 12 s
+     - 0.57 GB
+   * - Detailed placement and checks
+     - 3 min 4 s
+     - 1.16 GB
+   * - Whole ``make place``
+     - 10 min 3 s
+     -
+
+``make early`` adds about a minute, and ``make check-floorplan`` a few seconds.

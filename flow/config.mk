@@ -1,0 +1,95 @@
+# Rail profile engine flow settings
+
+export RPE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export RPE_ROOT := $(abspath $(RPE_FLOW_DIR)/..)
+
+# Design
+export DESIGN_NAME = rpe
+export DESIGN_NICKNAME = rpe
+export PLATFORM = ihp-sg13g2
+
+ifeq ($(origin VERILOG_FILES),undefined)
+export VERILOG_FILES := $(addprefix $(RPE_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(RPE_ROOT)/design.json"))["files"]))'))
+endif
+
+# Constraints
+# The flow reads rpe.sdc directly, which gives func timing with the test controls free. RPE_SDC
+# keeps the path for the hook that reads it again after the clock tree.
+export SDC_FILE = $(RPE_ROOT)/constraints/rpe.sdc
+export RPE_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 8474
+
+# SRAM views
+# The kit's fast SRAM view is characterised at -55 C, the nearest to the cells' -40 C corner.
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# Corners
+# Synthesis maps against the slow corner, at which setup is signed off.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+# ABC's area script gives faster logic on this kit than its delay script. -noabc skips Yosys's
+# generic ABC pass ahead of the mapping, which can turn adders into ripple chains.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_CANONICALIZE_TCL = $(RPE_FLOW_DIR)/scripts/synth_keep.tcl
+export SYNTH_MINIMUM_KEEP_SIZE = 100000000
+export SYNTH_ARGS = -noabc
+# Map adders as Brent-Kung, the Yosys default, in place of the flow's Kogge-Stone map, which
+# gave 5,000 more cells at the trial synthesis. No RTL multiplier is inferred, so -booth maps nothing.
+export SYNTH_OPERATIONS_ARGS = -booth
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# Outline
+# DIE_WIDTH and DIE_HEIGHT (um) freeze the outline; left empty, outline.tcl derives it.
+export PRE_FLOORPLAN_TCL = $(RPE_FLOW_DIR)/scripts/outline.tcl
+export UTILIZATION_TARGET = 47
+export ASPECT_RATIO_TARGET = 1.7
+export CORE_MARGIN_XY = 10.08 11.34
+export DIE_WIDTH ?=
+export DIE_HEIGHT ?=
+
+# Keep-out, tracks and signal layers
+export POST_FLOORPLAN_TCL = $(RPE_FLOW_DIR)/scripts/floorplan.tcl
+export KEEPOUT_SIZE = 200
+export MAKE_TRACKS = $(RPE_FLOW_DIR)/scripts/tracks.tcl
+export FASTROUTE_TCL = $(RPE_FLOW_DIR)/scripts/layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# SRAMs, pins and rows
+export MACRO_PLACEMENT_TCL = $(RPE_FLOW_DIR)/scripts/macros.tcl
+export POST_MACRO_PLACE_TCL = $(RPE_FLOW_DIR)/scripts/pins.tcl
+export TAPCELL_TCL = $(RPE_FLOW_DIR)/scripts/rows.tcl
+export SRAM_CHANNEL = 40
+export SRAM_HALO = 20
+
+# Power grid
+export PDN_TCL = $(RPE_FLOW_DIR)/scripts/pdn.tcl
+export POST_PDN_TCL = $(RPE_FLOW_DIR)/scripts/check_grid.tcl
+
+# Placement
+# Global placement is not timing-driven, as the scan stitching after it needs on this kit.
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RPE_FLOW_DIR)/scripts/scan_chains.tcl
+export POST_GLOBAL_PLACE_TCL = $(RPE_FLOW_DIR)/scripts/check_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(RPE_FLOW_DIR)/scripts/check_detail_place.tcl
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the tree's leaves too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(RPE_FLOW_DIR)/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.03

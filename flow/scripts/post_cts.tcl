@@ -1,0 +1,10 @@
+# Timing after the clock tree
+
+# Read the constraints again with the tree built
+# The port budgets count from the registers' mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+source $::env(RPE_SDC)
+
+# Repair with the new budgets and legalise
+repair_timing_helper
+detailed_placement
