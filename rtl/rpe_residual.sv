@@ -149,6 +149,9 @@ module rpe_residual (
   // 16 x 10 multiplier takes a short product or half of a long one in every phase:
   //   slot 0: phase 0 r*dy, phases 2 and 3 c*dz
   //   slot 1: phase 1 d*f, phases 4 and 5 g*g, phases 6 and 7 g*e
+  // The multiplier operands, the setting that slot 0 adds, the shifter result, the join of
+  // the product halves and the choice of the sums' inputs are registered a phase ahead, so
+  // that no phase decode leads into the multiplier or an adder.
   logic [2:0]  phase;
 
   // Slot tags
@@ -244,24 +247,31 @@ module rpe_residual (
   logic        frame_clk_b;
 
   // Settings of the points in slots 0 and 1
+  logic [15:0] issue_dy;
+  logic [8:0]  issue_row;
   logic [15:0] y0_sel;
-  logic [15:0] dy_sel;
   logic [15:0] z0_sel;
   logic [15:0] dz_sel;
   logic [15:0] origin_sel;
   logic [15:0] offset_y_sel;
   logic [15:0] offset_z_sel;
   logic [15:0] gate_sel;
+  logic [15:0] setting;
 
   // Multiplier
+  logic [15:0]        operand_a_next;
+  logic [9:0]         operand_b_next;
   logic [15:0]        operand_a;
-  logic [9:0]         operand_b;
-  logic signed [17:0] booth_row [5];
+  logic [4:0]         booth_one;
+  logic [4:0]         booth_two;
   logic [4:0]         booth_negate;
+  logic signed [17:0] booth_row [5];
   logic signed [25:0] booth_sum;
   logic signed [25:0] partial;
   logic signed [31:0] product;
   logic               combine_high;
+  logic [15:0]        step_next;
+  logic [15:0]        residual_next;
 
   // Slot 0 values
   logic [15:0]        u_value;
@@ -273,7 +283,6 @@ module rpe_residual (
   logic               gauge_hit;
   logic signed [25:0] u_sum;
   logic signed [16:0] y_difference;
-  logic               column_carry;
   logic signed [26:0] w_sum;
   logic signed [16:0] z_difference;
   logic signed [16:0] gauge_offset;
@@ -284,6 +293,7 @@ module rpe_residual (
   logic [3:0]         shift_amount;
   logic [24:0]        shift_input;
   logic [24:0]        shift_output;
+  logic [24:0]        shift_value;
 
   // Slot 1 values
   logic [15:0]        height;
@@ -291,6 +301,8 @@ module rpe_residual (
   logic [15:0]        slope;
   logic [15:0]        design_height;
   logic [15:0]        residual;
+  logic               profile_valid;
+  logic [31:0]        profile_word;
   logic [8:0]         half_mask;
   logic               step_carry;
   logic signed [17:0] height_sum;
@@ -300,6 +312,14 @@ module rpe_residual (
   logic               outlier_now;
 
   // Sums
+  logic               sum_first;
+  logic               sum_end;
+  logic               sum_gauge;
+  logic [1:0]         select_first;
+  logic [1:0]         select_end;
+  logic [1:0]         select_product;
+  logic [1:0]         select_crown;
+  logic [1:0]         select_gauge;
   logic               first_add;
   logic               product_add;
   logic               crown_add;
@@ -409,19 +429,17 @@ module rpe_residual (
       valid0  <= issue_a | issue_b | issue_second;
       rail0   <= issue_second ? pass_rail : !wait_valid_a;
       second0 <= !wait_valid_a && !wait_valid_b;
+      row0    <= issue_row;
       if (wait_valid_a) begin
         buffer0 <= wait_buffer_a;
-        row0    <= wait_row_a;
         column0 <= wait_column_a;
         shift0  <= applied_pitch_shift_a;
       end else if (wait_valid_b) begin
         buffer0 <= wait_buffer_b;
-        row0    <= wait_row_b;
         column0 <= wait_column_b;
         shift0  <= applied_pitch_shift_b;
       end else begin
         buffer0 <= 1'b0;
-        row0    <= held_row;
         column0 <= held_column;
         shift0  <= pass_shift;
       end
@@ -491,19 +509,16 @@ module rpe_residual (
   always_comb begin
     if (second0) begin
       y0_sel     = pass_y0;
-      dy_sel     = pass_dy;
       z0_sel     = pass_z0;
       dz_sel     = pass_dz;
       origin_sel = pass_origin;
     end else if (rail0) begin
       y0_sel     = applied_y0_b;
-      dy_sel     = applied_dy_b;
       z0_sel     = applied_z0_b;
       dz_sel     = applied_dz_b;
       origin_sel = applied_origin_b;
     end else begin
       y0_sel     = applied_y0_a;
-      dy_sel     = applied_dy_a;
       z0_sel     = applied_z0_a;
       dz_sel     = applied_dz_a;
       origin_sel = applied_origin_a;
@@ -535,59 +550,112 @@ module rpe_residual (
     end
   end
 
-  // Choose the multiplier operands by phase
-  // A long product takes its low byte, unsigned, then its high byte.
+  // Take the row and the row pitch of the point that issues next
+  always_comb begin
+    if (wait_valid_a) begin
+      issue_row = wait_row_a;
+      issue_dy  = applied_dy_a;
+    end else if (wait_valid_b) begin
+      issue_row = wait_row_b;
+      issue_dy  = applied_dy_b;
+    end else begin
+      issue_row = held_row;
+      issue_dy  = pass_dy;
+    end
+  end
+
+  // Register the setting that slot 0 adds in the next phase
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      setting <= '0;
+    end else begin
+      case (phase)
+        3'd1: begin
+          setting <= y0_sel;
+        end
+        3'd2: begin
+          setting <= offset_y_sel;
+        end
+        3'd3: begin
+          setting <= origin_sel;
+        end
+        3'd4: begin
+          setting <= z0_sel;
+        end
+        default: begin
+          setting <= offset_z_sel;
+        end
+      endcase
+    end
+  end
+
+  // Choose the multiplier operands of the next phase
+  // A long product takes its low byte, unsigned, then its high byte. The row, the step and the
+  // residual are taken from the values that their registers load at the same edge.
   always_comb begin
     case (phase)
+      3'd7: begin
+        operand_a_next = issue_dy;
+        operand_b_next = {1'b0, issue_row};
+      end
       3'd0: begin
-        operand_a = dy_sel;
-        operand_b = {1'b0, row0};
+        operand_a_next = step_next;
+        operand_b_next = {2'b00, fraction};
       end
       3'd1: begin
-        operand_a = step;
-        operand_b = {2'b00, fraction};
+        operand_a_next = dz_sel;
+        operand_b_next = {2'b00, column0[7:0]};
       end
       3'd2: begin
-        operand_a = dz_sel;
-        operand_b = {2'b00, column0[7:0]};
+        operand_a_next = dz_sel;
+        operand_b_next = {2'b00, column0[15:8]};
       end
       3'd3: begin
-        operand_a = dz_sel;
-        operand_b = {2'b00, column0[15:8]};
+        operand_a_next = slope;
+        operand_b_next = {2'b00, slope[7:0]};
       end
       3'd4: begin
-        operand_a = slope;
-        operand_b = {2'b00, slope[7:0]};
+        operand_a_next = slope;
+        operand_b_next = {{2{slope[15]}}, slope[15:8]};
       end
       3'd5: begin
-        operand_a = slope;
-        operand_b = {{2{slope[15]}}, slope[15:8]};
-      end
-      3'd6: begin
-        operand_a = slope;
-        operand_b = {2'b00, residual[7:0]};
+        operand_a_next = residual_next;
+        operand_b_next = {2'b00, slope[7:0]};
       end
       default: begin
-        operand_a = slope;
-        operand_b = {{2{residual[15]}}, residual[15:8]};
+        operand_a_next = residual;
+        operand_b_next = {{2{slope[15]}}, slope[15:8]};
       end
     endcase
   end
 
-  // Recode the short operand in radix 4
-  // A negative row is the inverted multiple, and its 1 is added in the sum.
+  // Register the long operand and the radix-4 digits of the short one
+  // A digit is one or two times the long operand, inverted when negative; the 1 that
+  // completes a negative row is added in the sum.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_a    <= '0;
+      booth_one    <= '0;
+      booth_two    <= '0;
+      booth_negate <= '0;
+    end else begin
+      operand_a <= operand_a_next;
+      for (int digit = 0; digit < 5; digit++) begin
+        booth_one[digit]    <= operand_b_next[2*digit] ^ (digit == 0 ? 1'b0 : operand_b_next[2*digit-1]);
+        booth_two[digit]    <= operand_b_next[2*digit+1] != operand_b_next[2*digit]
+                               && operand_b_next[2*digit] == (digit == 0 ? 1'b0 : operand_b_next[2*digit-1]);
+        booth_negate[digit] <= operand_b_next[2*digit+1]
+                               && !(operand_b_next[2*digit] && (digit == 0 ? 1'b0 : operand_b_next[2*digit-1]));
+      end
+    end
+  end
+
+  // Sum the rows of the digits
   always_comb begin
     for (int digit = 0; digit < 5; digit++) begin
-      case ({operand_b[2*digit+1], operand_b[2*digit], digit == 0 ? 1'b0 : operand_b[2*digit-1]})
-        3'b001,
-        3'b010: booth_row[digit] = 18'(signed'(operand_a));
-        3'b011: booth_row[digit] = 18'(signed'(operand_a)) <<< 1;
-        3'b100: booth_row[digit] = ~(18'(signed'(operand_a)) <<< 1);
-        3'b101,
-        3'b110: booth_row[digit] = ~18'(signed'(operand_a));
-        default: booth_row[digit] = '0;
-      endcase
-      booth_negate[digit] = operand_b[2*digit+1] && !(operand_b[2*digit] && (digit == 0 ? 1'b0 : operand_b[2*digit-1]));
+      booth_row[digit] = ((booth_one[digit] ? 18'(signed'(operand_a)) : 18'd0)
+                          | (booth_two[digit] ? 18'(signed'(operand_a)) <<< 1 : 18'd0))
+                         ^ {18{booth_negate[digit]}};
     end
     booth_sum = 26'(booth_row[0]) + (26'(booth_row[1]) <<< 2) + (26'(booth_row[2]) <<< 4)
                 + (26'(booth_row[3]) <<< 6) + (26'(booth_row[4]) <<< 8)
@@ -598,14 +666,15 @@ module rpe_residual (
   // Multiply, then join the halves of a long product
   // The low half waits in the product register, which no step reads in that phase.
   // Every product fits 32 bits: the largest is a column times a column pitch.
-  assign combine_high = phase == 3'd0 || phase == 3'd4 || phase == 3'd6;
-
+  // The join in phases 0, 4 and 6 is decoded a phase ahead.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      partial     <= '0;
-      product     <= '0;
+      combine_high <= 1'b1;
+      partial      <= '0;
+      product      <= '0;
     end else begin
-      partial     <= booth_sum;
+      combine_high <= phase == 3'd7 || phase == 3'd3 || phase == 3'd5;
+      partial      <= booth_sum;
       if (combine_high) begin
         product <= (32'(partial) <<< 8) + product;
       end else begin
@@ -615,45 +684,60 @@ module rpe_residual (
   end
 
   // Shift right by the pitch shift
-  // One shifter serves the profile index (phase 5, slot 0), the slope (phase 1) and the
-  // step part (phase 3, slot 1). The slope is the step times 256, shifted back by m.
+  // One shifter serves the slope (phase 0, slot 1), the step part d*f (phase 2, slot 1) and
+  // the profile index (phase 4, slot 0), and the next phase takes its registered result.
+  // The slope is the step times 256, shifted back by m. The sign of t is kept in the top
+  // bit, away from the bits that the index uses.
   always_comb begin
     case (phase)
-      3'd5: begin
-        shift_amount = shift0;
-        shift_input  = 25'({1'b0, t_value[15:0]});
-      end
-      3'd1: begin
+      3'd0: begin
         shift_amount = shift1;
-        shift_input  = 25'(signed'({step, 8'd0}));
+        shift_input  = 25'(signed'({step_next, 8'd0}));
+      end
+      3'd4: begin
+        shift_amount = shift0;
+        shift_input  = {t_value[16], 8'd0, t_value[15:0]};
       end
       default: begin
         shift_amount = shift1;
-        shift_input  = product[24:0];
+        shift_input  = partial[24:0];
       end
     endcase
     shift_output = 25'(signed'(shift_input) >>> shift_amount);
+    half_mask    = 9'(9'd1 << shift1) >> 1;
+  end
+
+  // Register the shifted value and the rounding carry of the step part
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_value <= '0;
+      step_carry  <= 1'b0;
+    end else begin
+      shift_value <= shift_output;
+      step_carry  <= (partial[8:0] & half_mask) != 9'd0
+                     && (!partial[24] || (partial[8:0] & (half_mask - 9'd1)) != 9'd0);
+    end
   end
 
   // Sum at the widths that the operands need
+  // The column term is rounded by adding 32, or 31 for a negative product, below the column
+  // origin. The bounds of |e| and |z + 3584| are compared with ~x, which is -x - 1, so that
+  // no bound is negated.
   always_comb begin
-    u_sum          = 26'(signed'(y0_sel)) + 26'(signed'(product[24:0]));
-    t_value        = 17'(signed'(y_value)) - 17'(signed'(origin_sel));
-    y_difference   = 17'(signed'(u_value)) - 17'(signed'(offset_y_sel));
-    column_carry   = product[5] && (!product[31] || product[4:0] != 5'd0);
-    w_sum          = 27'(signed'(z0_sel)) + 27'(product >>> 6) + 27'(column_carry);
-    z_difference   = 17'(signed'(w_value)) - 17'(signed'(offset_z_sel));
-    index_in_range = !t_value[16] && shift_output[15:9] == 7'd0;
+    u_sum          = 26'(signed'(setting)) + 26'(signed'(product[24:0]));
+    t_value        = 17'(signed'(y_value)) - 17'(signed'(setting));
+    y_difference   = 17'(signed'(u_value)) - 17'(signed'(setting));
+    w_sum          = 27'((33'(signed'({setting, product[31] ? 6'd31 : 6'd32})) + 33'(signed'(product))) >>> 6);
+    z_difference   = 17'(signed'(w_value)) - 17'(signed'(setting));
+    index_in_range = !shift_value[24] && shift_value[15:9] == 7'd0;
     gauge_offset   = 17'(signed'(z_value)) + GAUGE_DEPTH;
     gauge_band     = {1'b0, pass_gauge_band};
-    half_mask      = 9'(9'd1 << shift1) >> 1;
-    step_carry     = (product[8:0] & half_mask) != 9'd0
-                     && (!product[31] || (product[8:0] & (half_mask - 9'd1)) != 9'd0);
-    height_sum     = 18'(signed'(height)) + 18'(signed'(shift_output[16:0])) + 18'(step_carry);
+    height_sum     = 18'(signed'(height)) + 18'(signed'(shift_value[16:0])) + 18'(step_carry);
     e_difference   = 17'(signed'(z_value)) - 17'(signed'(design_height));
+    residual_next  = sat16(34'(e_difference));
     residual_wide  = 17'(signed'(residual));
     gate_wide      = {1'b0, gate_sel};
-    outlier_now    = !in_range1 || residual_wide > gate_wide || residual_wide < -gate_wide;
+    outlier_now    = !in_range1 || residual_wide > gate_wide || ~residual_wide >= gate_wide;
   end
 
   // Form rail coordinates
@@ -673,15 +757,17 @@ module rpe_residual (
         3'd3: begin
           y_value <= sat16(34'(y_difference));
         end
-        3'd5: begin
-          w_value  <= sat16(34'(w_sum));
+        3'd4: begin
           fraction <= t_value[7:0] & ~(8'hFF << shift0);
+        end
+        3'd5: begin
+          w_value <= sat16(34'(w_sum));
         end
         3'd6: begin
           z_value <= sat16(34'(z_difference));
         end
         3'd7: begin
-          gauge_hit <= gauge_offset <= gauge_band && gauge_offset >= -gauge_band;
+          gauge_hit <= gauge_offset <= gauge_band && ~gauge_offset < gauge_band;
         end
         default: begin
         end
@@ -699,7 +785,7 @@ module rpe_residual (
       profile_read_a <= valid0 && phase == 3'd5 && index_in_range && !rail0;
       profile_read_b <= valid0 && phase == 3'd5 && index_in_range && rail0;
       if (valid0 && phase == 3'd5) begin
-        profile_index_a <= shift_output[8:0];
+        profile_index_a <= shift_value[8:0];
       end
     end
   end
@@ -707,6 +793,10 @@ module rpe_residual (
   assign profile_index_b = profile_index_a;
 
   // Form the residual and the slope
+  assign profile_valid = rail1 ? profile_data_valid_b : profile_data_valid_a;
+  assign profile_word  = rail1 ? profile_data_b : profile_data_a;
+  assign step_next     = valid1 && profile_valid ? profile_word[15:0] : step;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       height        <= '0;
@@ -717,18 +807,18 @@ module rpe_residual (
     end else if (valid1) begin
       case (phase)
         3'd0: begin
-          if (rail1 ? profile_data_valid_b : profile_data_valid_a) begin
-            {height, step} <= rail1 ? profile_data_b : profile_data_a;
+          if (profile_valid) begin
+            {height, step} <= profile_word;
           end
         end
         3'd1: begin
-          slope <= sat16(34'(signed'(shift_output)));
+          slope <= sat16(34'(signed'(shift_value)));
         end
         3'd3: begin
           design_height <= sat16(34'(height_sum));
         end
         3'd5: begin
-          residual <= sat16(34'(e_difference));
+          residual <= residual_next;
         end
         default: begin
         end
@@ -762,7 +852,8 @@ module rpe_residual (
   //   narrow: phase 2 y (slot 1), phase 7 g (slot 1), phase 1 e (slot 2)
   //   count:  phase 2 gauge (slot 1), phase 7 points (slot 1), phase 1 crown (slot 2)
   // In phase 4 they give zero, which clears the groups whose clear is pending.
-  // Each group of sums is loaded through its own clock gate.
+  // Each group of sums is loaded through its own clock gate. The phase and the rail that
+  // choose the adders' inputs are registered a phase ahead.
   assign first_add   = phase == 3'd7 && valid1 && !second1 && !outlier1;
   assign product_add = phase == 3'd1 && valid2 && !second2 && !outlier2;
   assign crown_add   = phase == 3'd1 && valid2 && second2 && !outlier2 && crown2;
@@ -778,44 +869,45 @@ module rpe_residual (
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_first      <= 1'b0;
+      sum_end        <= 1'b0;
+      sum_gauge      <= 1'b0;
+      select_first   <= '0;
+      select_end     <= '0;
+      select_product <= '0;
+      select_crown   <= '0;
+      select_gauge   <= '0;
+    end else begin
+      sum_first      <= phase == 3'd6;
+      sum_end        <= phase == 3'd0;
+      sum_gauge      <= phase == 3'd1;
+      select_first   <= phase == 3'd6 ? {rail1, !rail1} : 2'b00;
+      select_end     <= phase == 3'd0 ? {rail2, !rail2} : 2'b00;
+      select_product <= phase == 3'd0 && !second2 ? {rail2, !rail2} : 2'b00;
+      select_crown   <= phase == 3'd0 && second2 ? {rail2, !rail2} : 2'b00;
+      select_gauge   <= phase == 3'd1 ? {rail1, !rail1} : 2'b00;
+    end
+  end
+
+  // Select each input from a one-hot choice of rail and phase, with zero in the other phases
   always_comb begin
-    case (phase)
-      3'd7: begin
-        wide_base   = 41'(rail1 ? sum_g2_reg_b : sum_g2_reg_a);
-        wide_term   = 41'(product);
-        narrow_base = rail1 ? sum_g_reg_b : sum_g_reg_a;
-        narrow_term = 25'(signed'(slope));
-        count_base  = rail1 ? count_b : count_a;
-      end
-      3'd1: begin
-        wide_base   = rail2 ? sum_gr_reg_b : sum_gr_reg_a;
-        wide_term   = 41'(product);
-        if (second2) begin
-          narrow_base = rail2 ? crown_sum_b : crown_sum_a;
-        end else begin
-          narrow_base = rail2 ? sum_r_reg_b : sum_r_reg_a;
-        end
-        narrow_term = 25'(signed'(residual));
-        count_base  = rail2 ? crown_count_b : crown_count_a;
-      end
-      3'd2: begin
-        wide_base   = '0;
-        wide_term   = '0;
-        narrow_base = rail1 ? gauge_sum_b : gauge_sum_a;
-        narrow_term = 25'(signed'(y_value));
-        count_base  = rail1 ? gauge_count_b : gauge_count_a;
-      end
-      default: begin
-        wide_base   = '0;
-        wide_term   = '0;
-        narrow_base = '0;
-        narrow_term = '0;
-        count_base  = '0;
-      end
-    endcase
-    wide_sum   = wide_base + wide_term;
-    narrow_sum = narrow_base + narrow_term;
-    count_next = count_base + 10'(phase != 3'd4);
+    wide_base   = ({41{select_first[0]}} & 41'(sum_g2_reg_a)) | ({41{select_first[1]}} & 41'(sum_g2_reg_b))
+                  | ({41{select_end[0]}} & sum_gr_reg_a) | ({41{select_end[1]}} & sum_gr_reg_b);
+    wide_term   = {41{sum_first | sum_end}} & 41'(product);
+    narrow_base = ({25{select_first[0]}} & sum_g_reg_a) | ({25{select_first[1]}} & sum_g_reg_b)
+                  | ({25{select_product[0]}} & sum_r_reg_a) | ({25{select_product[1]}} & sum_r_reg_b)
+                  | ({25{select_crown[0]}} & crown_sum_a) | ({25{select_crown[1]}} & crown_sum_b)
+                  | ({25{select_gauge[0]}} & gauge_sum_a) | ({25{select_gauge[1]}} & gauge_sum_b);
+    narrow_term = ({25{sum_first}} & 25'(signed'(slope))) | ({25{sum_end}} & 25'(signed'(residual)))
+                  | ({25{sum_gauge}} & 25'(signed'(y_value)));
+    count_base  = ({10{select_first[0]}} & count_a) | ({10{select_first[1]}} & count_b)
+                  | ({10{select_end[0]}} & crown_count_a) | ({10{select_end[1]}} & crown_count_b)
+                  | ({10{select_gauge[0]}} & gauge_count_a) | ({10{select_gauge[1]}} & gauge_count_b);
+    wide_sum    = wide_base + wide_term;
+    narrow_sum  = narrow_base + narrow_term;
+    count_next  = count_base + {9'd0, sum_first | sum_end | sum_gauge};
   end
 
   rpe_clock_gate u_first_gate_a (

@@ -10,6 +10,8 @@ module rpe_rail_memory_tb;
   logic        ev_frame_start = 1'b0;
   logic        ev_frame_end = 1'b0;
   logic        ev_frame_void = 1'b0;
+  logic        ev_row_end = 1'b0;
+  logic        ev_short_row = 1'b0;
   logic        point_valid = 1'b0;
   logic [8:0]  point_row = '0;
   logic [31:0] point_word = '0;
@@ -36,6 +38,7 @@ module rpe_rail_memory_tb;
   logic [8:0]  load_index = '0;
   logic [31:0] load_data = '0;
   logic        current_buffer;
+  logic        point_buffer;
   logic [1:0]  written;
   logic        record_valid;
   logic [63:0] record_data;
@@ -55,6 +58,7 @@ module rpe_rail_memory_tb;
   logic [31:0] profile [512];
   bit          known [2][512];
   int          frame_number = -1;
+  int          row_frame = 0;
   longint      tuser_edge = 0;
   bit          ref_pending = 0;
   int          ref_pending_row = 0;
@@ -76,6 +80,7 @@ module rpe_rail_memory_tb;
   int          window_waits = 0;
   int          pass_waits = 0;
   int          outlier_delays = 0;
+  int          late_points = 0;
   int          records_seen = 0;
   int          records_expected = 0;
   longint      record_expected_data [$];
@@ -96,7 +101,8 @@ module rpe_rail_memory_tb;
     int     buffer;
     edge_count++;
     if (rst_n) begin
-      buffer = frame_number < 0 ? 0 : frame_number % 2;
+      // A point goes to the buffer of the frame of the last row that ended
+      buffer = row_frame % 2;
       for (int b = 0; b < 2; b++) begin
         net[b]        = point_valid && buffer == b;
         outlier_go[b] = ref_pending && ref_pending_buffer == b && !net[b];
@@ -128,12 +134,13 @@ module rpe_rail_memory_tb;
 
       // Writes land after the reads of this edge
       if (point_valid) begin
+        if (row_frame != frame_number) late_points++;
         shadow[buffer][point_row] = point_word;
         known[buffer][point_row] = 1'b1;
         if (point_word[31] && trace) begin
           records_expected++;
           record_expected_data.push_back({4'd3, 1'b1, point_row, point_word[15:0],
-                                          17'(edge_count - tuser_edge), 1'b0, 16'(frame_number)});
+                                          17'(edge_count - tuser_edge), 1'b0, 16'(row_frame)});
         end
       end
       for (int b = 0; b < 2; b++) begin
@@ -154,6 +161,9 @@ module rpe_rail_memory_tb;
       end
 
       // Frame events seen by the memory at this edge
+      if (ev_row_end && !ev_short_row) begin
+        row_frame = frame_number < 0 ? 0 : frame_number;
+      end
       if (!enable) begin
         ref_written = 2'b00;
       end else if (ev_frame_start) begin
@@ -213,6 +223,7 @@ module rpe_rail_memory_tb;
       checks++;
       if (written !== ref_written) fail($sformatf("written %b, expected %b", written, ref_written));
       if (frame_number >= 0 && current_buffer !== 1'(frame_number % 2)) fail("current buffer");
+      if (point_buffer !== 1'(row_frame % 2)) fail("point buffer");
     end
   end
 
@@ -221,6 +232,8 @@ module rpe_rail_memory_tb;
   int outlier_gap = 0;
 
   task automatic random_cycle();
+    ev_row_end    <= ($urandom_range(99) < 4);
+    ev_short_row  <= ($urandom_range(99) < 30);
     point_valid   <= ($urandom_range(99) < point_percent);
     point_row     <= 9'($urandom);
     point_word    <= {1'($urandom), 1'b0, 14'd0, 16'($urandom)};
@@ -254,6 +267,8 @@ module rpe_rail_memory_tb;
     ev_frame_start <= 1'b0;
     ev_frame_end   <= 1'b0;
     ev_frame_void  <= 1'b0;
+    ev_row_end     <= 1'b0;
+    ev_short_row   <= 1'b0;
     profile_read   <= 1'b0;
     load_write     <= 1'b0;
   endtask
@@ -325,9 +340,10 @@ module rpe_rail_memory_tb;
     repeat (5) @(posedge clk);
     repeat (5) @(posedge clk);
 
-    $display("window waits %0d, pass waits %0d, delayed outlier writes %0d, records %0d",
-             window_waits, pass_waits, outlier_delays, records_seen);
+    $display("window waits %0d, pass waits %0d, delayed outlier writes %0d, records %0d, points of an ended frame %0d",
+             window_waits, pass_waits, outlier_delays, records_seen, late_points);
     if (window_waits == 0 || pass_waits == 0 || outlier_delays == 0) fail("a conflict was never exercised");
+    if (late_points == 0) fail("no point of an ended frame");
     if (records_seen != records_expected || records_seen == 0) fail("record count");
     if (window_queue.size() != 0 || pass_queue.size() != 0 || profile_queue.size() != 0) fail("reads left over");
     $display("%0d checks", checks);

@@ -47,6 +47,8 @@ module rpe_residual_tb;
   logic        ev_frame_start [2];
   logic        ev_frame_end [2];
   logic        ev_frame_void [2];
+  logic        ev_row_end [2];
+  logic        ev_short_row [2];
   logic        point_valid [2];
   logic [8:0]  point_row [2];
   logic [31:0] point_word [2];
@@ -71,6 +73,7 @@ module rpe_residual_tb;
   logic        window_data_valid [2];
   logic [31:0] window_data [2];
   logic        current_buffer [2];
+  logic        point_buffer [2];
   logic [1:0]  written [2];
   logic        outlier_write [2];
   logic [8:0]  outlier_row [2];
@@ -110,6 +113,8 @@ module rpe_residual_tb;
       .ev_frame_start    (ev_frame_start[rail]),
       .ev_frame_end      (ev_frame_end[rail]),
       .ev_frame_void     (ev_frame_void[rail]),
+      .ev_row_end        (ev_row_end[rail]),
+      .ev_short_row      (ev_short_row[rail]),
       .point_valid       (point_valid[rail]),
       .point_row         (point_row[rail]),
       .point_word        (point_word[rail]),
@@ -136,6 +141,7 @@ module rpe_residual_tb;
       .load_index        (load_index),
       .load_data         (load_data),
       .current_buffer    (current_buffer[rail]),
+      .point_buffer      (point_buffer[rail]),
       .written           (written[rail]),
       .record_valid      (record_valid[rail]),
       .record_data       (record_data[rail])
@@ -151,12 +157,14 @@ module rpe_residual_tb;
     .point_word_a           (point_word[0]),
     .ev_frame_start_a       (ev_frame_start[0]),
     .current_buffer_a       (current_buffer[0]),
+    .point_buffer_a         (point_buffer[0]),
     .enable_a               (enable[0]),
     .point_valid_b          (point_valid[1]),
     .point_row_b            (point_row[1]),
     .point_word_b           (point_word[1]),
     .ev_frame_start_b       (ev_frame_start[1]),
     .current_buffer_b       (current_buffer[1]),
+    .point_buffer_b         (point_buffer[1]),
     .enable_b               (enable[1]),
     .applied_y0_a           (applied[0].y0),
     .applied_dy_a           (applied[0].dy),
@@ -551,6 +559,10 @@ module rpe_residual_tb;
     for (int row = 0; row < 512; row++) begin
       logic [31:0] word;
       int column;
+      // End the row a cycle ahead of its point
+      ev_row_end[rail] <= 1'b1;
+      @(posedge clk);
+      ev_row_end[rail] <= 1'b0;
       column = ($urandom_range(9) == 0) ? int'(pick(16'($urandom), 100)) : int'($urandom_range(32767));
       word = {1'($urandom_range(99) < valid_percent), 15'd0, 16'(column)};
       point_valid[rail] <= 1'b1;
@@ -572,7 +584,7 @@ module rpe_residual_tb;
       words[rail][buffer][row] = word;
       @(posedge clk);
       point_valid[rail] <= 1'b0;
-      repeat (row_period - 1) @(posedge clk);
+      repeat (row_period - 2) @(posedge clk);
     end
     ev_frame_end[rail]  <= 1'b1;
     ev_frame_void[rail] <= void_frame;
@@ -761,6 +773,8 @@ module rpe_residual_tb;
       ev_frame_start[rail] = 1'b0;
       ev_frame_end[rail] = 1'b0;
       ev_frame_void[rail] = 1'b0;
+      ev_row_end[rail] = 1'b0;
+      ev_short_row[rail] = 1'b0;
       point_valid[rail] = 1'b0;
       point_row[rail] = '0;
       point_word[rail] = '0;
