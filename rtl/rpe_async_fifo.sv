@@ -140,14 +140,37 @@ module rpe_async_fifo #(
 
   // Read the oldest word
   assign read_valid        = (read_pointer_gray != write_pointer_gray_seen);
-  assign read_data         = storage[read_pointer[3:0]];
   assign read_pointer_next = read_pointer + 5'd1;
+
+  // Register the word of the next cycle, so that the 16:1 select and its fanout end at a
+  // register and not in the decoder. It loads only a word whose pointer has crossed, which
+  // keeps the read side away from a word in the cycles around its write.
+  logic             read_take;
+  logic [4:0]       read_pointer_after;
+  logic [4:0]       read_pointer_gray_after;
+  logic             read_word_load;
+  logic [WIDTH-1:0] read_word;
+
+  assign read_take               = read_valid && read_ready;
+  assign read_pointer_after      = read_take ? read_pointer_next : read_pointer;
+  assign read_pointer_gray_after = read_pointer_after ^ (read_pointer_after >> 1);
+  assign read_word_load          = (read_pointer_gray_after != write_pointer_gray_synced);
+
+  always_ff @(posedge read_clk or negedge read_side_rst_n) begin
+    if (!read_side_rst_n) begin
+      read_word <= '0;
+    end else if (read_word_load) begin
+      read_word <= storage[read_pointer_after[3:0]];
+    end
+  end
+
+  assign read_data = read_word;
 
   always_ff @(posedge read_clk or negedge read_side_rst_n) begin
     if (!read_side_rst_n) begin
       read_pointer      <= '0;
       read_pointer_gray <= '0;
-    end else if (read_valid && read_ready) begin
+    end else if (read_take) begin
       read_pointer      <= read_pointer_next;
       read_pointer_gray <= read_pointer_next ^ (read_pointer_next >> 1);
     end

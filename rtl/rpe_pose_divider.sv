@@ -35,10 +35,8 @@ module rpe_pose_divider (
 
   // Accept a new division as the last result leaves
   logic accept_ready;
-  logic accept;
 
   assign accept_ready = (phase == IDLE) || ((phase == DONE) && taken);
-  assign accept = start && accept_ready;
 
   // Magnitudes of the signed operands
   // The high part of the dividend takes its carry from a zero test of the low part, so that
@@ -160,8 +158,9 @@ module rpe_pose_divider (
           phase <= IDLE;
         end
       endcase
-      // Load the operands
-      if (accept) begin
+      // Track the operands while a division can be accepted. The start arrives late in the
+      // cycle, so it steps the phase alone and never selects the wide operand registers.
+      if (accept_ready) begin
         remainder <= {{16{dividend[48]}}, dividend[48:32]};
         low <= dividend[31:0];
         divisor_value <= divisor;

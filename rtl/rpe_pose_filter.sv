@@ -364,9 +364,10 @@ module rpe_pose_filter (
     endcase
   end
 
-  // Divider operands
+  // Divider operands, chosen by the held first operand that only a division has at its
+  // issue, because the issue itself comes too late for the wide select
   always_comb begin
-    if (mean_issue) begin
+    if (!operand_held) begin
       dividend = mean_difference ? (mean_first - mean_second) : (mean_first + mean_second);
       divisor = mean_divisor;
       dividend_negate = mean_negate;

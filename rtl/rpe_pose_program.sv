@@ -334,130 +334,201 @@ module rpe_pose_program (
     endcase
   endfunction
 
+  // Decoded fields of an instruction, registered with it
+  typedef struct packed {
+    logic        mac_op;
+    logic        divide_op;
+    logic        mean_op;
+    logic        branch_op;
+    logic        flag_op;
+    logic        end_op;
+    logic        free_op;
+    logic        branch_always;
+    logic        branch_count;
+    logic        branch_negative;
+    logic        solved_only;
+    logic        roll_only;
+    logic        b_constant;
+    logic        accumulate_used;
+    logic [63:0] hazard;
+  } decoded_t;
+
+  // Decode an instruction: its operation and the pending registers it waits for.
+  // The rounding fields are not decoded, so their bits go unused here.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic decoded_t decode(input instruction_t instruction);
+    decode = '0;
+    decode.mac_op = (instruction.op == OP_MAC);
+    decode.divide_op = (instruction.op == OP_DIVIDE);
+    decode.mean_op = (instruction.op == OP_MEAN);
+    decode.branch_op = (instruction.op == OP_BRANCH);
+    decode.flag_op = (instruction.op == OP_FLAG);
+    decode.end_op = (instruction.op == OP_END);
+    decode.free_op = !decode.mac_op && !decode.divide_op && !decode.mean_op
+                     && !decode.branch_op && !decode.end_op;
+    decode.branch_always = (instruction.a == IF_ALWAYS);
+    decode.branch_count = (instruction.a == IF_COUNT_FAILED);
+    decode.branch_negative = (instruction.a == IF_NEGATIVE);
+    decode.solved_only = (instruction.predicate == IF_SOLVED);
+    decode.roll_only = (instruction.predicate == IF_ROLL);
+    decode.b_constant = decode.mac_op
+                        && ((instruction.b == ONE) || (instruction.b == C1024)
+                            || (instruction.b == CM1024) || (instruction.b == C2P18)
+                            || (instruction.b == C256)
+                            || (instruction.b == KA) || (instruction.b == KB));
+    decode.accumulate_used = (instruction.c != ZERO);
+    if (decode.mac_op || decode.divide_op) begin
+      decode.hazard[instruction.a] = 1'b1;
+      decode.hazard[instruction.b] = 1'b1;
+      decode.hazard[instruction.c] = 1'b1;
+    end
+    if (decode.mac_op || decode.divide_op || decode.mean_op) begin
+      decode.hazard[instruction.destination] = 1'b1;
+    end
+    if (decode.branch_op) begin
+      decode.hazard[COND] = 1'b1;
+    end
+    decode.hazard = decode.hazard & WRITABLE;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Operand fields, kept apart from the decoded operation
+  typedef struct packed {
+    logic [5:0] destination;
+    logic [5:0] a;
+    logic [5:0] b;
+    logic [5:0] c;
+    logic       subtract;
+    logic       narrow;
+  } operands_t;
+
   // Instruction register
-  instruction_t instruction;
+  operands_t    instruction;
+  decoded_t     decoded;
   logic [6:0]   program_counter;
   logic [63:0]  pending;
   logic         condition_negative;
+  logic         update_request;
+  logic         measurement_request;
+  logic         executing;
 
-  // Check the operands against the scoreboard
-  logic operands_ready;
+  // Check the instruction against the scoreboard
+  logic hazard_free;
   logic ready;
   logic skip;
   logic advance;
   logic branch_taken;
   logic [6:0] branch_target;
   logic [6:0] fetch_address;
+  logic fetch_load;
+  instruction_t fetched;
+  operands_t    fetched_operands;
 
-  assign operands_ready = !pending[instruction.a] && !pending[instruction.b]
-                          && !pending[instruction.c] && !pending[instruction.destination];
-  assign skip = ((instruction.predicate == IF_SOLVED) && !axes_updated[0])
-              || ((instruction.predicate == IF_ROLL) && !axes_updated[2]);
+  assign hazard_free = ((pending & decoded.hazard) == '0);
+  assign skip = (decoded.solved_only && !axes_updated[0]) || (decoded.roll_only && !axes_updated[2]);
   assign branch_target = {instruction.b[0], instruction.c};
+  assign branch_taken = decoded.branch_op
+                        && (decoded.branch_always || (decoded.branch_count && count_failed)
+                            || (decoded.branch_negative && condition_negative));
 
   // Take the first operand into the hold register, then issue with the second. A constant
   // or a scale as second operand of a multiply-accumulate comes without the read port, so
   // the operation issues with its first read. The multiply-accumulate's read of its
   // accumulate value has the read port first.
   logic second_operand;
-  logic port_free;
   logic fetch_ready;
-  logic b_constant;
 
-  assign b_constant = (instruction.op == OP_MAC)
-                      && ((instruction.b == ONE) || (instruction.b == C1024)
-                          || (instruction.b == CM1024) || (instruction.b == C2P18)
-                          || (instruction.b == C256)
-                          || (instruction.b == KA) || (instruction.b == KB));
-  assign port_free = !accumulate_read;
-  assign fetch_ready = operands_ready && port_free && ((instruction.op == OP_MAC) || !divider_busy);
-  assign operand_capture = running && !skip && !second_operand && fetch_ready && !b_constant
-                           && ((instruction.op == OP_MAC) || (instruction.op == OP_DIVIDE));
+  assign fetch_ready = hazard_free && !accumulate_read && (decoded.mac_op || !divider_busy);
+  assign operand_capture = executing && !skip && !second_operand && fetch_ready && !decoded.b_constant
+                           && (decoded.mac_op || decoded.divide_op);
   assign read_select = accumulate_read ? accumulate_select
                      : (second_operand ? instruction.b : instruction.a);
   assign operand_held = second_operand;
-  assign constant_operand = b_constant;
+  assign constant_operand = decoded.b_constant;
   assign constant_select = instruction.b;
-  assign accumulate_used = (instruction.c != ZERO);
+  assign accumulate_used = decoded.accumulate_used;
 
+  assign ready = (decoded.mac_op && (second_operand || decoded.b_constant) && fetch_ready)
+               || (decoded.divide_op && second_operand && fetch_ready)
+               || (decoded.mean_op && hazard_free && !divider_busy)
+               || (decoded.branch_op && hazard_free)
+               || (decoded.end_op && (pending == '0) && !mac_busy && !divider_busy)
+               || decoded.free_op;
+
+  assign advance = executing && (skip || ready);
+  assign mac_issue = executing && !skip && ready && decoded.mac_op;
+  assign divide_issue = executing && !skip && ready && decoded.divide_op;
+  assign mean_issue = executing && !skip && ready && decoded.mean_op;
+
+  // Fetch the next instruction ahead of the issue decision, which only selects the load.
+  // A start waits one cycle in a request register, so that the rail enables and the frame
+  // events behind it do not reach the program ROM.
   always_comb begin
-    ready = 1'b1;
-    branch_taken = 1'b0;
-    case (instruction.op)
-      OP_MAC: ready = (second_operand || b_constant) && fetch_ready;
-      OP_DIVIDE: ready = second_operand && fetch_ready;
-      OP_MEAN: ready = !pending[instruction.destination] && !divider_busy;
-      OP_BRANCH: begin
-        ready = !pending[COND];
-        case (instruction.a)
-          IF_ALWAYS: branch_taken = 1'b1;
-          IF_COUNT_FAILED: branch_taken = count_failed;
-          IF_NEGATIVE: branch_taken = condition_negative;
-          default: branch_taken = 1'b0;
-        endcase
-      end
-      OP_END: ready = (pending == '0) && !mac_busy && !divider_busy;
-      default: ready = 1'b1;
-    endcase
-  end
-
-  assign advance = running && (skip || ready);
-  assign mac_issue = running && !skip && ready && (instruction.op == OP_MAC);
-  assign divide_issue = running && !skip && ready && (instruction.op == OP_DIVIDE);
-  assign mean_issue = running && !skip && ready && (instruction.op == OP_MEAN);
-
-  always_comb begin
-    if (start_update) begin
+    if (update_request) begin
       fetch_address = L_UPDATE;
-    end else if (start_measurement) begin
+    end else if (measurement_request) begin
       fetch_address = L_MEASUREMENT;
-    end else if (advance && !skip && branch_taken) begin
+    end else if (!skip && branch_taken) begin
       fetch_address = branch_target;
-    end else if (advance) begin
-      fetch_address = program_counter + 7'd1;
     end else begin
-      fetch_address = program_counter;
+      fetch_address = program_counter + 7'd1;
     end
   end
+
+  assign fetch_load = update_request || measurement_request || advance;
+  assign fetched = rom(fetch_address);
+  assign fetched_operands = '{destination: fetched.destination, a: fetched.a, b: fetched.b,
+                              c: fetched.c, subtract: fetched.subtract, narrow: fetched.narrow};
 
   // Sequence the program
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       instruction <= '0;
+      decoded <= '0;
       program_counter <= '0;
       second_operand <= 1'b0;
-      running <= 1'b0;
+      update_request <= 1'b0;
+      measurement_request <= 1'b0;
+      executing <= 1'b0;
       measuring <= 1'b0;
       axes_updated <= '0;
       update_end <= 1'b0;
       measurement_end <= 1'b0;
     end else begin
-      instruction <= rom(fetch_address);
-      program_counter <= fetch_address;
-      if (start_update || start_measurement || advance) begin
+      if (fetch_load) begin
+        instruction <= fetched_operands;
+        decoded <= decode(fetched);
+        program_counter <= fetch_address;
+      end
+      if (fetch_load) begin
         second_operand <= 1'b0;
       end else if (operand_capture) begin
         second_operand <= 1'b1;
       end
+      update_request <= start_update;
+      measurement_request <= start_measurement;
       update_end <= 1'b0;
       measurement_end <= 1'b0;
       if (start_update) begin
-        running <= 1'b1;
         measuring <= 1'b0;
         axes_updated <= '0;
       end else if (start_measurement) begin
-        running <= 1'b1;
         measuring <= 1'b1;
-      end else if (advance && (instruction.op == OP_END)) begin
-        running <= 1'b0;
+      end
+      if (update_request || measurement_request) begin
+        executing <= 1'b1;
+      end else if (advance && decoded.end_op) begin
+        executing <= 1'b0;
         update_end <= !measuring;
         measurement_end <= measuring;
       end
-      if (advance && !skip && (instruction.op == OP_FLAG)) begin
+      if (advance && !skip && decoded.flag_op) begin
         axes_updated <= axes_updated | instruction.a[2:0];
       end
     end
   end
+
+  assign running = executing || update_request || measurement_request;
 
   // Scoreboard of pending writes
   logic [63:0] pending_next;
