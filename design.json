@@ -50,7 +50,9 @@
       "+test=fabric_reset",
       "+test=hidden_stripe",
       "+test=profile_load",
-      "+test=skew"
+      "+test=skew",
+      "+test=absent_rail",
+      "+test=host_backlog +test_mode=1"
     ]
   },
   "spec": "doc/specification.rst",

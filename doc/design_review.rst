@@ -7,7 +7,7 @@ cases through it and reported the faults that they could show. A second
 review of the plan followed with six more cases. Every fault below was
 fixed in the specification before the RTL was written, and each row names
 the bench run or flow run that covers it. The bench runs are described in
-the testbench guide (RPE testbench, section Runs).
+the reference model's guide (Reference model, section Runs).
 
 First review
 ------------

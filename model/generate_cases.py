@@ -13,7 +13,7 @@ from rpe_model.arith import q8, q16  # noqa: E402
 from rpe_model.engine import CORNERS, PeakCache, RaceError, expected, simulate  # noqa: E402
 from rpe_model.pixels import FrameDescriptor, Spot  # noqa: E402
 from rpe_model.scenario import (FLAG_IDLE, FLAG_NO_LAST, FLAG_SHORT_ROW,  # noqa: E402
-                                CameraFrame, Scenario)
+                                FLAG_UNSEARCHED_ROW, CameraFrame, Scenario)
 from rpe_model.track import (PITCH_SHIFT, PROFILE_ORIGIN_MM, Camera, Pose,  # noqa: E402
                              design_points, gauge_point, reflections, stripe)
 
@@ -336,8 +336,91 @@ def hidden_stripe():
     return run
 
 
+def absent_rail():
+    run = Run("absent_rail", "Each rail in turn misses an update: camera A runs late, then "
+                             "camera B runs late while the update fails, and a frame of "
+                             "rail A is voided by a row of 16 beats.")
+    run.covers = ["R4 camera A 300 cycles late: rail A absent with a frame in progress, rail B "
+                  "alone in the update",
+                  "R4 camera B 200 cycles late while the update fails: its first-row windows "
+                  "are written at its frame end, before the miss count opens the windows",
+                  "threshold change at a frame start with the stripe in the first beat of "
+                  "row 0",
+                  "row of 16 beats: no point word, frame void, rail A absent from the update"]
+    run.setup(pose=pose_settings(open_count=1))
+    pose = Pose(0.2, 0.35, 0.12)
+
+    # rail A late and absent, rail B without a stripe in row 0
+    late = 300
+    run.pair(FIRST_TUSER + late, pose, 0, 7000, skew=-late)
+    run.scenario.descriptors[-1].stripe[0] = Spot()
+
+    # raise the threshold of rail B for a frame with its row-0 stripe in the first beat
+    first_end = FIRST_TUSER + late + FRAME_CYCLES - 1
+    run.packet(first_end + 300, config.rail_packet(1, rail_settings(1, threshold=40)),
+               "rail B threshold change")
+
+    # rail B late and absent, rail A hides its stripe so that the update fails
+    second = first_end + BLANKING + 1
+    pose = pose.moved(0.02, 0.05)
+    hidden = run.descriptor(0, pose, 7010, wear=WEAR[0], hidden=lambda row: not 150 <= row < 170)
+    run.scenario.descriptors[hidden].stripe[40] = Spot(64 * 60, 150, 3)
+    run.frame(second, 0, hidden, note="rail A frame 1, stripe hidden")
+    late_b = run.descriptor(1, pose, 7011, wear=WEAR[1])
+    run.scenario.descriptors[late_b].stripe[0] = Spot(64 * 3, 150, 3)
+    run.scenario.descriptors[late_b].reflection[0] = Spot(64 * 6, 60, 2)
+    run.frame(second + 200, 1, late_b, note="rail B frame 1, late")
+
+    # void rail A by a row of 16 beats, with a brighter spot in row 1 of rail B
+    third = second + PERIOD
+    run.pair(third, pose.moved(0.02, 0.05), 2, 7020, skew=200,
+             flags=(FLAG_UNSEARCHED_ROW | (40 << 8), 0))
+    run.scenario.descriptors[-2].stripe[40] = Spot(64 * 60, 150, 3)
+    run.scenario.descriptors[-1].reflection[1] = Spot(64 * 100, 230, 3)
+    run.scenario.end = third + 200 + FRAME_CYCLES + TAIL
+    return run
+
+
+def host_backlog():
+    run = Run("host_backlog", "A profile load held by a second pass fills the host FIFO while "
+                              "the host keeps sending, and a frame record waits under "
+                              "backpressure. Run with test_mode set.")
+    run.covers = ["host FIFO full for thousands of cycles with host_tready low, no word lost "
+                  "or repeated (packets behind the held load)",
+                  "frame record waiting in its place while meas_tready is low",
+                  "functional operation with test_mode set and scan_en clear"]
+    run.masked_dropped = True
+    run.setup()
+    pose = Pose(0.2, 0.35, 0.12)
+    run.pair(FIRST_TUSER, pose, 0, 8000)
+    ends = run.scenario.frames[-1].row_ends()
+
+    # hold meas_tready low over the frame record of update 0
+    start = run.quiet_cycle(ends[300])
+    run.scenario.stops.append((start, ends[-1] + 9000 - start))
+
+    # disable rail A during its second pass, then queue packets behind a short load
+    disable = 37380
+    run.packet(disable, config.rail_packet(0, rail_settings(0, enable=0, trace=0)),
+               "rail A disable during its second pass")
+    load = config.profile_packet(0, DESIGN[:2])
+    load[0] = (config.header(0x40, 512), False)
+    run.packet(disable, load, "rail A profile load cut short after two points")
+    for number in range(6):
+        sample = config.InertialSample((q16(0.001 * number), 0, 0), q16(2.0 + number))
+        run.packet(disable, config.sample_packet(sample), f"inertial sample {number}")
+    run.packet(disable, config.sample_packet(SAMPLE), "inertial sample")
+    run.packet(disable, config.rail_packet(0, rail_settings(0)), "rail A re-enable")
+
+    second = FIRST_TUSER + PERIOD + 10000
+    run.pair(second, pose.moved(0.02, 0.05), 1, 8010)
+    run.scenario.end = second + FRAME_CYCLES + TAIL
+    return run
+
+
 RUNS = {"workload": workload, "core_reset": core_reset, "fabric_reset": fabric_reset,
-        "profile_load": profile_load, "skew": skew, "hidden_stripe": hidden_stripe}
+        "profile_load": profile_load, "skew": skew, "hidden_stripe": hidden_stripe,
+        "absent_rail": absent_rail, "host_backlog": host_backlog}
 
 
 # case files

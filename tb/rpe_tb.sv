@@ -44,6 +44,7 @@ module rpe_tb;
   logic        meas_tready = 1'b1;
   logic        scan_en = 1'b0;
   logic        test_mode = 1'b0;
+  int          test_mode_setting = 0;
   logic [7:0]  scan_in = 8'd0;
   logic [7:0]  scan_out;
 
@@ -318,9 +319,11 @@ module rpe_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.474;
     period_ps = longint'(period_ns * 1000.0);
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    if (!$value$plusargs("test_mode=%d", test_mode_setting)) test_mode_setting = 0;
+    test_mode = (test_mode_setting != 0);
     workload = (test_name == "workload");
     dir = case_dir();
-    $display("bench: run %s, clk_core period %0d ps, clk_fabric period %0d ps", test_name, period_ps, 2 * FABRIC_HALF_PS);
+    $display("bench: run %s, clk_core period %0d ps, clk_fabric period %0d ps, test_mode %0d", test_name, period_ps, 2 * FABRIC_HALF_PS, test_mode);
 
     if (test_name == "") fail(ERR_SETUP, "no +test=NAME plusarg");
     else if (period_ps < 2000) fail(ERR_SETUP, $sformatf("clk_core period of %0d ps is too short", period_ps));

@@ -120,8 +120,8 @@ module rpe_tb_camera (
       tlast <= junk[3];
       tuser <= junk[7];
     end else if (active) begin
-      short_row = flags[0] && row == special_row;
-      row_end = (beat == 63) || (short_row && beat == 31);
+      short_row = (flags[0] || flags[3]) && row == special_row;
+      row_end = (beat == 63) || (short_row && beat == (flags[3] ? 15 : 31));
       tvalid <= 1'b1;
       tdata <= render(descriptor, row, beat);
       tuser <= (row == 0 && beat == 0);

@@ -33,6 +33,9 @@ module rpe_tb_monitor (
 
   // Slack from a window write to its pose record on an idle port
   localparam int POSE_RECORD_SLACK = 256;
+  // The formatter's FIFO and places hold 17 beats, so they empty well within this many
+  // cycles of meas_tready rising, and no record is dropped while meas_tready stays high
+  localparam int DRAIN_CYCLES = 64;
 
   // Bit 64 marks a line that the file did not fill
   logic [64:0] expect_frame [0:1+8*FRAME_MAX-1];
@@ -77,6 +80,7 @@ module rpe_tb_monitor (
   longint last_tuser [2];
   longint dropped_all = 0;
   longint dropped_post = 0;
+  longint ready_low_last = -1;
   int cut_records = 0;
 
   // Report an error of one class
@@ -514,6 +518,11 @@ module rpe_tb_monitor (
     core_low_fabric_edges = rst_core_n ? 0 : core_low_fabric_edges + 1;
   end
 
+  // Note the last cycle of backpressure
+  always @(posedge clk_core) begin
+    if (cycle >= 0 && meas_tready !== 1'b1) ready_low_last = cycle;
+  end
+
   // Account for records that backpressure dropped
   task automatic check_drops();
     longint missing;
@@ -523,6 +532,7 @@ module rpe_tb_monitor (
     int last_frame;
     int previous_frame;
     longint limit;
+    bit settled;
 
     missing = 0;
     for (int kind = 0; kind < 4; kind++)
@@ -539,6 +549,8 @@ module rpe_tb_monitor (
         previous_frame = last_frame;
         last_frame = j;
       end
+    // Without a core reset in the run, every record dropped before the last frame record counts
+    if (last_reset_cycle < 0) first_post = -1;
     missing_counted = 0;
     for (int j = first_post + 1; j < last_frame; j++)
       if (seen[KIND_FRAME][j] < 0) missing_counted++;
@@ -554,13 +566,23 @@ module rpe_tb_monitor (
             if (first_post < 0) first_post = j;
             anchor = j;
           end
+        if (last_reset_cycle < 0) first_post = -1;
         for (int j = first_post + 1; j < anchor; j++)
           if (seen[kind][j] < 0) missing_counted++;
       end
     end
 
+    // A frame record that arrives after the formatter has drained counts every drop before it
+    settled = 1'b0;
+    for (int j = 0; j < expected[KIND_FRAME]; j++)
+      if (seen[KIND_FRAME][j] > ready_low_last + DRAIN_CYCLES) settled = 1'b1;
+    settled = settled && (last_reset_cycle < 0);
+
     $display("monitor: %0d records missing, %0d of them before the last frame record; frame records report %0d dropped, %0d since the last core reset",
              missing, missing_counted, dropped_all, dropped_post);
+    if (settled && dropped_all != missing)
+      fail(ERR_DROPS, $sformatf("a frame record arrived more than %0d cycles after meas_tready was last low, so the frame records must report all %0d missing records, not %0d",
+                                DRAIN_CYCLES, missing, dropped_all));
     if (dropped_all > missing)
       fail(ERR_DROPS, $sformatf("frame records report %0d dropped records, but only %0d expected records are missing", dropped_all, missing));
     if (missing_counted > dropped_post)

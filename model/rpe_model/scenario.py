@@ -5,6 +5,7 @@ from dataclasses import dataclass, field
 FLAG_SHORT_ROW = 1
 FLAG_NO_LAST = 2
 FLAG_IDLE = 4
+FLAG_UNSEARCHED_ROW = 8
 
 EVENT_FRAME = 1
 EVENT_PACKET = 2
@@ -27,6 +28,8 @@ class CameraFrame:
         return (self.flags >> 8) & 511
 
     def row_beats(self, row):
+        if self.flags & FLAG_UNSEARCHED_ROW and row == self.special_row():
+            return 16
         if self.flags & FLAG_SHORT_ROW and row == self.special_row():
             return 32
         return 64
