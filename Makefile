@@ -8,7 +8,7 @@ include model/model.mk
 
 SIGNOFF_CONFIG = signoff/rpe.toml
 
-.PHONY: ci bench xcheck signoff-function signoff-early signoff
+.PHONY: ci bench xcheck signoff-function picture
 
 # Run the testbench outside sign-off
 bench:
@@ -18,14 +18,21 @@ bench:
 xcheck:
 	tests/run_bench.sh xcheck
 
-# Run lock, design, bench and mutants
+# Run lock, design, bench, coverage and mutants
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
-
-# Hold the placed design's constraints to the limits
-signoff-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
 
 # Run every check of continuous integration
-ci: test-model xcheck signoff-function test-floorplan-check check-floorplan signoff-early
+ci: test-model xcheck signoff-function test-floorplan-check check-floorplan early
 	@echo "ci: every step passed"
+
+# Draw the placed layout into runs/placed.png
+SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+picture: place
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_placed_def.tcl RUN_LOG_NAME_STEM=3_7_write_def
+	klayout -zz -r scripts/layout_png.py -rd def_file=$(FLOW_RESULTS)/3_place.def \
+	  -rd png=runs/placed.png -rd lefs="$(PICTURE_LEFS)"

@@ -522,6 +522,49 @@ Latency budget
 
 Both bounds come from the sensor, so pipelining cannot absorb them.
 
+Floorplan
+---------
+
+The block is a rectangle of about 1.7 to 1, long east-west, sized for 47%
+starting utilization: the area of the scan-replaced standard cells and the
+six SRAMs over the core area less the keep-out. The flow derives the outline
+from the synthesized netlist and freezes it at RTL freeze. At the trial
+netlist (run trial-3 in the run records) the cells take 1,011,114 um2 and
+the SRAMs 505,241 um2, which gives a core of 2355.36 x 1387.26 um and a die
+of 2375.52 x 1409.94 um at 46.9%. The plan's 33,000 cells would have given
+about 2.2 x 1.3 mm. The core can never be narrower than 2,017.92 um, the
+width of the north SRAM row with its channels and the keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - North edge, west half
+     - `u_mem_a.u_point0`, `u_mem_a.u_point1`, R0, pins facing south,
+       flush with the core edge, 40 um apart
+   * - North edge, middle
+     - `u_mem_b.u_point0`, `u_mem_b.u_point1`, R0, the pair ending 40 um
+       west of the keep-out
+   * - South-west and south-east corners
+     - `u_mem_a.u_profile` and `u_mem_b.u_profile`, MX, pins facing north
+   * - West and east bands
+     - each rail's front end at its camera pins, then its network toward its
+       point buffers
+   * - Centre
+     - `u_resid` between the rail pairs, `u_pose` and `u_window` in the
+       middle, the host path and `u_meas` at the south pins
+   * - North-east corner
+     - 200 x 200 um keep-out: no cells, no SRAMs and no routing below
+       TopMetal1
+
+Camera A's pins are centred on the west edge and camera B's on the part of
+the east edge below the keep-out. Every other pin is on the south edge
+between the two design-profile SRAMs, with `clk_core` in the middle. Signals
+route on Metal1 to Metal5. The supply pins are TopMetal1 straps running
+north-south, and Metal5 straps cross every SRAM to reach its Metal4 supply
+pins. The flow guide (Implementation flow) gives every size and margin.
+
 Clocks, resets and modes
 ------------------------
 

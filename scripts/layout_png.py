@@ -1,0 +1,27 @@
+"""Layout picture of a placed or routed design."""
+
+# Run as: klayout -zz -r scripts/layout_png.py -rd def=DEF -rd png=PNG -rd lefs="A.lef B.lef"
+import pya
+
+width = 900
+height = 540
+
+# Read the DEF with its LEFs
+options = pya.LoadLayoutOptions()
+config = options.lefdef_config
+config.lef_files = lefs.split()
+config.read_lef_with_def = False
+config.produce_cell_outlines = True
+config.macro_resolution_mode = 1
+layout_view = pya.LayoutView()
+layout_view.set_config("background-color", "#ffffff")
+layout_view.set_config("grid-visible", "false")
+layout_view.set_config("text-visible", "false")
+index = layout_view.load_layout(def_file, options, True)
+layout_view.max_hier()
+
+# Show cell outlines and macros, not the wires
+print("layout_png: drawing", def_file)
+layout_view.zoom_fit()
+layout_view.save_image(png, width, height)
+print("layout_png: wrote", png)
