@@ -11,6 +11,7 @@
     "rtl/rpe_candidate_net.sv",
     "rtl/rpe_rail_memory.sv",
     "rtl/rpe_residual.sv",
+    "rtl/rpe_pose_pkg.sv",
     "rtl/rpe_pose_mac.sv",
     "rtl/rpe_pose_divider.sv",
     "rtl/rpe_pose_program.sv",

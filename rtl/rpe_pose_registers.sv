@@ -1,5 +1,7 @@
 // Pose register file
-module rpe_pose_registers (
+module rpe_pose_registers
+  import rpe_pose_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -44,67 +46,6 @@ module rpe_pose_registers (
   output logic [31:0] gauge,
   output logic [31:0] cant
 );
-
-  // Register numbers, shared with the program ROM
-  /* verilator lint_off UNUSEDPARAM */
-  localparam logic [5:0] X0 = 6'd0;
-  localparam logic [5:0] X1 = 6'd1;
-  localparam logic [5:0] X2 = 6'd2;
-  localparam logic [5:0] V0 = 6'd3;
-  localparam logic [5:0] V1 = 6'd4;
-  localparam logic [5:0] V2 = 6'd5;
-  localparam logic [5:0] P00_0 = 6'd6;
-  localparam logic [5:0] P00_1 = 6'd7;
-  localparam logic [5:0] P00_2 = 6'd8;
-  localparam logic [5:0] P01_0 = 6'd9;
-  localparam logic [5:0] P01_1 = 6'd10;
-  localparam logic [5:0] P01_2 = 6'd11;
-  localparam logic [5:0] P11_0 = 6'd12;
-  localparam logic [5:0] P11_1 = 6'd13;
-  localparam logic [5:0] P11_2 = 6'd14;
-  localparam logic [5:0] RM = 6'd16;
-  localparam logic [5:0] QX = 6'd17;
-  localparam logic [5:0] QV = 6'd18;
-  localparam logic [5:0] MP = 6'd19;
-  localparam logic [5:0] GB = 6'd20;
-  localparam logic [5:0] U0 = 6'd21;
-  localparam logic [5:0] U1 = 6'd22;
-  localparam logic [5:0] U2 = 6'd23;
-  localparam logic [5:0] VR = 6'd24;
-  localparam logic [5:0] KA = 6'd25;
-  localparam logic [5:0] KB = 6'd26;
-  localparam logic [5:0] YDA = 6'd27;
-  localparam logic [5:0] YDB = 6'd28;
-  localparam logic [5:0] ZERO = 6'd29;
-  localparam logic [5:0] ONE = 6'd30;
-  localparam logic [5:0] C1024 = 6'd31;
-  localparam logic [5:0] CM1024 = 6'd32;
-  localparam logic [5:0] C2P18 = 6'd33;
-  localparam logic [5:0] C256 = 6'd34;
-  localparam logic [5:0] T0 = 6'd35;
-  localparam logic [5:0] T1 = 6'd36;
-  localparam logic [5:0] T2 = 6'd37;
-  localparam logic [5:0] T3 = 6'd38;
-  localparam logic [5:0] T4 = 6'd39;
-  localparam logic [5:0] T5 = 6'd40;
-  localparam logic [5:0] T6 = 6'd41;
-  localparam logic [5:0] T7 = 6'd42;
-  localparam logic [5:0] T8 = 6'd43;
-  localparam logic [5:0] T9 = 6'd44;
-  localparam logic [5:0] T10 = 6'd45;
-  localparam logic [5:0] T11 = 6'd46;
-  localparam logic [5:0] T12 = 6'd47;
-  localparam logic [5:0] OYEA = 6'd48;
-  localparam logic [5:0] OYEB = 6'd49;
-  localparam logic [5:0] OZEA = 6'd50;
-  localparam logic [5:0] OZEB = 6'd51;
-  localparam logic [5:0] OYPA = 6'd52;
-  localparam logic [5:0] OYPB = 6'd53;
-  localparam logic [5:0] OZPA = 6'd54;
-  localparam logic [5:0] OZPB = 6'd55;
-  localparam logic [5:0] SHA = 6'd56;
-  localparam logic [5:0] SHB = 6'd57;
-  /* verilator lint_on UNUSEDPARAM */
 
   // State registers
   logic [31:0] state [15];
