@@ -24,6 +24,11 @@ they are out of date.
      - ``2_floorplan.odb``: outline, keep-out, SRAMs, pins, rows and power grid
    * - ``make place``
      - ``3_place.odb``: global placement, resizing and detailed placement, with the checks
+   * - ``make place-timing``
+     - ``3_6_place_timing.odb`` and ``reports/.../3_6_place_timing.rpt``: the trial repair
+       (``repair_design``, ``repair_timing``) and the placed timing at the slow corner
+   * - ``make picture``
+     - ``runs/placed.png`` from ``3_place.odb``
    * - ``make early``
      - ``signoff run signoff/rpe.toml --early`` on ``3_place.odb``
    * - ``make check-floorplan``
@@ -156,7 +161,7 @@ and the keep-out's part of the core. The south edge needs less (both design prof
 ``reports/.../outline.rpt`` and the numbers that the floorplan check reads to
 ``results/.../outline.json``.
 
-At the first synthesis of the RTL the outline comes out as follows.
+At the trial netlist (run trial-3 of runs/README.rst) the outline comes out as follows.
 
 .. list-table::
    :header-rows: 1
@@ -164,22 +169,23 @@ At the first synthesis of the RTL the outline comes out as follows.
    * - Quantity
      - Value
    * - Standard cells after scan replacement
-     - 57,580 cells (10,076 scan flip-flops), 1,067,874 um²
+     - 50,593 cells (10,085 scan flip-flops), 1,011,114 um²
    * - Six SRAMs
      - 505,241 um²
    * - Core area needed at 47%
-     - 1,573,115 / 0.47 + 35,830 = 3,382,883 um²
+     - 1,516,355 / 0.47 + 35,830 = 3,262,117 um²
    * - Core
-     - 2398.56 x 1413.72 um (4,997 sites by 374 rows), aspect 1.70
+     - 2355.36 x 1387.26 um (4,907 sites by 367 rows), aspect 1.70
    * - Die
-     - 2418.72 x 1436.40 um, aspect 1.68
+     - 2375.52 x 1409.94 um, aspect 1.68
    * - Keep-out inside the core
      - 189.92 x 188.66 um = 35,830 um²
    * - Utilization
-     - 46.89%
+     - 46.92%
 
-The plan's estimate of 33,000 cells gave about 2.2 mm by 1.3 mm. The RTL synthesizes to 57,580
-cells, so the die is larger by the same ratio of areas.
+The plan's estimate of 33,000 cells gave about 2.2 mm by 1.3 mm. The RTL synthesizes to about
+50,800 logic cells, so the die is larger by the ratio of the areas. The outline is not frozen
+yet: it is frozen with the RTL, by giving ``DIE_WIDTH`` and ``DIE_HEIGHT``.
 
 Floorplan
 ---------
