@@ -23,7 +23,7 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
 
 # Run every check of continuous integration
-ci: test-model xcheck signoff-function test-floorplan-check check-floorplan early
+ci: test-model xcheck signoff-function test-floorplan-check check-floorplan scan-check early
 	@echo "ci: every step passed"
 
 # Draw the placed layout into runs/placed.png

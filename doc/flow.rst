@@ -35,6 +35,10 @@ they are out of date.
      - ``scripts/check_floorplan.py`` on ``3_place.odb`` and the outline record
    * - ``make test-floorplan-check``
      - the same check on a deliberately wrong floorplan, which it must reject
+   * - ``make scan-check``
+     - ``scripts/scan_shift.py``: shifts a pattern through every scan chain of ``3_place.odb``
+   * - ``make test-scan-check``
+     - the same check with one chain connection opened, which it must reject
 
 ``NUM_CORES`` sets the thread count (default 4) and ``FLOW_VARIANT`` the result folder (default
 ``base``). To freeze the outline, give its die size in microns, for example
@@ -77,16 +81,15 @@ Stages
      - Builds the grid and checks both supply nets.
    * - Placement
      - ``scan_chains.tcl``, ``check_global_place.tcl``, ``check_detail_place.tcl``
-     - Plans the scan chains, then checks constraints, SRAMs, supplies and legality after global
-       and after detailed placement.
+     - Stitches the scan chains after global placement, then checks constraints, SRAMs,
+       supplies and legality after global and after detailed placement.
 
 A stage stops with an error, and ``make`` with it, on any of these faults: a constraint pattern
 that matches nothing (the SDC raises it), an unconstrained endpoint, an input with neither an
 input delay nor a ``set_max_delay``, an SRAM that is not fixed, leaves the core, lies off the
 manufacturing grid, overlaps another or enters the keep-out, a supply pin on no net, a supply
-net that ``check_power_grid`` finds broken, and a placement violation. The scan inputs of the
-flip-flops (SCD, SCE) stay unconnected until the chains are stitched, and the checks count them
-apart.
+net that ``check_power_grid`` finds broken, a placement violation, and a scan input (SCD, SCE)
+without a driver.
 
 Constraints
 -----------
@@ -304,6 +307,50 @@ Metal5 straps lie over the SRAMs only, because pdngen counts a follow-pin under 
 Metal5 strap as a channel that it cannot repair, and they stop short of the keep-out. TopMetal1
 crosses the keep-out. TopMetal2 is left to the top level.
 
+Scan chains
+-----------
+
+Every flip-flop is a scan flip-flop on one of eight chains, which ``scan_chains.tcl`` stitches
+in the database right after global placement. Each chain runs from ``scan_in[i]`` to
+``scan_out[i]`` and stays on one clock, traced from the flip-flop's clock pin through the clock
+gates to the port. Every flip-flop's SCE is on ``scan_en``, which the resizer then buffers. The
+clock gates already take ``scan_en`` on their own SCE in the RTL. The RTL ties ``scan_out`` low,
+and the stitching removes those tie cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops per chain
+   * - 0 to 6
+     - ``clk_core``
+     - 1,357
+   * - 7
+     - ``clk_fabric``
+     - 586
+
+The flip-flops of a clock are cut into as many columns of equal count as the clock has chains,
+west to east. A chain goes north through the west half of its column and back south through
+the east half, in bands 26.46 um (seven rows) high that it crosses in alternating directions,
+so it starts and ends near its pins on the south edge. The chains are about 23 to 28 mm long
+on ``clk_core`` and 11 mm on ``clk_fabric``, 17 to 20 um from one flip-flop to the next. A
+chain must not end on a synchronizer's first stage (``meta_q`` in ``rpe_sync``), because that
+stage would then drive ``scan_out`` directly, which sign-off's crossing check does not allow
+(inside a chain, the scan input is cut by ``scan_en`` held at 0). When one does, the
+nearest flip-flop before it is moved to the chain's end. The stitching writes the chain lengths
+to ``results/.../scan_chains.json`` and the order to ``reports/.../scan_chains.rpt``.
+
+``make scan-check`` writes the placed netlist from ``3_place.odb`` and simulates it in Icarus
+with cell models that Yosys builds from the kit's typical Liberty. The clock gate has no
+function in Liberty, so the script models it. The SRAMs are left as empty modules. With
+``scan_en``, ``test_mode`` and both resets held at 1, each chain shifts a random pattern of its
+length plus 64 bits on its own clock (both at 40 ns, out of phase), and the pattern must come
+out at ``scan_out`` after exactly the chain's length. Any wrong or unknown bit, a chain missing
+from the record or a tool error fails the check. ``make test-scan-check`` opens the scan input
+of the middle flip-flop of chain 3 in a copy of the netlist (``--break-chain 3``), and the check
+must then fail on chain 3 with unknown bits.
+
 Run times
 ---------
 
@@ -339,4 +386,8 @@ placement in about 6 minutes and detailed placement in about 10.
      - 10 min 3 s
      -
 
-``make early`` adds about a minute, and ``make check-floorplan`` a few seconds.
+With the scan chains stitched, resizing takes about 9 minutes, because it buffers ``scan_en``
+(10,085 loads) and the flip-flop outputs that the chains push past the fanout limit of 8.
+Global placement then takes 2 min 26 s and detailed placement 3 min 14 s, about 15 minutes in
+all. ``make early`` adds about a minute, ``make check-floorplan`` a few seconds, and
+``make scan-check`` about 4 minutes.

@@ -78,12 +78,14 @@ export PDN_TCL = $(RPE_FLOW_DIR)/scripts/pdn.tcl
 export POST_PDN_TCL = $(RPE_FLOW_DIR)/scripts/check_grid.tcl
 
 # Placement
-# Global placement is not timing-driven, as the scan stitching after it needs on this kit.
+# Global placement is not timing-driven, as the scan stitching after it needs on this kit. The
+# pins are placed with the floorplan, so the flow skips placement without them, and the chains
+# are stitched after global placement instead, ahead of its checks and of the resizer, which
+# buffers scan_en.
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RPE_FLOW_DIR)/scripts/scan_chains.tcl
-export POST_GLOBAL_PLACE_TCL = $(RPE_FLOW_DIR)/scripts/check_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(RPE_FLOW_DIR)/scripts/scan_chains.tcl
 export POST_DETAIL_PLACE_TCL = $(RPE_FLOW_DIR)/scripts/check_detail_place.tcl
 
 # Clock tree

@@ -13,7 +13,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) TMPDIR=/tmp
 
-.PHONY: synth floorplan place place-timing early check-floorplan test-floorplan-check flow-times
+.PHONY: synth floorplan place cts place-timing early check-floorplan test-floorplan-check flow-times \
+  scan-check test-scan-check
 
 # Swap in scan flip-flops once after each synthesis, in a session of its own (scan.tcl)
 synth:
@@ -31,6 +32,9 @@ place: floorplan
 	$(ORFS) place
 
 # Hold the placed design's constraints to the limits
+cts: place
+	$(ORFS) cts
+
 place-timing: place
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/place_timing.tcl RUN_LOG_NAME_STEM=3_6_place_timing
 
@@ -41,6 +45,24 @@ early: place
 check-floorplan: place
 	openroad -python -no_splash -exit $(PROJECT_DIR)/scripts/check_floorplan.py \
 	  --odb $(FLOW_RESULTS)/3_place.odb --outline $(FLOW_RESULTS)/outline.json
+
+# Shift a pattern through every scan chain of the placed design
+SCAN_CHECK = python3 $(PROJECT_DIR)/scripts/scan_shift.py --odb $(FLOW_RESULTS)/3_place.odb \
+  --chains $(FLOW_RESULTS)/scan_chains.json
+
+scan-check: place
+	$(SCAN_CHECK) --work $(FLOW_WORK)/scan_shift/$(FLOW_VARIANT)
+
+# Show that the shift check rejects a chain with one open connection
+test-scan-check: place
+	mkdir -p $(FLOW_WORK)/scan_shift
+	$(SCAN_CHECK) --work $(FLOW_WORK)/scan_shift/$(FLOW_VARIANT)_broken --break-chain 3 \
+	  > $(FLOW_WORK)/scan_shift/test_scan_check.log 2>&1; \
+	status=$$?; cat $(FLOW_WORK)/scan_shift/test_scan_check.log; \
+	if [ $$status -ne 1 ]; then echo "test-scan-check: exit $$status, expected 1"; exit 1; fi
+	@grep -q "chain 3 on clk_core, .* FAIL" $(FLOW_WORK)/scan_shift/test_scan_check.log || \
+	  { echo "test-scan-check: the check let the open chain 3 pass"; exit 1; }
+	@echo "test-scan-check: the check rejected the open chain"
 
 # List each stage's run time and peak memory
 flow-times:

@@ -11,24 +11,13 @@ proc rpe_report_lines {file} {
 }
 
 # Check the constraints
-# Scan inputs (SCD, SCE) stay unconnected until the chains are stitched and are not counted. An
-# input port may lack an input delay only where a set_max_delay bounds its paths.
+# An input port may lack an input delay only where a set_max_delay bounds its paths.
 proc rpe_check_constraints {stage} {
     set faults 0
     set file $::env(REPORTS_DIR)/${stage}_check_setup.rpt
     check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops \
         -generated_clocks -no_output_delay > $file
-    set unconnected {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] eq "NULL" && [[$iterm getMTerm] getName] in {SCD SCE}} {
-                set name "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
-                dict set unconnected $name 1
-            }
-        }
-    }
     set kind ""
-    set floating 0
     foreach line [rpe_report_lines $file] {
         set text [string trim $line]
         if {[string match "Warning:*" $text]} {
@@ -38,17 +27,28 @@ proc rpe_check_constraints {stage} {
                 incr faults
             }
         } elseif {$text ne "" && [string match "*unconstrained endpoints*" $kind]} {
-            if {[dict exists $unconnected $text]} {
-                incr floating
-            } else {
-                puts "Check: unconstrained endpoint $text"
-                incr faults
-            }
+            puts "Check: unconstrained endpoint $text"
+            incr faults
         } elseif {$text ne ""} {
             puts "Check: $text"
         }
     }
-    puts "Check: $floating unconnected scan inputs left for chain stitching"
+
+    # Count scan inputs left without a driver
+    set unconnected 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" && [[$iterm getMTerm] getName] in {SCD SCE}} {
+                incr unconnected
+            }
+        }
+    }
+    if {$unconnected > 0} {
+        puts "Check: $unconnected scan inputs (SCD, SCE) have no driver"
+        incr faults
+    } else {
+        puts "Check: every scan input (SCD, SCE) has a driver"
+    }
 
     set file $::env(REPORTS_DIR)/${stage}_input_delay.rpt
     check_setup -verbose -no_input_delay > $file
