@@ -9,7 +9,9 @@ specification, and the function in the RPE specification.
 Views
 -----
 
-`make handoff` writes the hand-off views into `build/handoff/`:
+The block is handed over with the views below. They are not produced yet,
+because the block has reached trial placement only. Their make target
+(`make handoff`, into `build/handoff/`) comes with the routed design.
 
 .. list-table::
    :header-rows: 1
