@@ -8,7 +8,7 @@ include model/model.mk
 
 SIGNOFF_CONFIG = signoff/rpe.toml
 
-.PHONY: ci bench xcheck signoff-function picture
+.PHONY: ci bench xcheck signoff-function signoff picture
 
 # Run the testbench outside sign-off
 bench:
@@ -21,6 +21,11 @@ xcheck:
 # Run lock, design, bench, coverage and mutants
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
+
+# Build to GDS and run the whole sign-off and the project's own checks
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D variant=$(FLOW_VARIANT)
+	$(MAKE) xcheck check-floorplan scan-check FLOW_VARIANT=$(FLOW_VARIANT) SCAN_STAGE=6_final
 
 # Run every check of continuous integration
 ci: test-model xcheck signoff-function test-floorplan-check check-floorplan scan-check early

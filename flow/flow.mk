@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) TMPDIR=/tmp
 
-.PHONY: synth floorplan place cts place-timing early check-floorplan test-floorplan-check flow-times \
+.PHONY: synth floorplan place cts route final place-timing early check-floorplan test-floorplan-check flow-times \
   scan-check test-scan-check
 
 # Swap in scan flip-flops once after each synthesis, in a session of its own (scan.tcl)
@@ -35,6 +35,12 @@ place: floorplan
 cts: place
 	$(ORFS) cts
 
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
 place-timing: place
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/place_timing.tcl RUN_LOG_NAME_STEM=3_6_place_timing
 
@@ -47,7 +53,8 @@ check-floorplan: place
 	  --odb $(FLOW_RESULTS)/3_place.odb --outline $(FLOW_RESULTS)/outline.json
 
 # Shift a pattern through every scan chain of the placed design
-SCAN_CHECK = python3 $(PROJECT_DIR)/scripts/scan_shift.py --odb $(FLOW_RESULTS)/3_place.odb \
+SCAN_STAGE ?= 3_place
+SCAN_CHECK = python3 $(PROJECT_DIR)/scripts/scan_shift.py --odb $(FLOW_RESULTS)/$(SCAN_STAGE).odb \
   --chains $(FLOW_RESULTS)/scan_chains.json
 
 scan-check: place
