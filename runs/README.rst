@@ -5,10 +5,10 @@ Each run below was made from the commit named in its row, with
 `make place-timing FLOW_VARIANT=<run> NUM_CORES=4` unless its record says
 otherwise. Placed timing is at the slow corner (1.08 V, 125 C) with 5%
 derates, 0.25 ns setup uncertainty, ideal clocks and placement parasitics,
-before and after the trial repair of `flow/scripts/place_timing.tcl`. Hold,
-routing overflow after global routing and DRC need a clock tree and routing,
-which no run has reached yet. Overflow here is global placement's estimate
-(`GPL-0042`, share of overflowed tiles).
+before and after the trial repair of `flow/scripts/place_timing.tcl`. For
+the trial runs, overflow is global placement's estimate (`GPL-0042`, share
+of overflowed tiles), and hold and DRC need a clock tree and routing. The
+exploration run went on to routing (explore-route.rst).
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +50,16 @@ which no run has reached yet. Overflow here is global placement's estimate
      - not run
      - 1,011,114
 
+   * - explore-route
+     - 51ae23f
+     - detailed routing, stopped after its first optimization pass
+     - -0.06 at global route
+     - -0.18 at global route
+     - met at global route (0.01 ns least reported)
+     - 0 after global routing
+     - 9,373 router markers, not converged
+     - 1,011,114 at synthesis
+
 Cell area is that of the scan-replaced cells without synthesis buffers, as
 the outline derivation counts it. Trial-1's repair was made with a
 stand-alone OpenROAD script of the same steps, before `place_timing.tcl`
@@ -69,3 +79,6 @@ Records
      - the long paths of the first placement and their RTL fixes
    * - mutants.rst
      - the two runs added for the mutant survivors, and the survivors left
+   * - explore-route.rst
+     - what the clock tree and routing meet, and the layer adjustments to
+       change before the next routing run
