@@ -50,6 +50,15 @@ exploration run went on to routing (explore-route.rst).
      - not run
      - 1,011,114
 
+   * - scan
+     - 68634ae
+     - detailed placement with 8 scan chains stitched
+     - not timed
+     - not timed
+     - not run
+     - 5.50%
+     - not run
+     - 1,011,114
    * - explore-route
      - 51ae23f
      - detailed routing, stopped after its first optimization pass
