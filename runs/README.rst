@@ -61,12 +61,12 @@ exploration run went on to routing (explore-route.rst).
      - 1,011,114
    * - explore-route
      - 51ae23f
-     - detailed routing, stopped after its first optimization pass
+     - detailed routing clean after 5 passes, stopped in antenna repair
      - -0.06 at global route
      - -0.18 at global route
      - met at global route (0.01 ns least reported)
      - 0 after global routing
-     - 9,373 router markers, not converged
+     - 0 router markers before antenna repair; no DRC deck run
      - 1,011,114 at synthesis
 
 Cell area is that of the scan-replaced cells without synthesis buffers, as

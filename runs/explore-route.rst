@@ -6,8 +6,8 @@ of the first clean-checkout CI run (commit 51ae23f, before the scan chains
 were stitched) was taken on with the flow's own stages, `cts`, `grt` and
 `route` of the OpenROAD flow scripts with `flow/config.mk`, on 6 threads.
 The make targets `cts`, `route` and `final` now run the same stages. This
-run is no result of record: its netlist has no scan chains, and detailed
-routing was stopped before it converged.
+run is no result of record: its netlist has no scan chains, and it was
+stopped in its antenna repair rounds, before the finish stage.
 
 Clock tree
 ----------
@@ -53,19 +53,27 @@ Detailed routing
 .. code-block:: text
 
    [INFO DRT-0199]   Number of violations = 23474.     first pass
-   [INFO DRT-0199]   Number of violations = 9373.      first optimization pass
-   Total wire length on LAYER Metal2 = 1144650 um.
+   [INFO DRT-0199]   Number of violations = 9373.
+   [INFO DRT-0199]   Number of violations = 8484.
+   [INFO DRT-0199]   Number of violations = 150.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   [INFO GRT-0012] Found 19 antenna violations.
+   ...
+   [INFO GRT-0012] Found 1 antenna violations.
+   Total wire length on LAYER Metal2 = 1144650 um.           after the first pass
    Total wire length on LAYER Metal3 = 1594052 um.
    Total wire length on LAYER Metal4 = 141309 um.
    Total wire length on LAYER Metal5 = 242749 um.
 
-Most violations were Metal2 shorts (8,449) and spacing (5,764). Each pass
-took 13 to 17 minutes, so the run was stopped.
+The router reached zero markers after five passes, in about 75 minutes on
+6 threads. Antenna repair then found 19 violations, rerouted (752 markers,
+then 0), and found 1 more, and the run was stopped in that round. Most of
+the first pass's markers were Metal2 shorts (8,449) and spacing (5,764).
 
 Diagnosis: the flat global-route adjustment of 0.3 on Metal2 to Metal5
 leaves the lower layers cheapest, so 88% of the wire lies on Metal2 and
-Metal3 while Metal4 and Metal5 stay almost empty. The next run gives
-Metal2 and Metal3 higher adjustments than Metal4 and Metal5 (0.65, 0.5 and
-0.15 served on this kit), and spreads the cells over the empty west and
-east bands seen in the placement picture, before detailed routing is tried
-again.
+Metal3 while Metal4 and Metal5 stay almost empty, which makes the first
+passes slow. The next run gives Metal2 and Metal3 higher adjustments than
+Metal4 and Metal5 (0.65, 0.5 and 0.15 served on this kit), and spreads the
+cells over the empty west and east bands seen in the placement picture.
