@@ -40,8 +40,9 @@ they are out of date.
    * - ``make test-scan-check``
      - the same check with one chain connection opened, which it must reject
 
-``NUM_CORES`` sets the thread count (default 4) and ``FLOW_VARIANT`` the result folder (default
-``base``). To freeze the outline, give its die size in microns, for example
+``NUM_CORES`` sets the thread count (default 8) and ``FLOW_VARIANT`` the result folder (default
+``base``). Placement and routing give the same result again only at the same thread count, so keep
+the default for runs of record. To freeze the outline, give its die size in microns, for example
 ``make place DIE_WIDTH=2200.32 DIE_HEIGHT=1300.32``. The flow then keeps that outline and only
 reports the utilization that the netlist reaches in it.
 

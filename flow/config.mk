@@ -95,3 +95,8 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RPE_FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(RPE_FLOW_DIR)/scripts/route_layers.tcl
+# Fill without decap cells, as the plan asks.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -3,7 +3,7 @@
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 FLOW_VARIANT ?= base
 FLOW_WORK ?= $(PROJECT_DIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rpe/$(FLOW_VARIANT)
