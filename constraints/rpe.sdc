@@ -114,9 +114,12 @@ set_output_delay {*}$fabric -min 0.0 $fabric_scan_outputs
 set_input_delay {*}$core -max $core_scan_delay $test_inputs
 set_input_delay {*}$core -min 0.0 $test_inputs
 if {$mode eq "flow"} {
-    # In the flow the test controls are free and reach both clock domains, whose func periods have
-    # no common multiple. Their paths into clk_fabric take a bound in place of that relation.
-    set_max_delay $fabric_scan_delay -from $test_inputs -to [get_clocks clk_fabric]
+    # In the flow the test controls are free, so their paths reach every flip-flop's scan enable at
+    # the func period. They switch only at the shift clock, and sign-off's shift mode times them
+    # there, so the flow bounds their setup by 60% of the 40 ns shift period in place of the func
+    # relation, which a 10,000-sink enable tree cannot meet.
+    set shift_control_bound [expr {0.6 * 40.0}]
+    set_max_delay $shift_control_bound -from $test_inputs
     # The controls are static while clk_fabric runs, so they have no hold relation to it.
     set_false_path -hold -from $test_inputs -to [get_clocks clk_fabric]
 } else {
