@@ -5,6 +5,9 @@
 set ::clock_tree_built 1
 source $::env(RPE_SDC)
 
+# Clock the SRAMs ahead of their capture registers
+source $::env(RPE_FLOW_DIR)/scripts/sram_clock.tcl
+
 # Repair with the new budgets and legalise
 repair_timing_helper
 detailed_placement
