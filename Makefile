@@ -4,6 +4,8 @@
 SHELL := /bin/bash
 
 include flow/flow.mk
+include flow/clock.mk
+include flow/power.mk
 include model/model.mk
 
 SIGNOFF_CONFIG = signoff/rpe.toml
@@ -23,12 +25,22 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
 
 # Build to GDS and run the whole sign-off and the project's own checks
+# Every check runs even when an earlier one fails.
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D variant=$(FLOW_VARIANT)
-	$(MAKE) xcheck check-floorplan scan-check FLOW_VARIANT=$(FLOW_VARIANT) SCAN_STAGE=6_final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D variant=$(FLOW_VARIANT) || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) check-floorplan FLOW_VARIANT=$(FLOW_VARIANT) FLOORPLAN_STAGE=6_final || status=1; \
+	$(MAKE) check-power-sources FLOW_VARIANT=$(FLOW_VARIANT) || status=1; \
+	$(MAKE) scan-check FLOW_VARIANT=$(FLOW_VARIANT) SCAN_STAGE=6_final || status=1; \
+	$(MAKE) clock-report FLOW_VARIANT=$(FLOW_VARIANT) CLOCK_STAGE=6_final \
+	  CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) test-clock-report FLOW_VARIANT=$(FLOW_VARIANT) || status=1; \
+	exit $$status
 
 # Run every check of continuous integration
-ci: test-model xcheck signoff-function test-floorplan-check check-floorplan scan-check early
+ci: test-model xcheck signoff-function test-floorplan-check check-floorplan scan-check early \
+  test-power-sources check-power-sources
 	@echo "ci: every step passed"
 
 # Draw the placed layout into runs/placed.png

@@ -308,6 +308,41 @@ Metal5 straps lie over the SRAMs only, because pdngen counts a follow-pin under 
 Metal5 strap as a channel that it cannot repair, and they stop short of the keep-out. TopMetal1
 crosses the keep-out. TopMetal2 is left to the top level.
 
+Sign-off computes the static IR drop with each supply fed only where the top level's TopMetal2
+straps will cross the block's TopMetal1 pins. Fed along the whole pins, the drop would read
+almost nothing. The top level is taken to use the kit's own grid, with TopMetal2 straps 2.2 um
+wide at a pitch of 75.6 um and an offset of 13.6 um, counted from the block's core edge
+(y = 11.34 um) as TopMetal1 is. pdngen places the ground net of a pair at the offset and the
+power net half a pitch above it, so the VSS straps are centred at y = 24.94 um and the VDD
+straps at y = 62.74 um, each repeated every 75.6 um. ``scripts/power_sources.py`` reads the
+placed database and puts a feed point on the centre line of every TopMetal1 strap where a
+TopMetal2 strap of the same net crosses it. It stops with exit code 1, and writes nothing, when
+a supply net has no TopMetal1 strap or no crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - TopMetal1 straps
+     - TopMetal2 straps over the die
+     - Feed points
+   * - VDD
+     - 31
+     - 18
+     - 558
+   * - VSS
+     - 31
+     - 19
+     - 589
+
+The outline is fixed, so the points are committed in ``signoff/power_sources.toml``, which
+``signoff/rpe.toml`` includes. ``make power-sources`` writes the file again from ``3_place.odb``,
+and ``make check-power-sources`` fails when the committed file differs from the placed design.
+``make test-power-sources`` runs the script on a deliberately wrong grid
+(``tests/cases/power_sources_bad``), in which VDD's straps are too short to be crossed and VSS
+has none on TopMetal1, and the script must reject both nets. Power itself is taken from the
+testbench's ``workload`` run in the ``func`` mode at the typical corner.
+
 Scan chains
 -----------
 
@@ -351,6 +386,49 @@ out at ``scan_out`` after exactly the chain's length. Any wrong or unknown bit, 
 from the record or a tool error fails the check. ``make test-scan-check`` opens the scan input
 of the middle flip-flop of chain 3 in a copy of the netlist (``--break-chain 3``), and the check
 must then fail on chain 3 with unknown bits.
+
+Clock tree report
+-----------------
+
+The SRAM clock pins must not be clocked later than the registers that capture their read data.
+Sign-off measures the skew of the registers on port paths only and counts no SRAM pin, so
+``make clock-report`` reports the tree of both clocks and checks this rule. It reads
+``4_cts.odb`` (``CLOCK_STAGE`` names another stage) with ``constraints/rpe.sdc``, the tree
+marked as built so that the clocks are propagated. The slow and fast corners each run in their
+own OpenROAD session on two threads (``CLOCK_THREADS``). Parasitics are estimated from
+placement, or read from a SPEF file when you give one in ``CLOCK_SPEF``. Each corner writes
+``<stage>_<corner>.rpt`` and its log under ``build/flow/clock_report/<variant>``.
+
+An arrival is the late arrival of the rising clock edge at a clock pin, with the 5% late derate
+of the constraints. The report gives these figures in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Meaning
+   * - Registers, SRAMs
+     - number of register clock pins and of SRAM clock pins (A_CLK) on the clock
+   * - Register min, mean, max
+     - insertion delay over the register clock pins
+   * - SRAM min, mean, max
+     - insertion delay over the SRAM clock pins
+   * - Skew, Skew with SRAMs
+     - latest less earliest arrival over the registers, and over the registers and SRAM pins
+   * - Captures
+     - registers whose D input is reached from the SRAM's A_DOUT pins, through any
+       combinational cells
+   * - Earliest
+     - the earliest arrival among those registers
+   * - Margin
+     - Earliest less the SRAM's arrival, which must not be negative
+
+The last line is ``clock-report: PASS``, or ``clock-report: FAIL`` with every fault, and the
+session then exits with 1. The report also fails when a file cannot be read, a clock pin has no
+arrival, a clock reaches no register, an SRAM has no capture register or fewer than six SRAMs
+are found. ``make test-clock-report`` puts four delay cells (``sg13g2_dlygate4sd3_1``) ahead of
+the clock pin of ``u_mem_a/u_profile/u_macro`` in the session at the fast corner, and the
+report must then fail on that SRAM.
 
 Run times
 ---------

@@ -47,10 +47,12 @@ place-timing: place
 early: place
 	signoff run signoff/rpe.toml --early $(FLOW_RESULTS)/3_place.odb
 
-# Hold the placed design to the floorplan plan
+# Hold the placed or routed design to the floorplan plan
+FLOORPLAN_STAGE ?= 3_place
+
 check-floorplan: place
 	openroad -python -no_splash -exit $(PROJECT_DIR)/scripts/check_floorplan.py \
-	  --odb $(FLOW_RESULTS)/3_place.odb --outline $(FLOW_RESULTS)/outline.json
+	  --odb $(FLOW_RESULTS)/$(FLOORPLAN_STAGE).odb --outline $(FLOW_RESULTS)/outline.json
 
 # Shift a pattern through every scan chain of the placed design
 SCAN_STAGE ?= 3_place

@@ -1,6 +1,6 @@
 # Rail profile engine sign-off
 
-include = "signoff/rpe.limits.toml"
+include = ["signoff/rpe.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [vars]
@@ -59,3 +59,8 @@ reason = "host FIFO pointers in Gray code, one bit changes per step; synthesis m
 scheme = "qualified"
 from = ["u_host_fifo.g_word*.memory"]
 reason = "host FIFO words, read only after the synchronised write pointer shows them written"
+
+# Power and IR drop at the workload run
+[power]
+mode = "func"
+workload = "test=workload"
