@@ -42,9 +42,10 @@ they are out of date.
 
 ``NUM_CORES`` sets the thread count (default 8) and ``FLOW_VARIANT`` the result folder (default
 ``base``). Placement and routing give the same result again only at the same thread count, so keep
-the default for runs of record. To freeze the outline, give its die size in microns, for example
-``make place DIE_WIDTH=2200.32 DIE_HEIGHT=1300.32``. The flow then keeps that outline and only
-reports the utilization that the netlist reaches in it.
+the default for runs of record. The outline is frozen by ``DIE_WIDTH`` and ``DIE_HEIGHT`` in
+``flow/config.mk``. The flow keeps that outline and only reports the utilization that the netlist
+reaches in it. Give both as empty values (``make place DIE_WIDTH= DIE_HEIGHT=``) to derive the
+outline again from the netlist.
 
 Stages
 ------
@@ -188,8 +189,9 @@ At the trial netlist (run trial-3 of runs/README.rst) the outline comes out as f
      - 46.92%
 
 The plan's estimate of 33,000 cells gave about 2.2 mm by 1.3 mm. The RTL synthesizes to about
-50,800 logic cells, so the die is larger by the ratio of the areas. The outline is not frozen
-yet: it is frozen with the RTL, by giving ``DIE_WIDTH`` and ``DIE_HEIGHT``.
+50,800 logic cells, so the die is larger by the ratio of the areas. The outline was frozen with
+the RTL at the die size above, which the derivation gives for the frozen netlist (50,593 cells
+with scan, 46.92%), so the frozen floorplan is the derived one.
 
 Floorplan
 ---------

@@ -50,13 +50,14 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # Outline
-# DIE_WIDTH and DIE_HEIGHT (um) freeze the outline; left empty, outline.tcl derives it.
+# The outline is frozen with the RTL at the size that outline.tcl derived from the frozen netlist
+# at 47% utilization. Left empty, DIE_WIDTH and DIE_HEIGHT (um) let outline.tcl derive it again.
 export PRE_FLOORPLAN_TCL = $(RPE_FLOW_DIR)/scripts/outline.tcl
 export UTILIZATION_TARGET = 47
 export ASPECT_RATIO_TARGET = 1.7
 export CORE_MARGIN_XY = 10.08 11.34
-export DIE_WIDTH ?=
-export DIE_HEIGHT ?=
+export DIE_WIDTH ?= 2375.52
+export DIE_HEIGHT ?= 1409.94
 
 # Keep-out, tracks and signal layers
 export POST_FLOORPLAN_TCL = $(RPE_FLOW_DIR)/scripts/floorplan.tcl
