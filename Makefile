@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include flow/clock.mk
 include flow/power.mk
+include flow/eco.mk
 include model/model.mk
 
 SIGNOFF_CONFIG = signoff/rpe.toml
@@ -24,18 +25,18 @@ xcheck:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
 
-# Build to GDS and run the whole sign-off and the project's own checks
+# Build to GDS, repair by ECO and run the whole sign-off and the project's own checks
 # Every check runs even when an earlier one fails.
-signoff: final
+signoff: eco
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D variant=$(FLOW_VARIANT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D variant=$(ECO_VARIANT) || status=1; \
 	$(MAKE) xcheck || status=1; \
-	$(MAKE) check-floorplan FLOW_VARIANT=$(FLOW_VARIANT) FLOORPLAN_STAGE=6_final || status=1; \
-	$(MAKE) check-power-sources FLOW_VARIANT=$(FLOW_VARIANT) || status=1; \
-	$(MAKE) scan-check FLOW_VARIANT=$(FLOW_VARIANT) SCAN_STAGE=6_final || status=1; \
-	$(MAKE) clock-report FLOW_VARIANT=$(FLOW_VARIANT) CLOCK_STAGE=6_final \
-	  CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef || status=1; \
-	$(MAKE) test-clock-report FLOW_VARIANT=$(FLOW_VARIANT) || status=1; \
+	$(MAKE) check-floorplan FLOW_VARIANT=$(ECO_VARIANT) FLOORPLAN_STAGE=6_final || status=1; \
+	$(MAKE) check-power-sources || status=1; \
+	$(MAKE) scan-check FLOW_VARIANT=$(ECO_VARIANT) SCAN_STAGE=6_final || status=1; \
+	$(MAKE) clock-report FLOW_VARIANT=$(ECO_VARIANT) CLOCK_STAGE=6_final \
+	  CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) test-clock-report || status=1; \
 	exit $$status
 
 # Run every check of continuous integration
@@ -43,13 +44,18 @@ ci: test-model xcheck signoff-function test-floorplan-check check-floorplan scan
   test-power-sources check-power-sources
 	@echo "ci: every step passed"
 
-# Draw the placed layout into runs/placed.png
+# Draw the routed layout into runs/layout.png
+# PICTURE_STAGE=3_place PICTURE_LAYERS= draws the placed cells instead.
+PICTURE_STAGE ?= 6_final
+PICTURE_PNG ?= runs/layout.png
+PICTURE_LAYERS ?= Metal3 Metal4 Metal5 TopMetal1
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 
-picture: place
-	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_placed_def.tcl RUN_LOG_NAME_STEM=3_7_write_def
-	klayout -zz -r scripts/layout_png.py -rd def_file=$(FLOW_RESULTS)/3_place.def \
-	  -rd png=runs/placed.png -rd lefs="$(PICTURE_LEFS)"
+picture:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_def.tcl RUN_LOG_NAME_STEM=$(PICTURE_STAGE)_write_def \
+	  PICTURE_STAGE=$(PICTURE_STAGE)
+	klayout -zz -r scripts/layout_png.py -rd def_file=$(FLOW_RESULTS)/$(PICTURE_STAGE).def \
+	  -rd png=$(PICTURE_PNG) -rd lefs="$(PICTURE_LEFS)" -rd layers="$(PICTURE_LAYERS)"

@@ -28,11 +28,13 @@ they are out of date.
      - ``3_6_place_timing.odb`` and ``reports/.../3_6_place_timing.rpt``: the trial repair
        (``repair_design``, ``repair_timing``) and the placed timing at the slow corner
    * - ``make picture``
-     - ``runs/placed.png`` from ``3_place.odb``
+     - ``runs/layout.png`` from ``6_final.odb`` (``PICTURE_STAGE=3_place`` draws the placed
+       design)
    * - ``make early``
      - ``signoff run signoff/rpe.toml --early`` on ``3_place.odb``
    * - ``make check-floorplan``
-     - ``scripts/check_floorplan.py`` on ``3_place.odb`` and the outline record
+     - ``scripts/check_floorplan.py`` on ``3_place.odb`` (``FLOORPLAN_STAGE`` names another
+       stage) and the outline record
    * - ``make test-floorplan-check``
      - the same check on a deliberately wrong floorplan, which it must reject
    * - ``make scan-check``

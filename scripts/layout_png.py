@@ -1,6 +1,7 @@
 """Layout picture of a placed or routed design."""
 
-# Run as: klayout -zz -r scripts/layout_png.py -rd def=DEF -rd png=PNG -rd lefs="A.lef B.lef"
+# Run as: klayout -zz -r scripts/layout_png.py -rd def_file=DEF -rd png=PNG -rd lefs="A.lef B.lef"
+#         [-rd layers="Metal4 Metal5"]
 import pya
 
 width = 900
@@ -17,10 +18,23 @@ layout_view = pya.LayoutView()
 layout_view.set_config("background-color", "#ffffff")
 layout_view.set_config("grid-visible", "false")
 layout_view.set_config("text-visible", "false")
-index = layout_view.load_layout(def_file, options, True)
+layout_view.load_layout(def_file, options, True)
 layout_view.max_hier()
 
-# Show cell outlines and macros, not the wires
+# Show only the named layers, when given
+# On a routed design the cell outlines and lower metals cover the die, so the picture shows the
+# upper routing layers, the supply straps and the SRAMs instead.
+shown = globals().get("layers", "").split()
+if shown:
+    layer = layout_view.begin_layers()
+    while not layer.at_end():
+        properties = layer.current()
+        properties.visible = any(properties.source.startswith(name + " ") or
+                                 properties.source.startswith(name + ".") for name in shown)
+        layout_view.set_layer_properties(layer, properties)
+        layer.next()
+
+# Draw the whole die
 print("layout_png: drawing", def_file)
 layout_view.zoom_fit()
 layout_view.save_image(png, width, height)
