@@ -7,6 +7,7 @@ include flow/flow.mk
 include flow/clock.mk
 include flow/power.mk
 include flow/eco.mk
+include flow/views.mk
 include model/model.mk
 
 SIGNOFF_CONFIG = signoff/rpe.toml
@@ -37,6 +38,7 @@ signoff: eco
 	$(MAKE) clock-report FLOW_VARIANT=$(ECO_VARIANT) CLOCK_STAGE=6_final \
 	  CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) test-clock-report || status=1; \
+	$(MAKE) views FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
 	exit $$status
 
 # Run every check of continuous integration

@@ -9,32 +9,103 @@ specification, and the function in the RPE specification.
 Views
 -----
 
-The block is handed over with the views below. They are not produced yet,
-because the block has reached trial placement only. Their make target
-(`make handoff`, into `build/handoff/`) comes with the routed design.
+The block is handed over with the views below. Each is written from the final
+database of a flow variant (`6_final.odb`) into `build/views/<variant>/`.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Corner
    * - Layout
      - `rpe.gds`
+     - all
    * - Abstract
      - `rpe.lef`
-   * - Timing, one file a corner
-     - `rpe_slow_1p08V_125C.lib`, `rpe_typ_1p20V_25C.lib`,
-       `rpe_fast_1p32V_m40C.lib`
+     - all
    * - Netlist
      - `rpe.v`
-   * - Parasitics, one file a corner
-     - `rpe_<corner>.spef`
-   * - Constraints
-     - `rpe_func.sdc`, `rpe_shift.sdc`
+     - all
+   * - Constraints, functional mode
+     - `rpe.sdc`
+     - all
+   * - Timing
+     - `rpe_slow.lib`
+     - `slow_1p08V_125C` (SRAMs `slow_1p08V_125C`)
+   * - Timing
+     - `rpe_typ.lib`
+     - `typ_1p20V_25C`
+   * - Timing
+     - `rpe_fast.lib`
+     - `fast_1p32V_m40C` (SRAMs `fast_1p32V_m55C`)
+   * - Parasitics
+     - `rpe_slow.spef`, `rpe_typ.spef`, `rpe_fast.spef`
+     - as the timing view of the same name
 
-Each timing view is written in an OpenROAD session with only its own corner
-loaded, because a session with several corners gives the fast view the slow
-corner's clock-to-output and hides hold misses at the top level.
+The parasitics are extracted with the kit's OpenRCX rules, as sign-off
+extracts them: the max rules for the slow corner, the nominal rules for the
+typical corner and the min rules for the fast corner. The platform's own
+rules, which the flow's reports use, give less than half of this wire
+capacitance.
+
+Building the views
+~~~~~~~~~~~~~~~~~~
+
+You build the views from the repository's root once the flow has finished,
+for example `make views FLOW_VARIANT=base`. The target needs only
+`6_final.odb` and `6_final.gds` and never starts the flow. It takes about
+six minutes with `NUM_CORES=2`, and the three corners can run at once with
+`make -j3`. The check at its end (also `make check-views`) fails when a
+view is missing or empty, when a timing view or the abstract lacks a port
+of the netlist or has one more, or when the directions differ. It also
+fails when a faster corner's clock-to-output is not below a slower one's,
+or its wire capacitance is above it. `make test-views` plants faults in a
+copy of the views and passes only if the check rejects each of them.
+
+To try the views before routing, name the stage, for example `make views
+VIEWS_STAGE=4_cts`. These trial views go to
+`build/views/<variant>_4_cts/`, have no GDS and no SPEF, and are timed with
+placement estimates. They must not be handed over.
+
+Timing views
+~~~~~~~~~~~~
+
+Each timing view is written by `write_timing_model` in an OpenROAD session
+with only its own corner loaded. A session with several corners gives the
+fast view the slow corner's clock-to-output, which hides hold misses at the
+top level. The arcs include the block's clock tree. The views are written
+without the input drivers of `rpe.sdc`, because `write_timing_model`
+would add the clock port's driver to every arc. Your own drivers therefore
+count once. The views carry no on-chip variation derate, so your derates
+apply to the block as to any cell.
+
+The timing views are written in functional mode, with `scan_en` and
+`test_mode` held at 0, so these two pins have no arcs. Scan shift has no
+timing view. `VDD` and `VSS` appear as input pins without timing and can be
+left unconnected in timing analysis.
+
+Abstract, netlist and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract holds the signal pins on Metal2 and Metal3 at the edges and the
+supply pins on the TopMetal1 straps. Every layer from Metal1 to TopMetal1 is
+obstructed over the whole macro, the keep-out square included, and TopMetal2
+is free. The abstract has no antenna data, so a net that crosses the
+block's edge can break the antenna rule in the GDS while the top level's
+router sees no violation. Place an `sg13g2_antennanp` beside each input of
+the block and beside each gate that the block drives before global routing.
+
+The netlist is flat and has no supply ports. It contains no fill or decap
+cells, but keeps the antenna diodes, because the SPEF names their pins.
+
+`rpe.sdc` holds the functional-mode constraints as the block reads them
+after its clock tree is built, written out by OpenSTA. It is
+self-contained and keeps the drivers and loads that the port budgets
+assume. The clocks are propagated, and the port delays count from the
+clock pin of a register at the mean clock arrival (`-reference_pin`). It
+is meant for timing the block with `rpe.v` and the SPEF. At the top level
+the timing views take its place.
 
 Clocks and resets
 -----------------

@@ -1,0 +1,250 @@
+#!/usr/bin/env python3
+"""Hand-off view check of the rail profile engine."""
+
+import argparse
+import os
+import re
+import sys
+
+GDS_HEADER = b"\x00\x06\x00\x02"
+PICOFARADS = {"FF": 1e-3, "PF": 1.0, "NF": 1e3, "UF": 1e6}
+PHYSICAL_CELL = re.compile(r"^\s*(sg13g2_(?:fill|decap)_\d+)\s", re.MULTILINE)
+# Corners from the fastest to the slowest
+CORNER_ORDER = ["fast", "typ", "slow"]
+
+misses = []
+
+
+def report(ok, what):
+    print(("  ok    " if ok else "  MISS  ") + what)
+    if not ok:
+        misses.append(what)
+
+
+def skip(what):
+    print("  skip  " + what)
+
+
+def listed(names, count=5):
+    names = sorted(names)
+    more = f" and {len(names) - count} more" if len(names) > count else ""
+    return ", ".join(names[:count]) + more
+
+
+def present(path):
+    """Report whether a view exists and holds something."""
+    name = os.path.basename(path)
+    if not os.path.exists(path):
+        report(False, f"{name} is missing")
+        return False
+    size = os.path.getsize(path)
+    report(size > 0, f"{name} holds {size} bytes")
+    return size > 0
+
+
+def read_text(path):
+    with open(path, errors="replace") as handle:
+        return handle.read()
+
+
+def netlist_ports(path, design):
+    """{bit name: direction} of the design's module."""
+    text = read_text(path)
+    module = re.search(rf"^module\s+{re.escape(design)}\s*\((.*?)^endmodule", text, re.DOTALL | re.MULTILINE)
+    if not module:
+        return None, text
+    ports = {}
+    declaration = re.compile(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^\s;]+)\s*;", re.MULTILINE)
+    for direction, msb, lsb, name in declaration.findall(module.group(1)):
+        if msb:
+            low, high = sorted((int(msb), int(lsb)))
+            for bit in range(low, high + 1):
+                ports[f"{name}[{bit}]"] = direction
+        else:
+            ports[name] = direction
+    return ports, text
+
+
+def lef_pins(path, design):
+    """{pin name: (direction, use, has a shape)} of the design's macro."""
+    text = read_text(path)
+    macro = re.search(rf"^\s*MACRO\s+{re.escape(design)}\s*$(.*?)^\s*END\s+{re.escape(design)}\s*$",
+                      text, re.DOTALL | re.MULTILINE)
+    if not macro:
+        return None
+    pins = {}
+    for match in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+(\S+)\s*$", macro.group(1), re.DOTALL | re.MULTILINE):
+        name, body = match.group(1), match.group(2)
+        direction = re.search(r"DIRECTION\s+(\w+)", body)
+        use = re.search(r"USE\s+(\w+)", body)
+        pins[name] = (direction.group(1).lower() if direction else "",
+                      use.group(1).upper() if use else "SIGNAL",
+                      bool(re.search(r"\bRECT\b|\bPOLYGON\b", body)))
+    return pins
+
+
+def liberty_pins(text, design):
+    """({pin name: direction}, {(pin, clock): first clock-to-output value}) of the design's cell."""
+    if not re.search(rf"\bcell\s*\(\s*\"?{re.escape(design)}\"?\s*\)", text):
+        return None, None
+    pins = {}
+    for name, direction in re.findall(r"\bpin\s*\(\s*\"?([^\")]+)\"?\s*\)\s*\{\s*direction\s*:\s*(\w+)", text):
+        pins[name] = direction
+    delays = {}
+    chunks = re.split(r"\bpin\s*\(\s*\"?([^\")]+)\"?\s*\)", text)
+    arc = re.compile(r"related_pin\s*:\s*\"?([^\";]+)\"?\s*;\s*timing_type\s*:\s*rising_edge\s*;\s*"
+                     r"cell_rise\s*\(\w*\)\s*\{\s*index_1\s*\([^)]*\)\s*;\s*values\s*\(\s*\"\s*([^\",]+)")
+    for name, body in zip(chunks[1::2], chunks[2::2]):
+        for clock, value in arc.findall(body):
+            delays.setdefault((name, clock), float(value))
+    return pins, delays
+
+
+def compare_ports(view, found, ports, supplies):
+    missing = set(ports) - set(found)
+    extra = set(found) - set(ports) - supplies
+    report(not missing, f"{view} has all {len(ports)} netlist ports"
+           + (f", lacks {listed(missing)}" if missing else ""))
+    report(not extra, f"{view} has no port beyond the netlist's and the supplies"
+           + (f", has {listed(extra)}" if extra else ""))
+    wrong = {name for name in set(ports) & set(found) if found[name] and found[name] != ports[name]}
+    report(not wrong, f"{view} gives every port the netlist's direction"
+           + (f", not {listed(wrong)}" if wrong else ""))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--views", required=True, help="folder of the views")
+    parser.add_argument("--design", default="rpe")
+    parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--stage", default="6_final", help="database the views were written from")
+    args = parser.parse_args()
+    design = args.design
+    final = args.stage == "6_final"
+
+    def path(name):
+        return os.path.join(args.views, name)
+
+    print(f"Views of {design} in {args.views}, from {args.stage}")
+
+    # Netlist
+    print("Netlist")
+    ports = None
+    if present(path(f"{design}.v")):
+        ports, text = netlist_ports(path(f"{design}.v"), design)
+        report(bool(ports), f"{design}.v declares module {design} with ports")
+        physical = set(PHYSICAL_CELL.findall(text))
+        report(not physical, f"{design}.v holds no fill or decap cell"
+               + (f", holds {listed(physical)}" if physical else ""))
+    if not ports:
+        report(False, "no netlist ports to compare the views against")
+        ports = {}
+
+    # Abstract
+    print("Abstract")
+    supplies = set()
+    if present(path(f"{design}.lef")):
+        pins = lef_pins(path(f"{design}.lef"), design)
+        report(pins is not None, f"{design}.lef holds macro {design}")
+        pins = pins or {}
+        supplies = {name for name, (_, use, _) in pins.items() if use in ("POWER", "GROUND")}
+        uses = {pins[name][1] for name in supplies}
+        report(uses == {"POWER", "GROUND"}, f"{design}.lef has power and ground pins ({listed(supplies)})")
+        signals = {name: direction for name, (direction, use, _) in pins.items() if name not in supplies}
+        compare_ports(f"{design}.lef", signals, ports, set())
+        bare = {name for name, (_, _, shape) in pins.items() if not shape}
+        report(not bare, f"every pin of {design}.lef has a shape" + (f", not {listed(bare)}" if bare else ""))
+
+    # Timing views
+    print("Timing views")
+    delays = {}
+    for corner in args.corners:
+        view = f"{design}_{corner}.lib"
+        if not present(path(view)):
+            continue
+        pins, arcs = liberty_pins(read_text(path(view)), design)
+        report(pins is not None, f"{view} holds cell {design}")
+        if pins is None:
+            continue
+        compare_ports(view, pins, ports, supplies)
+        report(bool(arcs), f"{view} has {len(arcs)} clock-to-output arcs")
+        if arcs:
+            delays[corner] = arcs
+
+    # Clock-to-output by corner
+    # Each view is written with its own corner alone, so a faster corner has the shorter delays.
+    ordered = [corner for corner in CORNER_ORDER if corner in delays]
+    report(len(ordered) >= 2, f"clock-to-output can be compared between {len(ordered)} corners")
+    for index, faster in enumerate(ordered):
+        for slower in ordered[index + 1:]:
+            common = set(delays[faster]) & set(delays[slower])
+            late = {arc for arc in common if delays[faster][arc] >= delays[slower][arc]}
+            report(bool(common) and not late,
+                   f"{faster} clock-to-output is below {slower} at {len(common) - len(late)} of "
+                   f"{len(common)} outputs" + (f", not {listed(pin for pin, _ in late)}" if late else ""))
+
+    # Parasitics
+    print("Parasitics")
+    capacitance = {}
+    for corner in args.corners:
+        view = f"{design}_{corner}.spef"
+        if not final and not os.path.exists(path(view)):
+            skip(f"{view}: {args.stage} is not routed")
+            continue
+        if not present(path(view)):
+            continue
+        named = False
+        nets = 0
+        total = 0.0
+        unit = 1.0
+        with open(path(view), errors="replace") as handle:
+            for line in handle:
+                if line.startswith("*C_UNIT"):
+                    size, name = line.split()[1:3]
+                    unit = float(size) * PICOFARADS[name.upper()]
+                elif line.startswith("*DESIGN "):
+                    named = line.split(None, 1)[1].strip().strip('"') == design
+                elif line.startswith("*D_NET"):
+                    nets += 1
+                    total += float(line.split()[2]) * unit
+        report(named, f"{view} is for design {design}")
+        report(nets > 0, f"{view} has {nets} nets")
+        if nets:
+            capacitance[corner] = total
+
+    # Wire capacitance by corner
+    ordered = [corner for corner in CORNER_ORDER if corner in capacitance]
+    for faster, slower in zip(ordered, ordered[1:]):
+        report(capacitance[faster] <= capacitance[slower],
+               f"{faster} wire capacitance ({capacitance[faster]:.1f} pF) is not above "
+               f"{slower} ({capacitance[slower]:.1f} pF)")
+
+    # Constraints
+    print("Constraints")
+    if present(path(f"{design}.sdc")):
+        text = read_text(path(f"{design}.sdc"))
+        report("create_clock" in text, f"{design}.sdc creates clocks")
+        named = set()
+        for group in re.findall(r"get_ports\s+(\{[^}]*\}|\S+?)\]", text):
+            named.update(group.strip("{}").split())
+        unknown = named - set(ports)
+        report(not unknown, f"{design}.sdc names only netlist ports"
+               + (f", not {listed(unknown)}" if unknown else ""))
+
+    # Layout
+    print("Layout")
+    if not final:
+        skip(f"{design}.gds: {args.stage} has no GDS")
+    elif present(path(f"{design}.gds")):
+        with open(path(f"{design}.gds"), "rb") as handle:
+            report(handle.read(4) == GDS_HEADER, f"{design}.gds begins with a GDS header")
+
+    if misses:
+        print(f"check_views: {len(misses)} misses")
+        return 1
+    print("check_views: every view is in place")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

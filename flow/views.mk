@@ -1,0 +1,83 @@
+# Hand-off views
+
+# Views of the final database, or trial views of an earlier stage in a folder of their own
+VIEWS_STAGE ?= 6_final
+VIEWS_WORK ?= $(PROJECT_DIR)/build/views
+VIEWS_DIR = $(VIEWS_WORK)/$(FLOW_VARIANT)$(if $(filter-out 6_final,$(VIEWS_STAGE)),_$(VIEWS_STAGE))
+VIEWS_ODB = $(FLOW_RESULTS)/$(VIEWS_STAGE).odb
+VIEWS_CORNERS = slow fast typ
+
+# Extraction rules by corner
+# The kit's OpenRCX rules give over twice the wire capacitance of the platform's only set, and
+# sign-off extracts with the kit's. Its max and min rules lie about 11% either side of nominal.
+KIT_RCX = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+VIEWS_RCX_slow = $(KIT_RCX)/ihp-sg13g2.max.magic.rules
+VIEWS_RCX_typ = $(KIT_RCX)/IHP_rcx_patterns.rules
+VIEWS_RCX_fast = $(KIT_RCX)/ihp-sg13g2.min.magic.rules
+
+VIEWS_FILES = rpe.lef rpe.v rpe.sdc $(foreach corner,$(VIEWS_CORNERS),rpe_$(corner).lib) \
+  $(if $(filter 6_final,$(VIEWS_STAGE)),rpe.gds)
+VIEWS = $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
+
+VIEWS_SCRIPT = $(FLOW_DIR)/scripts/write_views.tcl
+VIEWS_RUN = $(ORFS) run RUN_SCRIPT=$(VIEWS_SCRIPT) LOG_DIR=$(VIEWS_DIR)/logs \
+  VIEWS_DIR=$(VIEWS_DIR) VIEWS_STAGE=$(VIEWS_STAGE)
+VIEWS_CHECK = python3 $(FLOW_DIR)/scripts/check_views.py --corners $(VIEWS_CORNERS) --stage $(VIEWS_STAGE)
+
+.PHONY: views check-views test-views
+
+views: $(VIEWS)
+	$(VIEWS_CHECK) --views $(VIEWS_DIR)
+
+check-views:
+	$(VIEWS_CHECK) --views $(VIEWS_DIR)
+
+# Copy the constraints without their drivers
+# write_timing_model counts the clock port's driving cell into every arc, so the timing views are
+# written from a copy without set_driving_cell. The top level adds its own driver.
+$(VIEWS_DIR)/work/constraints/func.sdc: $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $^ $(@D)
+	grep -n "^[[:space:]]*set_driving_cell " $(@D)/*.sdc || true
+	sed -i "/^[[:space:]]*set_driving_cell /d" $(@D)/*.sdc
+	@! grep -n "set_driving_cell" $(@D)/*.sdc || { echo "views: a set_driving_cell is left"; exit 1; }
+
+# Extract and write one corner's timing view in a session of its own
+$(VIEWS_DIR)/rpe_%.lib: $(VIEWS_ODB) $(VIEWS_SCRIPT) $(VIEWS_DIR)/work/constraints/func.sdc
+	mkdir -p $(@D)
+	$(VIEWS_RUN) RUN_LOG_NAME_STEM=$* VIEWS_CORNER=$* VIEWS_WRITE=timing VIEWS_RCX=$(VIEWS_RCX_$*) \
+	  VIEWS_SDC=$(VIEWS_DIR)/work/constraints/func.sdc
+
+# Write the constraints, netlist and abstract with the slow corner's parasitics
+$(VIEWS_DIR)/rpe.sdc $(VIEWS_DIR)/rpe.v $(VIEWS_DIR)/rpe.lef &: $(VIEWS_ODB) $(VIEWS_SCRIPT) $(VIEWS_DIR)/rpe_slow.lib
+	$(VIEWS_RUN) RUN_LOG_NAME_STEM=block VIEWS_CORNER=slow VIEWS_WRITE=block \
+	  VIEWS_SDC=$(PROJECT_DIR)/constraints/func.sdc
+
+$(VIEWS_DIR)/rpe.gds: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# Show that the check rejects views with planted faults
+# The fast view is replaced by the slow one, as a session with both corners loaded would write it.
+VIEWS_BAD = $(VIEWS_DIR)_bad
+VIEWS_BAD_MISSES = "rpe.sdc is missing" "rpe_typ.lib holds 0 bytes" "fast clock-to-output is below slow at 0 of" \
+  "rpe_fast.lib has all .* lacks meas_tvalid" "rpe.lef has all .* lacks host_tready"
+
+test-views: $(VIEWS)
+	rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	cp $(filter-out %.gds,$(VIEWS)) $(VIEWS_BAD)
+	$(if $(wildcard $(VIEWS_DIR)/*.gds $(VIEWS_DIR)/*.spef),ln -s $(wildcard $(VIEWS_DIR)/*.gds $(VIEWS_DIR)/*.spef) $(VIEWS_BAD))
+	rm $(VIEWS_BAD)/rpe.sdc
+	: > $(VIEWS_BAD)/rpe_typ.lib
+	cp $(VIEWS_DIR)/rpe_slow.lib $(VIEWS_BAD)/rpe_fast.lib
+	sed -i 's/pin("meas_tvalid")/pin("meas_tvalid_open")/' $(VIEWS_BAD)/rpe_fast.lib
+	grep -q 'pin("meas_tvalid_open")' $(VIEWS_BAD)/rpe_fast.lib
+	sed -i '/^ *PIN host_tready$$/,/^ *END host_tready$$/d' $(VIEWS_BAD)/rpe.lef
+	! grep -q "PIN host_tready$$" $(VIEWS_BAD)/rpe.lef
+	$(VIEWS_CHECK) --views $(VIEWS_BAD) > $(VIEWS_BAD)/check.log 2>&1; \
+	status=$$?; cat $(VIEWS_BAD)/check.log; \
+	if [ $$status -ne 1 ]; then echo "test-views: exit $$status, expected 1"; exit 1; fi
+	@for miss in $(VIEWS_BAD_MISSES); do \
+	  grep -q "MISS  $$miss" $(VIEWS_BAD)/check.log || { echo "test-views: the check let pass: $$miss"; exit 1; }; \
+	done
+	@echo "test-views: the check rejected every planted fault"
