@@ -32,9 +32,9 @@ signoff: eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D variant=$(ECO_VARIANT) || status=1; \
 	$(MAKE) xcheck || status=1; \
-	$(MAKE) check-floorplan FLOW_VARIANT=$(ECO_VARIANT) FLOORPLAN_STAGE=6_final || status=1; \
+	$(MAKE) check-floorplan FLOW_VARIANT=$(ECO_VARIANT) FLOORPLAN_STAGE=6_final CHECK_DEPENDS= || status=1; \
 	$(MAKE) check-power-sources || status=1; \
-	$(MAKE) scan-check FLOW_VARIANT=$(ECO_VARIANT) SCAN_STAGE=6_final || status=1; \
+	$(MAKE) scan-check FLOW_VARIANT=$(ECO_VARIANT) SCAN_STAGE=6_final CHECK_DEPENDS= || status=1; \
 	$(MAKE) clock-report FLOW_VARIANT=$(ECO_VARIANT) CLOCK_STAGE=6_final \
 	  CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) test-clock-report || status=1; \

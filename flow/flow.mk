@@ -48,9 +48,12 @@ early: place
 	signoff run signoff/rpe.toml --early $(FLOW_RESULTS)/3_place.odb
 
 # Hold the placed or routed design to the floorplan plan
+# A check of a database that another target built, such as the ECO's, is run with CHECK_DEPENDS
+# empty, so that it does not build the flow's own stages in that variant.
 FLOORPLAN_STAGE ?= 3_place
+CHECK_DEPENDS ?= place
 
-check-floorplan: place
+check-floorplan: $(CHECK_DEPENDS)
 	openroad -python -no_splash -exit $(PROJECT_DIR)/scripts/check_floorplan.py \
 	  --odb $(FLOW_RESULTS)/$(FLOORPLAN_STAGE).odb --outline $(FLOW_RESULTS)/outline.json
 
@@ -59,11 +62,11 @@ SCAN_STAGE ?= 3_place
 SCAN_CHECK = python3 $(PROJECT_DIR)/scripts/scan_shift.py --odb $(FLOW_RESULTS)/$(SCAN_STAGE).odb \
   --chains $(FLOW_RESULTS)/scan_chains.json
 
-scan-check: place
+scan-check: $(CHECK_DEPENDS)
 	$(SCAN_CHECK) --work $(FLOW_WORK)/scan_shift/$(FLOW_VARIANT)
 
 # Show that the shift check rejects a chain with one open connection
-test-scan-check: place
+test-scan-check: $(CHECK_DEPENDS)
 	mkdir -p $(FLOW_WORK)/scan_shift
 	$(SCAN_CHECK) --work $(FLOW_WORK)/scan_shift/$(FLOW_VARIANT)_broken --break-chain 3 \
 	  > $(FLOW_WORK)/scan_shift/test_scan_check.log 2>&1; \

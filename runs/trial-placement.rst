@@ -88,6 +88,7 @@ Trial-3 meets the target of this stage. Still open after it:
 * Global placement could not reach its routability target (congestion
   1.025, 5.5% of tiles overflowed in its estimate). The cells crowd the
   centre and leave the west and east bands and the corners below the north
-  SRAMs empty (runs/placed.png). Lower density or region guides for the
+  SRAMs empty (the placement picture, `make picture PICTURE_STAGE=3_place
+  PICTURE_LAYERS=`). Lower density or region guides for the
   front ends are the first things to try before global routing.
 * The scan chains are not stitched: 20,170 scan pins have no driver yet.

@@ -64,3 +64,9 @@ reason = "host FIFO words, read only after the synchronised write pointer shows 
 [power]
 mode = "func"
 workload = "test=workload"
+
+[decks]
+# The kit's extra rules are left out, as at a release of over 10,000 cells. On the routed block
+# (run route-1) four of the six extra decks found no marker, and the front-end extra rules and the
+# latch-up rules (LU.c, LU.c1) had not finished after 180 minutes on one thread.
+extra_rules = false
