@@ -41,6 +41,22 @@ they are out of date.
      - ``scripts/scan_shift.py``: shifts a pattern through every scan chain of ``3_place.odb``
    * - ``make test-scan-check``
      - the same check with one chain connection opened, which it must reject
+   * - ``make cts``, ``make route``, ``make final``
+     - ``4_cts.odb`` (clock trees, post-tree repair, SRAM clock lead), ``5_route.odb`` (global
+       and detailed routing with antenna repair), ``6_final.odb`` and ``6_final.gds``
+   * - ``make eco``
+     - ``signoff run --only parasitics`` on ``6_final.odb``, then the routed-database repair of
+       ``flow/scripts/eco.tcl`` with those parasitics, finish and GDS in the variant ``eco``
+   * - ``make signoff``
+     - ``make eco``, then the whole ``signoff run`` on the variant ``eco`` and the project's own
+       checks on its final database (four-state reset, floorplan, feed points, scan shift,
+       clock report, hand-off views)
+   * - ``make clock-report``, ``make test-clock-report``
+     - ``scripts/clock_report.tcl``: skew and insertion delay of both clocks at the slow and
+       fast corners, and its test with an SRAM clock delayed
+   * - ``make views``, ``make check-views``, ``make test-views``
+     - the hand-off views (abstract, netlist, constraints, a timing view for each corner in a
+       session of its own, GDS) and their check, and its test with planted faults
 
 ``NUM_CORES`` sets the thread count (default 8) and ``FLOW_VARIANT`` the result folder (default
 ``base``). Placement and routing give the same result again only at the same thread count, so keep
@@ -87,6 +103,20 @@ Stages
      - ``scan_chains.tcl``, ``check_global_place.tcl``, ``check_detail_place.tcl``
      - Stitches the scan chains after global placement, then checks constraints, SRAMs,
        supplies and legality after global and after detailed placement.
+   * - Clock tree
+     - ``post_cts.tcl``, ``sram_clock.tcl``
+     - Builds both trees with clusters of at most 8 sinks, reads the SDC again for the port
+       budgets, repairs setup and hold, and takes delay buffers off each SRAM's clock until it
+       leads the earliest register that captures its read data by 0.10 ns.
+   * - Routing
+     - ``route_layers.tcl``
+     - Global routing with the layer adjustments (Metal2 0.65, Metal3 0.5, Metal4 and Metal5
+       0.15), detailed routing on Metal1 to Metal5, antenna repair, fill cells without decap.
+   * - Routed-database ECO
+     - ``eco.tcl``
+     - Reads sign-off's parasitics of the three corners, repairs slew, capacitance, fanout (8),
+       setup and hold, legalizes, removes the wires of every net whose pins changed or moved,
+       and routes them again incrementally.
 
 A stage stops with an error, and ``make`` with it, on any of these faults: a constraint pattern
 that matches nothing (the SDC raises it), an unconstrained endpoint, an input with neither an

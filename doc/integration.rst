@@ -43,11 +43,10 @@ database of a flow variant (`6_final.odb`) into `build/views/<variant>/`.
      - `rpe_slow.spef`, `rpe_typ.spef`, `rpe_fast.spef`
      - as the timing view of the same name
 
-The parasitics are extracted with the kit's OpenRCX rules, as sign-off
-extracts them: the max rules for the slow corner, the nominal rules for the
-typical corner and the min rules for the fast corner. The platform's own
-rules, which the flow's reports use, give less than half of this wire
-capacitance.
+The parasitics are extracted with the kit's nominal OpenRCX rules, as
+sign-off extracts them, and the wire capacitance is scaled as sign-off
+scales it: by 1.12 for the slow corner, 1 for the typical corner and 0.88
+for the fast corner. The flow's reports use the same rules file, unscaled.
 
 Building the views
 ~~~~~~~~~~~~~~~~~~

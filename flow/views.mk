@@ -7,13 +7,16 @@ VIEWS_DIR = $(VIEWS_WORK)/$(FLOW_VARIANT)$(if $(filter-out 6_final,$(VIEWS_STAGE
 VIEWS_ODB = $(FLOW_RESULTS)/$(VIEWS_STAGE).odb
 VIEWS_CORNERS = slow fast typ
 
-# Extraction rules by corner
-# The kit's OpenRCX rules give over twice the wire capacitance of the platform's only set, and
-# sign-off extracts with the kit's. Its max and min rules lie about 11% either side of nominal.
+# Extraction by corner
+# Sign-off extracts with the kit's OpenRCX rules (the platform's are the same file), which are
+# nominal only, and takes the slow and fast corners' capacitance as 1.12 and 0.88 times nominal.
+# The views do the same with adjust_rc. The kit's max and min Magic rule files are not used: they
+# give about three times the nominal wire capacitance at both corners.
 KIT_RCX = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-VIEWS_RCX_slow = $(KIT_RCX)/ihp-sg13g2.max.magic.rules
-VIEWS_RCX_typ = $(KIT_RCX)/IHP_rcx_patterns.rules
-VIEWS_RCX_fast = $(KIT_RCX)/ihp-sg13g2.min.magic.rules
+VIEWS_RCX = $(KIT_RCX)/IHP_rcx_patterns.rules
+VIEWS_CAP_slow = 1.12
+VIEWS_CAP_typ = 1.0
+VIEWS_CAP_fast = 0.88
 
 VIEWS_FILES = rpe.lef rpe.v rpe.sdc $(foreach corner,$(VIEWS_CORNERS),rpe_$(corner).lib) \
   $(if $(filter 6_final,$(VIEWS_STAGE)),rpe.gds)
@@ -45,7 +48,7 @@ $(VIEWS_DIR)/work/constraints/func.sdc: $(wildcard $(PROJECT_DIR)/constraints/*.
 # Extract and write one corner's timing view in a session of its own
 $(VIEWS_DIR)/rpe_%.lib: $(VIEWS_ODB) $(VIEWS_SCRIPT) $(VIEWS_DIR)/work/constraints/func.sdc
 	mkdir -p $(@D)
-	$(VIEWS_RUN) RUN_LOG_NAME_STEM=$* VIEWS_CORNER=$* VIEWS_WRITE=timing VIEWS_RCX=$(VIEWS_RCX_$*) \
+	$(VIEWS_RUN) RUN_LOG_NAME_STEM=$* VIEWS_CORNER=$* VIEWS_WRITE=timing VIEWS_RCX=$(VIEWS_RCX) VIEWS_CAP=$(VIEWS_CAP_$*) \
 	  VIEWS_SDC=$(VIEWS_DIR)/work/constraints/func.sdc
 
 # Write the constraints, netlist and abstract with the slow corner's parasitics

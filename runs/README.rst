@@ -8,7 +8,10 @@ derates, 0.25 ns setup uncertainty, ideal clocks and placement parasitics,
 before and after the trial repair of `flow/scripts/place_timing.tcl`. For
 the trial runs, overflow is global placement's estimate (`GPL-0042`, share
 of overflowed tiles), and hold and DRC need a clock tree and routing. The
-exploration run went on to routing (explore-route.rst).
+exploration runs went on to routing (explore-route.rst, route-1.rst). For
+r1, route-1 and eco-1, timing is the flow's own after the tree or routing,
+or sign-off's where the cell says so; cell area is that of the routed
+database as sign-off reports it.
 
 .. list-table::
    :header-rows: 1
@@ -68,6 +71,33 @@ exploration run went on to routing (explore-route.rst).
      - 0 after global routing
      - 0 router markers before antenna repair; no DRC deck run
      - 1,011,114 at synthesis
+   * - r1
+     - 68634ae (scan placement), flow of e9e2345
+     - detailed routing clean after 6 passes, stopped in antenna repair
+     - -0.05 after the tree, +0.002 at global route (flow)
+     - not recorded
+     - +0.07 after the tree (flow)
+     - 0 after global routing
+     - 0 router markers; no DRC deck run
+     - not recorded
+   * - route-1
+     - e4dacfa (`make final NUM_CORES=8`)
+     - GDS
+     - -0.14 (flow) / -0.580 (sign-off, slow)
+     - -5.848 (sign-off)
+     - -0.032 (sign-off, slow)
+     - 0 after global routing
+     - 0 markers on the main rules; two extra decks timed out
+     - 1,238,770
+   * - eco-1
+     - 52151d1 (`eco.tcl` on route-1)
+     - GDS after the routed-database ECO
+     - -0.580 / -0.225 (sign-off, slow)
+     - -0.838 (sign-off)
+     - +0.018 (sign-off, fast)
+     - 0 (incremental)
+     - 0 markers on the main rules (sign-off, commit c086ee7)
+     - 1,243,500
 
 Cell area is that of the scan-replaced cells without synthesis buffers, as
 the outline derivation counts it. Trial-1's repair was made with a
@@ -91,3 +121,7 @@ Records
    * - explore-route.rst
      - what the clock tree and routing meet, and the layer adjustments to
        change before the next routing run
+   * - route-1.rst
+     - the SRAM clock lead and the flow's bound on the test controls (r1),
+       the run of record to GDS, the whole sign-off run on it, the ECO and
+       the sign-off run on its result, with the misses by cause

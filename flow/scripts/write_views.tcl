@@ -29,6 +29,8 @@ if {$routed && $write eq "timing"} {
     puts "write_views: extracting with [file tail $::env(VIEWS_RCX)]"
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file $::env(VIEWS_RCX)
+    puts "write_views: capacitance times $::env(VIEWS_CAP) at the $corner corner"
+    adjust_rc -cc_factor $::env(VIEWS_CAP) -gndc_factor $::env(VIEWS_CAP)
     write_spef $spef
     read_spef $spef
 } elseif {$routed} {
