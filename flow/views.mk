@@ -6,6 +6,8 @@ VIEWS_WORK ?= $(PROJECT_DIR)/build/views
 VIEWS_DIR = $(VIEWS_WORK)/$(FLOW_VARIANT)$(if $(filter-out 6_final,$(VIEWS_STAGE)),_$(VIEWS_STAGE))
 VIEWS_ODB = $(FLOW_RESULTS)/$(VIEWS_STAGE).odb
 VIEWS_CORNERS = slow fast typ
+VIEWS_MODES = func shift
+VIEWS_KEEPOUT := $(shell sed -n 's/^export KEEPOUT_SIZE *= *//p' $(FLOW_DIR)/config.mk)
 
 # Extraction by corner
 # Sign-off extracts with the kit's OpenRCX rules (the platform's are the same file), which are
@@ -18,14 +20,15 @@ VIEWS_CAP_slow = 1.12
 VIEWS_CAP_typ = 1.0
 VIEWS_CAP_fast = 0.88
 
-VIEWS_FILES = rpe.lef rpe.v rpe.sdc $(foreach corner,$(VIEWS_CORNERS),rpe_$(corner).lib) \
+VIEWS_FILES = rpe.lef rpe.v $(foreach mode,$(VIEWS_MODES),rpe_$(mode).sdc) $(foreach corner,$(VIEWS_CORNERS),rpe_$(corner).lib) \
   $(if $(filter 6_final,$(VIEWS_STAGE)),rpe.gds)
 VIEWS = $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
 
 VIEWS_SCRIPT = $(FLOW_DIR)/scripts/write_views.tcl
 VIEWS_RUN = $(ORFS) run RUN_SCRIPT=$(VIEWS_SCRIPT) LOG_DIR=$(VIEWS_DIR)/logs \
   VIEWS_DIR=$(VIEWS_DIR) VIEWS_STAGE=$(VIEWS_STAGE)
-VIEWS_CHECK = python3 $(FLOW_DIR)/scripts/check_views.py --corners $(VIEWS_CORNERS) --stage $(VIEWS_STAGE)
+VIEWS_CHECK = python3 $(FLOW_DIR)/scripts/check_views.py --corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES) \
+  --stage $(VIEWS_STAGE) --keepout $(VIEWS_KEEPOUT)
 
 .PHONY: views check-views test-views
 
@@ -51,10 +54,16 @@ $(VIEWS_DIR)/rpe_%.lib: $(VIEWS_ODB) $(VIEWS_SCRIPT) $(VIEWS_DIR)/work/constrain
 	$(VIEWS_RUN) RUN_LOG_NAME_STEM=$* VIEWS_CORNER=$* VIEWS_WRITE=timing VIEWS_RCX=$(VIEWS_RCX) VIEWS_CAP=$(VIEWS_CAP_$*) \
 	  VIEWS_SDC=$(VIEWS_DIR)/work/constraints/func.sdc
 
-# Write the constraints, netlist and abstract with the slow corner's parasitics
-$(VIEWS_DIR)/rpe.sdc $(VIEWS_DIR)/rpe.v $(VIEWS_DIR)/rpe.lef &: $(VIEWS_ODB) $(VIEWS_SCRIPT) $(VIEWS_DIR)/rpe_slow.lib
+# Write the functional constraints, netlist and abstract with the slow corner's parasitics
+$(VIEWS_DIR)/rpe_func.sdc $(VIEWS_DIR)/rpe.v $(VIEWS_DIR)/rpe.lef &: $(VIEWS_ODB) $(VIEWS_SCRIPT) $(VIEWS_DIR)/rpe_slow.lib \
+  $(FLOW_DIR)/scripts/common.tcl
 	$(VIEWS_RUN) RUN_LOG_NAME_STEM=block VIEWS_CORNER=slow VIEWS_WRITE=block \
 	  VIEWS_SDC=$(PROJECT_DIR)/constraints/func.sdc
+
+# Write the shift constraints
+$(VIEWS_DIR)/rpe_shift.sdc: $(VIEWS_ODB) $(VIEWS_SCRIPT) $(VIEWS_DIR)/rpe_slow.lib
+	$(VIEWS_RUN) RUN_LOG_NAME_STEM=shift VIEWS_CORNER=slow VIEWS_WRITE=constraints VIEWS_MODE=shift \
+	  VIEWS_SDC=$(PROJECT_DIR)/constraints/shift.sdc
 
 $(VIEWS_DIR)/rpe.gds: $(FLOW_RESULTS)/6_final.gds
 	mkdir -p $(@D)
@@ -63,20 +72,28 @@ $(VIEWS_DIR)/rpe.gds: $(FLOW_RESULTS)/6_final.gds
 # Show that the check rejects views with planted faults
 # The fast view is replaced by the slow one, as a session with both corners loaded would write it.
 VIEWS_BAD = $(VIEWS_DIR)_bad
-VIEWS_BAD_MISSES = "rpe.sdc is missing" "rpe_typ.lib holds 0 bytes" "fast clock-to-output is below slow at 0 of" \
-  "rpe_fast.lib has all .* lacks meas_tvalid" "rpe.lef has all .* lacks host_tready"
+VIEWS_BAD_MISSES = "rpe_shift.sdc is missing" "rpe_typ.lib holds 0 bytes" "fast clock-to-output is below slow at 0 of" \
+  "rpe_fast.lib has all .* lacks meas_tvalid" "rpe.lef has all .* lacks host_tready" \
+  "rpe.lef has no obstruction below TopMetal1 in the keep-out, has Metal3" \
+  "rpe_func.sdc holds scan_en at 0"
 
 test-views: $(VIEWS)
 	rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
 	cp $(filter-out %.gds,$(VIEWS)) $(VIEWS_BAD)
 	$(if $(wildcard $(VIEWS_DIR)/*.gds $(VIEWS_DIR)/*.spef),ln -s $(wildcard $(VIEWS_DIR)/*.gds $(VIEWS_DIR)/*.spef) $(VIEWS_BAD))
-	rm $(VIEWS_BAD)/rpe.sdc
+	rm $(VIEWS_BAD)/rpe_shift.sdc
+	sed -i 's/set_case_analysis 0 \[get_ports {scan_en}\]/set_case_analysis 1 [get_ports {scan_en}]/' $(VIEWS_BAD)/rpe_func.sdc
+	grep -q "set_case_analysis 1 \[get_ports {scan_en}\]" $(VIEWS_BAD)/rpe_func.sdc
 	: > $(VIEWS_BAD)/rpe_typ.lib
 	cp $(VIEWS_DIR)/rpe_slow.lib $(VIEWS_BAD)/rpe_fast.lib
 	sed -i 's/pin("meas_tvalid")/pin("meas_tvalid_open")/' $(VIEWS_BAD)/rpe_fast.lib
 	grep -q 'pin("meas_tvalid_open")' $(VIEWS_BAD)/rpe_fast.lib
 	sed -i '/^ *PIN host_tready$$/,/^ *END host_tready$$/d' $(VIEWS_BAD)/rpe.lef
 	! grep -q "PIN host_tready$$" $(VIEWS_BAD)/rpe.lef
+	awk '$$1 == "SIZE" {size = $$2 " " $$4} {print} /^ *OBS *$$/ {obs = 1} \
+	  obs && /LAYER Metal3 ;/ {print "      RECT  0 0 " size " ;"; obs = 0}' \
+	  $(VIEWS_BAD)/rpe.lef > $(VIEWS_BAD)/rpe.lef.planted
+	mv $(VIEWS_BAD)/rpe.lef.planted $(VIEWS_BAD)/rpe.lef
 	$(VIEWS_CHECK) --views $(VIEWS_BAD) > $(VIEWS_BAD)/check.log 2>&1; \
 	status=$$?; cat $(VIEWS_BAD)/check.log; \
 	if [ $$status -ne 1 ]; then echo "test-views: exit $$status, expected 1"; exit 1; fi

@@ -11,6 +11,9 @@ PICOFARADS = {"FF": 1e-3, "PF": 1.0, "NF": 1e3, "UF": 1e6}
 PHYSICAL_CELL = re.compile(r"^\s*(sg13g2_(?:fill|decap)_\d+)\s", re.MULTILINE)
 # Corners from the fastest to the slowest
 CORNER_ORDER = ["fast", "typ", "slow"]
+# Test controls by mode
+MODE_CONTROLS = {"func": 0, "shift": 1}
+OPEN_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 
 misses = []
 
@@ -83,6 +86,53 @@ def lef_pins(path, design):
     return pins
 
 
+def lef_shapes(path, design):
+    """(size, {layer: [box]} of obstructions, {layer: [box]} of pins) of the design's macro."""
+    text = read_text(path)
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text, re.MULTILINE)
+    obstructions = {}
+    pins = {}
+    shapes = pins
+    layer = None
+    for line in text.splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "OBS":
+            shapes = obstructions
+        elif words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "RECT":
+            box = tuple(float(value) for value in words[1:5])
+            shapes.setdefault(layer, []).append(box)
+        elif words[0] == "POLYGON":
+            raise ValueError(f"{os.path.basename(path)}: polygon on {layer} is not read")
+    return (float(size.group(1)), float(size.group(2))) if size else None, obstructions, pins
+
+
+def overlaps(box, other):
+    return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+
+
+def union_area(boxes):
+    """Area covered by boxes that may overlap."""
+    xs = sorted({x for box in boxes for x in (box[0], box[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
+        covered = 0.0
+        top = None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        area += covered * (right - left)
+    return area
+
+
 def liberty_pins(text, design):
     """({pin name: direction}, {(pin, clock): first clock-to-output value}) of the design's cell."""
     if not re.search(rf"\bcell\s*\(\s*\"?{re.escape(design)}\"?\s*\)", text):
@@ -112,11 +162,40 @@ def compare_ports(view, found, ports, supplies):
            + (f", not {listed(wrong)}" if wrong else ""))
 
 
+def keepout_check(path, design, side):
+    """Hold the abstract's obstructions and pins below TopMetal1 out of the keep-out."""
+    name = os.path.basename(path)
+    try:
+        size, obstructions, pins = lef_shapes(path, design)
+    except ValueError as error:
+        report(False, str(error))
+        return
+    report(size is not None, f"{name} gives the macro's size")
+    if size is None:
+        return
+    width, height = size
+    keepout = (width - side, height - side, width, height)
+    entering = sorted(layer for layer in OPEN_LAYERS
+                      if any(overlaps(box, keepout) for box in obstructions.get(layer, [])))
+    report(not entering, f"{name} has no obstruction below TopMetal1 in the keep-out"
+           + (f", has {', '.join(entering)}" if entering else ""))
+    pinned = sorted(layer for layer in OPEN_LAYERS if any(overlaps(box, keepout) for box in pins.get(layer, [])))
+    report(not pinned, f"{name} has no pin below TopMetal1 in the keep-out"
+           + (f", has {', '.join(pinned)}" if pinned else ""))
+    expected = width * height - side * side
+    short = [layer for layer in OPEN_LAYERS
+             if abs(union_area(obstructions.get(layer, [])) - expected) > 1.0 and layer not in entering]
+    report(not short, f"{name} obstructs {OPEN_LAYERS[0]} to {OPEN_LAYERS[-1]} everywhere outside the keep-out"
+           + (f", not {', '.join(short)}" if short else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, help="folder of the views")
     parser.add_argument("--design", default="rpe")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--keepout", type=float, required=True, help="side of the north-east keep-out in um")
     parser.add_argument("--stage", default="6_final", help="database the views were written from")
     args = parser.parse_args()
     design = args.design
@@ -154,6 +233,7 @@ def main():
         compare_ports(f"{design}.lef", signals, ports, set())
         bare = {name for name, (_, _, shape) in pins.items() if not shape}
         report(not bare, f"every pin of {design}.lef has a shape" + (f", not {listed(bare)}" if bare else ""))
+        keepout_check(path(f"{design}.lef"), design, args.keepout)
 
     # Timing views
     print("Timing views")
@@ -221,15 +301,23 @@ def main():
 
     # Constraints
     print("Constraints")
-    if present(path(f"{design}.sdc")):
-        text = read_text(path(f"{design}.sdc"))
-        report("create_clock" in text, f"{design}.sdc creates clocks")
+    for mode in args.modes:
+        view = f"{design}_{mode}.sdc"
+        if not present(path(view)):
+            continue
+        text = read_text(path(view))
+        report("create_clock" in text, f"{view} creates clocks")
         named = set()
         for group in re.findall(r"get_ports\s+(\{[^}]*\}|\S+?)\]", text):
             named.update(group.strip("{}").split())
         unknown = named - set(ports)
-        report(not unknown, f"{design}.sdc names only netlist ports"
+        report(not unknown, f"{view} names only netlist ports"
                + (f", not {listed(unknown)}" if unknown else ""))
+        for control in ("scan_en", "test_mode"):
+            held = re.findall(rf"^set_case_analysis\s+(\S+)\s+\[get_ports\s+\{{?{control}\}}?\]", text, re.MULTILINE)
+            expected = MODE_CONTROLS.get(mode)
+            report(held == [str(expected)], f"{view} holds {control} at {expected}"
+                   + (f", holds it at {', '.join(held) or 'nothing'}" if held != [str(expected)] else ""))
 
     # Layout
     print("Layout")
