@@ -58,8 +58,9 @@ they are out of date.
      - ``scripts/clock_report.tcl``: skew and insertion delay of both clocks at the slow and
        fast corners, and its test with an SRAM clock delayed
    * - ``make views``, ``make check-views``, ``make test-views``
-     - the hand-off views (abstract, netlist, constraints, a timing view for each corner in a
-       session of its own, GDS) and their check, and its test with planted faults
+     - the hand-off views (abstract with the keep-out open below TopMetal1, netlist, constraints
+       of each mode, a timing view and SPEF for each corner in a session of its own, GDS) and
+       their check, and its test with planted faults
 
 ``NUM_CORES`` sets the thread count (default 8) and ``FLOW_VARIANT`` the result folder (default
 ``base``). Placement and routing give the same result again only at the same thread count, so keep

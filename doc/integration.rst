@@ -1,131 +1,284 @@
 Integration notes
 =================
 
-The rail profile engine is delivered as one hard macro for the camera-head
-SoC. This guide lists what you must provide around it and what you get from
-it. The ports, packets and records are given in the RPE interface
-specification, and the function in the RPE specification.
+The rail profile engine is delivered as one hard macro, `rpe`, for the
+camera-head SoC. It runs on a single 1.2 V supply, has two asynchronous
+clocks and holds six SRAMs. These notes are written for the engineer who
+places and connects it. The ports, packets and records are given in the RPE
+interface specification, and the function in the RPE specification. Figures
+are those of the release run (runs/README.rst names it and its commit)
+unless another run is named.
 
-Views
------
+Outline and pins
+----------------
 
-The block is handed over with the views below. Each is written from the final
-database of a flow variant (`6_final.odb`) into `build/views/<variant>/`.
+The macro is a rectangle of 2375.52 x 1409.94 um with its origin at the
+south-west corner. Every signal pin is a 0.2 um wide shape on the die edge,
+0.72 um deep.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-     - Corner
-   * - Layout
-     - `rpe.gds`
-     - all
-   * - Abstract
-     - `rpe.lef`
-     - all
-   * - Netlist
-     - `rpe.v`
-     - all
-   * - Constraints, functional mode
-     - `rpe.sdc`
-     - all
-   * - Timing
-     - `rpe_slow.lib`
-     - `slow_1p08V_125C` (SRAMs `slow_1p08V_125C`)
-   * - Timing
-     - `rpe_typ.lib`
-     - `typ_1p20V_25C`
-   * - Timing
-     - `rpe_fast.lib`
-     - `fast_1p32V_m40C` (SRAMs `fast_1p32V_m55C`)
-   * - Parasitics
-     - `rpe_slow.spef`, `rpe_typ.spef`, `rpe_fast.spef`
-     - as the timing view of the same name
+   * - Ports
+     - Edge
+     - Layer
+     - Placement
+   * - `cam_a_*` (68)
+     - west
+     - Metal3
+     - 3.36 um pitch, centred on the edge, `cam_a_tdata[0]` lowest
+   * - `cam_b_*` (68)
+     - east
+     - Metal3
+     - 3.36 um pitch, centred on the part of the edge below the keep-out
+   * - `scan_*`, `scan_en`, `test_mode`, `host_*`, `rst_fabric_n`,
+       `clk_fabric` (55)
+     - south
+     - Metal2
+     - west of `clk_core`
+   * - `clk_core`
+     - south
+     - Metal2
+     - middle of the edge
+   * - `rst_core_n`, `meas_*` (68)
+     - south
+     - Metal2
+     - east of `clk_core`
+   * - `VDD`, `VSS`
+     - whole die, north-south
+     - TopMetal1
+     - 31 straps each, 4.0 um wide
 
-The parasitics are extracted with the kit's nominal OpenRCX rules, as
-sign-off extracts them, and the wire capacitance is scaled as sign-off
-scales it: by 1.12 for the slow corner, 1 for the typical corner and 0.88
-for the fast corner. The flow's reports use the same rules file, unscaled.
+The south pins lie between the two design-profile SRAMs, four Metal2
+tracks (1.92 um) apart where the gap allows and never fewer than two. The
+exact positions are in the abstract.
 
-Building the views
-~~~~~~~~~~~~~~~~~~
+Supply and IR drop
+------------------
 
-You build the views from the repository's root once the flow has finished,
-for example `make views FLOW_VARIANT=base`. The target needs only
-`6_final.odb` and `6_final.gds` and never starts the flow. It takes about
-six minutes with `NUM_CORES=2`, and the three corners can run at once with
-`make -j3`. The check at its end (also `make check-views`) fails when a
-view is missing or empty, when a timing view or the abstract lacks a port
-of the netlist or has one more, or when the directions differ. It also
-fails when a faster corner's clock-to-output is not below a slower one's,
-or its wire capacitance is above it. `make test-views` plants faults in a
-copy of the views and passes only if the check rejects each of them.
+The supply pins are the block's TopMetal1 straps, which run over the whole
+height of the die. In block coordinates the VSS straps are centred at
+x = 23.68 + 75.6 k um and the VDD straps at x = 61.48 + 75.6 k um, for k
+from 0 to 30. The top level must join them from east-west TopMetal2 straps
+of the kit's grid, 2.2 um wide at a pitch of 75.6 um, with the VSS straps
+centred at y = 24.94 + 75.6 k um and the VDD straps at y = 62.74 + 75.6 k
+um (18 VDD and 19 VSS straps over the die). The block's IR drop was computed
+with the supply fed exactly at these crossings (558 points on VDD and 589
+on VSS). A sparser top grid raises the block's drop, and a denser one
+lowers it.
 
-To try the views before routing, name the stage, for example `make views
-VIEWS_STAGE=4_cts`. These trial views go to
-`build/views/<variant>_4_cts/`, have no GDS and no SPEF, and are timed with
-placement estimates. They must not be handed over.
+The requirements allow 3% of static drop on each rail from the supply pads
+to the cells. The drops of the two levels add, so the top level's share is
+what the block leaves.
 
-Timing views
-~~~~~~~~~~~~
+.. list-table::
+   :header-rows: 1
 
-Each timing view is written by `write_timing_model` in an OpenROAD session
-with only its own corner loaded. A session with several corners gives the
-fast view the slow corner's clock-to-output, which hides hold misses at the
-top level. The arcs include the block's clock tree. The views are written
-without the input drivers of `rpe.sdc`, because `write_timing_model`
-would add the clock port's driver to every arc. Your own drivers therefore
-count once. The views carry no on-chip variation derate, so your derates
-apply to the block as to any cell.
+   * - Rail
+     - Block's drop (sign-off, workload at 1.20 V)
+     - Left to the top level
+   * - VDD
+     - 0.058% (0.70 mV)
+     - 2.94% (35.3 mV)
+   * - VSS
+     - 0.086% (1.03 mV)
+     - 2.91% (35.0 mV)
 
-The timing views are written in functional mode, with `scan_en` and
-`test_mode` held at 0, so these two pins have no arcs. Scan shift has no
-timing view. `VDD` and `VSS` appear as input pins without timing and can be
-left unconnected in timing analysis.
+The block draws 59.3 mW (49.4 mA) at the typical corner in the testbench's
+`workload` run, of which the clock network takes 30.4 mW.
 
-Abstract, netlist and constraints
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Keep-out
+--------
 
-The abstract holds the signal pins on Metal2 and Metal3 at the edges and the
-supply pins on the TopMetal1 straps. Every layer from Metal1 to TopMetal1 is
-obstructed over the whole macro, the keep-out square included, and TopMetal2
-is free. The abstract has no antenna data, so a net that crosses the
-block's edge can break the antenna rule in the GDS while the top level's
-router sees no violation. Place an `sg13g2_antennanp` beside each input of
-the block and beside each gate that the block drives before global routing.
+The north-east square of 200 x 200 um, from (2175.52, 1209.94) to
+(2375.52, 1409.94) in block coordinates, holds no cell, SRAM, pin, via or
+wire of the block below TopMetal1. It is reserved for the SoC's temperature
+sensor and process monitor. In the abstract, Metal1 to Metal5 are
+obstructed everywhere except in this square, and TopMetal1 is obstructed
+over the whole macro, because three VDD and two VSS straps of the block
+cross the square.
 
-The netlist is flat and has no supply ports. It contains no fill or decap
-cells, but keeps the antenna diodes, because the SPEF names their pins.
-
-`rpe.sdc` holds the functional-mode constraints as the block reads them
-after its clock tree is built, written out by OpenSTA. It is
-self-contained and keeps the drivers and loads that the port budgets
-assume. The clocks are propagated, and the port delays count from the
-clock pin of a register at the mean clock arrival (`-reference_pin`). It
-is meant for timing the block with `rpe.v` and the SPEF. At the top level
-the timing views take its place.
+Place the sensor and the monitor inside the square as macros or cells of the
+top level, with their own halo to its edges. Their signals and any supply of
+their own come in from the north or east side of the square on Metal1 to
+Metal5, so that the top level routes them outside the block. When they run
+on VDD and VSS, they may take them from the block's TopMetal1 straps over the
+square through TopVia1, because those straps are the block's supply pins.
+Nothing of the top level may use TopMetal1 inside the square other than
+these connections.
 
 Clocks and resets
 -----------------
 
-You must drive `clk_core` at 118 MHz and `clk_fabric` at 62.5 MHz in
-functional mode, and both at 25 MHz in scan shift. The two clocks are
-asynchronous, and the block makes no assumption about their phase. Both
-resets are active low and may be asserted asynchronously. Each is released
-inside the block through its own synchronizer, so you may release it at any
-time. Hold `scan_en` and `test_mode` at 0 in functional mode.
+.. list-table::
+   :header-rows: 1
 
-Cameras
--------
+   * - Clock
+     - Functional mode
+     - Scan shift
+     - Insertion delay to the registers, slow / fast corner
+   * - `clk_core`
+     - 8.474 ns (118 MHz)
+     - 40 ns
+     - 1.824 to 2.410 ns / 0.832 to 1.097 ns
+   * - `clk_fabric`
+     - 16.0 ns (62.5 MHz)
+     - 40 ns
+     - 1.223 to 1.312 ns / 0.540 to 0.592 ns
+
+The two clocks are asynchronous, and the block assumes no phase between
+them. The insertion delays are those of the clock report on the routed
+block. The timing views hold them in their arcs, so the top level's tree
+must not balance the block's pins against its own registers a second time.
+
+Both resets are active low. Each may be asserted at any time and is
+released inside the block through its own synchronizer, so you may also
+release it at any time. A reset of one domain alone behaves as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+     - First transfer after release
+   * - `rst_core_n` low
+     - Every core register is cleared, settings included. `cam_a_tready`,
+       `cam_b_tready` and `meas_tvalid` fall at once, which can cut a
+       record short. The fabric side of the host FIFO is cleared two
+       fabric cycles later, and `host_tready` falls with it.
+     - `cam_a_tready` and `cam_b_tready` rise at the third `clk_core`
+       edge after `rst_core_n` rises, and the first beat accepted is
+       handled like any other. The settings were cleared and must be sent
+       again.
+   * - `rst_fabric_n` low
+     - The host receiver and the fabric side of the host FIFO are cleared,
+       and `host_tready` falls at once. The core side of the FIFO is
+       cleared two core cycles later. Processing goes on with the
+       settings already applied.
+     - `host_tready` rises once both domains are out of reset, and the
+       first word accepted is taken as a packet header.
+
+A packet that a reset cuts is lost, and its remaining words are normally
+dropped as a malformed packet. Find the next measurement record by the kind
+field in bits 63:60 of its first beat.
+
+Port budgets
+------------
+
+Each stream port's delay is counted from the clock edge at the mean arrival
+of the block's own registers, and the block meets the budgets below at the
+slow corner with 5% on-chip variation and 0.25 ns of setup uncertainty. The
+top level has the rest of the period for its own side. The timing views
+give the resulting setup, hold and clock-to-output figures of each pin,
+clock tree included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget of the top level (max), functional mode
+     - Min
+   * - camera inputs and `cam_*_tready`
+     - `clk_core`
+     - 3.4 ns
+     - 0
+   * - `meas_*`
+     - `clk_core`
+     - 4.2 ns
+     - 0
+   * - `host_*`
+     - `clk_fabric`
+     - 7.2 ns
+     - 0
+   * - `scan_in[0:6]`, `scan_out[0:6]`, `scan_en`, `test_mode`
+     - `clk_core`
+     - 40% of the period (16 ns in shift)
+     - 0
+   * - `scan_in[7]`, `scan_out[7]`
+     - `clk_fabric`
+     - 40% of the period (16 ns in shift)
+     - 0
+   * - `rst_core_n`, `rst_fabric_n`
+     - none
+     - 8.0 ns to every reset pin inside the block, no hold relation
+     -
+
+The budgets assume an `sg13g2_buf_4` driving each input and a load of
+15 fF on each output. In scan shift every stream port takes 40% of the
+40 ns period, as the scan ports do.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop on one of eight chains. A chain never
+changes clock, so no lockup latch is needed, and each runs from its own
+`scan_in` pin to the `scan_out` pin of the same index.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Input
+     - Output
+     - Clock
+     - Flip-flops
+   * - 0 to 6
+     - `scan_in[0]` to `scan_in[6]`
+     - `scan_out[0]` to `scan_out[6]`
+     - `clk_core`
+     - 1,369 on chains 0, 2 and 4, 1,370 on chains 1, 3, 5 and 6
+   * - 7
+     - `scan_in[7]`
+     - `scan_out[7]`
+     - `clk_fabric`
+     - 586
+
+The chains are balanced, so a pattern takes 1,370 shift cycles. The test
+protocol is:
+
+1. Hold `test_mode` at 1 for the whole test. It bypasses both reset
+   synchronizers, so the reset pins reach the flip-flops directly, and opens
+   every clock gate while `scan_en` is 1.
+2. Hold `rst_core_n` and `rst_fabric_n` at 1 during shift and capture.
+3. Shift with `scan_en` at 1 and both clocks at 25 MHz. Each chain shifts on
+   its own clock, so `clk_core` and `clk_fabric` may run in phase or apart.
+4. Capture with `scan_en` at 0 and one pulse of each clock. The SRAMs are
+   not on a chain.
+
+Sign-off times scan shift in its own mode (`rpe_shift.sdc`) at 40 ns. The
+capture cycle is not timed as a mode of its own. `make scan-check` shifts a
+pattern through every chain of the final netlist in simulation.
+
+Performance
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Requirement
+     - Measured
+   * - Profiles a second per rail
+     - at least 3,443
+     - 3,443 (`workload` bench run)
+   * - Camera stall cycles
+     - 0
+     - 0 in every bench run
+   * - Row's last beat to its point in the buffer
+     - at most 32 cycles
+     - 20 cycles
+   * - Last beat of a frame to the next frame's first-row window
+     - at most 1,500 cycles
+     - 639 cycles in `workload`, 767 at most over the eleven bench runs
 
 The two cameras must start the frames of a pair within 128 cycles of each
 other, which a shared trigger gives, and must leave at least 1,500 cycles
 of blanking between frames. The block never stalls a camera, so the sensor
 interface needs no buffer. Beats sent while the core is in reset are lost.
 
-Host
-----
+Host and measurement streams
+----------------------------
 
 Send settings, inertial samples and design-profile loads as packets on the
 host stream. Before you load a rail's design profile, disable the rail with
@@ -134,25 +287,149 @@ dropped and counted. A load waits, with `host_tready` low, until the
 disable is applied and the rail's last second pass has ended. This takes
 at most one frame.
 
-Measurement stream
-------------------
-
 The measurement receiver should keep `meas_tready` high. Records wait in a
 small queue while it is low, and a record that finds no room is dropped and
-counted in the next frame record. A core reset can cut a record short. Find
-the next record by the kind field in bits 63:60 of its first beat.
+counted in the next frame record.
 
-Floorplan and power
--------------------
+SRAMs
+-----
 
-The macro's outline, pin edges and keep-out are given in the RPE
-specification under Floorplan. The north-east square of 200 by 200 um holds
-no cell, SRAM or routing below TopMetal1, and is reserved for the SoC's
-temperature sensor and process monitor.
+.. list-table::
+   :header-rows: 1
 
-The supply pins are the TopMetal1 straps of VDD and VSS, which run
-north-south. Join them from TopMetal2 straps at the kit's 75.6 um pitch.
-TopMetal2 is free for the top level over the whole macro. The static IR
-drop inside the block was computed with the supply fed only where such
-TopMetal2 straps cross the pins. The block's share of the 3% budget must be
-agreed with the top level, because the drops of both levels add.
+   * - Instance
+     - Macro
+     - Use
+   * - `u_mem_a/u_point0/u_macro`, `u_mem_a/u_point1/u_macro`,
+       `u_mem_b/u_point0/u_macro`, `u_mem_b/u_point1/u_macro`
+     - `RM_IHPSG13_1P_512x32_c2_bm_bist`
+     - point buffers, two for each rail, north edge
+   * - `u_mem_a/u_profile/u_macro`, `u_mem_b/u_profile/u_macro`
+     - `RM_IHPSG13_1P_256x64_c2_bm_bist`
+     - design profiles, south-west and south-east corners
+
+The SRAMs are clocked by `clk_core` ahead of the registers that capture
+their read data, by 0.110 to 0.397 ns at the slow corner and 0.060 to 0.174
+ns at the fast corner. Their BIST ports are tied off and `A_DLY` is tied to
+1, as the kit's datasheet asks. The kit gives the SRAMs timing views at
+`slow_1p08V_125C`, `typ_1p20V_25C` and `fast_1p32V_m55C`. The fast view is
+characterised at -55 C, while the standard cells' fast view is at -40 C, so
+the block's fast corner joins the two. The block's own fast view carries the
+same mix.
+
+Views
+-----
+
+Each view is written by `make views` from the final database of a flow
+variant (`6_final.odb`) into `build/views/<variant>/`, and `make signoff`
+writes them for the ECO's database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Corner or mode
+   * - Layout
+     - `rpe.gds`
+     - all
+   * - Abstract
+     - `rpe.lef`
+     - all
+   * - Netlist, with the scan chains
+     - `rpe.v`
+     - all
+   * - Constraints, functional mode
+     - `rpe_func.sdc`
+     - `func`
+   * - Constraints, scan shift
+     - `rpe_shift.sdc`
+     - `shift`
+   * - Timing
+     - `rpe_slow.lib`
+     - `slow_1p08V_125C`
+   * - Timing
+     - `rpe_typ.lib`
+     - `typ_1p20V_25C`
+   * - Timing
+     - `rpe_fast.lib`
+     - `fast_1p32V_m40C` (SRAMs at -55 C)
+   * - Parasitics
+     - `rpe_slow.spef`, `rpe_typ.spef`, `rpe_fast.spef`
+     - as the timing view of the same name
+
+The parasitics are extracted with the kit's nominal OpenRCX rules, as
+sign-off extracts them, and the wire capacitance is scaled as sign-off
+scales it: by 1.12 for the slow corner, 1 for the typical corner and 0.88
+for the fast corner.
+
+The check at the end of `make views` (also `make check-views`) fails when a
+view is missing or empty, when a timing view or the abstract lacks a port of
+the netlist or has one more, or when the directions differ. It fails when a
+faster corner's clock-to-output is not below a slower one's or its wire
+capacitance is above it, when an obstruction or pin below TopMetal1 enters
+the keep-out or Metal1 to Metal5 are not obstructed elsewhere, and when a
+mode's constraints do not hold `scan_en` and `test_mode` at that mode's
+values. `make test-views` plants faults in a copy of the views and passes
+only if the check rejects each of them.
+
+Timing views
+~~~~~~~~~~~~
+
+Each timing view is written by `write_timing_model` in an OpenROAD session
+with only its own corner loaded. A session with several corners gives the
+fast view the slow corner's clock-to-output, which hides hold misses at the
+top level. The arcs include the block's clock tree. The views are written
+without the input drivers of the constraints, because `write_timing_model`
+would add the clock port's driver to every arc, so your own drivers count
+once. The views carry no on-chip variation derate, so your derates apply to
+the block as to any cell.
+
+The timing views are written in functional mode, with `scan_en` and
+`test_mode` held at 0, so these two pins have no arcs. Scan shift has no
+timing view, and its constraints are given in `rpe_shift.sdc`. `VDD` and
+`VSS` appear as input pins without timing and can be left unconnected in
+timing analysis.
+
+Abstract, netlist and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract holds the signal pins and the TopMetal1 supply pins where they
+are placed. TopMetal2 is free over the whole macro. The abstract has no
+antenna data, so a net that crosses the block's edge can break the antenna
+rule in the GDS while the top level's router sees no violation. Place an
+`sg13g2_antennanp` beside each input of the block and beside each gate that
+the block drives before global routing.
+
+The netlist is flat, holds the scan chains and has no supply ports. It
+contains no fill or decap cells, but keeps the antenna diodes, because the
+SPEF names their pins.
+
+`rpe_func.sdc` and `rpe_shift.sdc` hold each mode's constraints as the block
+reads them after its clock tree is built, written out by OpenSTA. They are
+self-contained, name only ports and leaf pins, and keep the drivers and
+loads that the port budgets assume. The clocks are propagated, and the port
+delays count from the clock pin of a register at the mean clock arrival
+(`-reference_pin`). Read them with `rpe.v` and a SPEF to time the block
+flat. At the top level the timing views take their place.
+
+Checks left out
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Reason
+   * - The kit's extra DRC rules
+     - left out, as at a release of over 10,000 cells. On the routed block
+       of run route-1, four of the six extra decks found no marker, and the
+       front-end extra rules and the latch-up rules (LU.c, LU.c1) had not
+       finished after 180 minutes on one thread.
+   * - Metal and active density
+     - not checked. The block holds no metal fill. The density rules apply
+       to the whole die, so the top level's fill and its density check
+       must cover the block's area.
+   * - Antennas across the block's edge
+     - not visible to the top level's router, because the abstract has no
+       antenna data (see above)
