@@ -1,7 +1,9 @@
 # Timing views against the routed block
 
 COMPARE_DIR ?= $(VIEWS_DIR)/compare
-COMPARE_TOLERANCE ?= 0.02
+# The ports of the routed views agree to 0.25 ps once the load is taken out of the views, and
+# interpolation between the views' load points adds about 1 ps.
+COMPARE_TOLERANCE ?= 0.002
 COMPARE_INPUT_TRANSITION ?= 0.0
 COMPARE_SCRIPT = $(FLOW_DIR)/scripts/compare_ports.tcl
 COMPARE_VIEWS = python3 $(PROJECT_DIR)/scripts/compare_views.py --corners $(VIEWS_CORNERS) \
@@ -32,4 +34,43 @@ compare-corner-%: compare-prepare
 
 # Compare every corner, side by side under make -j
 compare-views: $(foreach corner,$(VIEWS_CORNERS),compare-corner-$(corner))
-	$(COMPARE_VIEWS) diff --views $(VIEWS_DIR) --out $(COMPARE_DIR)
+	$(COMPARE_VIEWS) diff --views $(VIEWS_DIR) --out $(COMPARE_DIR) > $(COMPARE_DIR)/compare.log 2>&1; \
+	status=$$?; cat $(COMPARE_DIR)/summary.txt 2> /dev/null || tail -n 20 $(COMPARE_DIR)/compare.log; \
+	echo "compare-views: every miss is listed in $(COMPARE_DIR)/compare.log"; exit $$status
+
+# Show that the comparison rejects a slow view with planted faults
+# The view loses pin host_tlast and has meas_tvalid's clock-to-output raised by a fifth. The good
+# view runs alongside, and must show neither fault.
+COMPARE_TEST = $(COMPARE_DIR)_test
+COMPARE_TEST_MISSES = "slow view has every netlist port, lacks host_tlast" \
+  "slow host_tlast on clk_fabric setup slack is on the block side only" \
+  "slow meas_tvalid on clk_core max arrival differs by +0.[2-9]"
+COMPARE_TEST_VIEWS = python3 $(PROJECT_DIR)/scripts/compare_views.py --corners slow \
+  --input-transition $(COMPARE_INPUT_TRANSITION) --tolerance $(COMPARE_TOLERANCE)
+
+test-compare-views:
+	rm -rf $(COMPARE_TEST) && mkdir -p $(COMPARE_TEST)/views $(COMPARE_TEST)/good/logs $(COMPARE_TEST)/bad/logs
+	ln -s $(VIEWS_DIR)/rpe.v $(VIEWS_DIR)/rpe.lef $(VIEWS_DIR)/rpe_slow.spef $(COMPARE_TEST)/views
+	cp $(VIEWS_DIR)/rpe_slow.lib $(COMPARE_TEST)/views
+	sed -i 's/pin("host_tlast")/pin("host_tlast_open")/' $(COMPARE_TEST)/views/rpe_slow.lib
+	perl -0pi -e 's/(pin\("meas_tvalid"\).*?cell_rise.*?values\(")([^"]*)/$$1.join(",",map{1.2*$$_}split(",",$$2))/se' \
+	  $(COMPARE_TEST)/views/rpe_slow.lib
+	grep -q 'pin("host_tlast_open")' $(COMPARE_TEST)/views/rpe_slow.lib
+	! cmp -s $(VIEWS_DIR)/rpe_slow.lib $(COMPARE_TEST)/views/rpe_slow.lib
+	$(COMPARE_TEST_VIEWS) prepare --views $(VIEWS_DIR) --out $(COMPARE_TEST)/good
+	$(COMPARE_TEST_VIEWS) prepare --views $(COMPARE_TEST)/views --out $(COMPARE_TEST)/bad
+	$(call COMPARE_SESSION,$(COMPARE_TEST)/good,block,slow,$(VIEWS_DIR))
+	$(call COMPARE_SESSION,$(COMPARE_TEST)/good,model,slow,$(VIEWS_DIR))
+	# Reuse the block's figures, because the faults are in the view alone
+	cp $(COMPARE_TEST)/good/block_slow.txt $(COMPARE_TEST)/bad
+	$(call COMPARE_SESSION,$(COMPARE_TEST)/bad,model,slow,$(COMPARE_TEST)/views)
+	$(COMPARE_TEST_VIEWS) diff --views $(COMPARE_TEST)/views --out $(COMPARE_TEST)/bad > $(COMPARE_TEST)/bad.log 2>&1; \
+	status=$$?; sed -n '/^Corner/,$$p' $(COMPARE_TEST)/bad.log; \
+	if [ $$status -ne 1 ]; then echo "test-compare-views: exit $$status, expected 1"; exit 1; fi
+	$(COMPARE_TEST_VIEWS) diff --views $(VIEWS_DIR) --out $(COMPARE_TEST)/good > $(COMPARE_TEST)/good.log 2>&1; \
+	echo "test-compare-views: the good view's comparison exits $$?"
+	@for miss in $(COMPARE_TEST_MISSES); do \
+	  grep "MISS  $$miss" $(COMPARE_TEST)/bad.log || { echo "test-compare-views: the check let pass: $$miss"; exit 1; }; \
+	  ! grep "MISS  $$miss" $(COMPARE_TEST)/good.log || { echo "test-compare-views: the good view shows: $$miss"; exit 1; }; \
+	done
+	@echo "test-compare-views: the check rejected every planted fault and found none in the good view"

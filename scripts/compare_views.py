@@ -106,8 +106,13 @@ def write_wrapper(path, design, pins):
         handle.write("endmodule\n")
 
 
-def tcl_list(names):
-    return "{" + " ".join(names) + "}"
+def tcl_list(names, width=90):
+    lines = [""]
+    for name in names:
+        if lines[-1] and len(lines[-1]) + len(name) > width:
+            lines.append("")
+        lines[-1] += (" " if lines[-1] else "") + name
+    return "{" + "\n    ".join(lines) + "}"
 
 
 def write_sdc(path, ports, transition):
