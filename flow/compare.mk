@@ -1,8 +1,8 @@
 # Timing views against the routed block
 
 COMPARE_DIR ?= $(VIEWS_DIR)/compare
-# The ports of the routed views agree to 0.25 ps once the load is taken out of the views, and
-# interpolation between the views' load points adds about 1 ps.
+# Where a view's table holds the load exactly, its ports agree with the block within 0.25 ps.
+# Interpolation between the table's load points can add about 1.3 ps.
 COMPARE_TOLERANCE ?= 0.002
 COMPARE_INPUT_TRANSITION ?= 0.0
 COMPARE_SCRIPT = $(FLOW_DIR)/scripts/compare_ports.tcl
