@@ -198,7 +198,7 @@ def expected_figures(ports):
 
 
 def compare_corner(args, corner, ports):
-    print(f"Corner {corner}")
+    print(f"The {corner} corner")
     block = read_figures(os.path.join(args.out, f"block_{corner}.txt"))
     model = read_figures(os.path.join(args.out, f"model_{corner}.txt"))
     pins = liberty_pins(os.path.join(args.views, f"{args.design}_{corner}.lib"), args.design)
