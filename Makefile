@@ -8,6 +8,7 @@ include flow/clock.mk
 include flow/power.mk
 include flow/eco.mk
 include flow/views.mk
+include flow/compare.mk
 include model/model.mk
 
 SIGNOFF_CONFIG = signoff/rpe.toml
@@ -39,6 +40,7 @@ signoff: eco
 	  CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) test-clock-report || status=1; \
 	$(MAKE) views FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
+	$(MAKE) -j3 compare-views FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=2 || status=1; \
 	exit $$status
 
 # Run every check of continuous integration

@@ -61,6 +61,9 @@ they are out of date.
      - the hand-off views (abstract with the keep-out open below TopMetal1, netlist, constraints
        of each mode, a timing view and SPEF for each corner in a session of its own, GDS) and
        their check, and its test with planted faults
+   * - ``make compare-views``, ``make test-compare-views``
+     - each timing view's port figures against the routed block at the same corner, one session
+       for each side and corner, and its test with a view that lost a pin and has a slower output
 
 ``NUM_CORES`` sets the thread count (default 8) and ``FLOW_VARIANT`` the result folder (default
 ``base``). Placement and routing give the same result again only at the same thread count, so keep

@@ -379,17 +379,54 @@ Timing views
 Each timing view is written by `write_timing_model` in an OpenROAD session
 with only its own corner loaded. A session with several corners gives the
 fast view the slow corner's clock-to-output, which hides hold misses at the
-top level. The arcs include the block's clock tree. The views are written
-without the input drivers of the constraints, because `write_timing_model`
-would add the clock port's driver to every arc, so your own drivers count
-once. The views carry no on-chip variation derate, so your derates apply to
-the block as to any cell.
+top level. The arcs include the block's clock tree, so the
+top level must time the block with propagated clocks. The views are
+written without the input drivers and output loads of the constraints,
+because `write_timing_model` would build the clock port's driver into every
+arc and the 15 fF load into every output table. Your own drivers and loads
+therefore count once. The views carry no on-chip variation derate, so your
+derates apply to the block as to any cell. Setup, hold and the clock
+tree's delay are single values, taken at a sharp input edge, and do not
+change with the transition of your driver.
 
 The timing views are written in functional mode, with `scan_en` and
 `test_mode` held at 0, so these two pins have no arcs. Scan shift has no
 timing view, and its constraints are given in `rpe_shift.sdc`. `VDD` and
 `VSS` appear as input pins without timing and can be left unconnected in
 timing analysis.
+
+`make compare-views` times each port of the timing view, placed in a
+wrapper, against the routed block with its SPEF at the same corner, both
+with the same clocks, zero port delays, a 15 fF load and a sharp input
+edge. It fails when a port or a figure is on one side only, or when any
+figure differs by more than 5 ps, a tenth of the hold uncertainty. On the
+release run's views the differences, view less block, were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Input setup and hold slack
+     - Output latest arrival
+     - Output earliest arrival
+   * - slow
+     - within 0.01 ps
+     - -1.68 ps at most (`meas_tdata[7]`)
+     - -1.87 ps at most (`cam_a_tready`)
+   * - typ
+     - within 0.01 ps
+     - -2.58 ps at most (`cam_a_tready`)
+     - -2.90 ps at most (`cam_a_tready`)
+   * - fast
+     - within 0.01 ps
+     - -3.40 ps at most (`cam_a_tready`)
+     - -3.58 ps at most (`cam_a_tready`)
+
+The output differences come from interpolation between the load points of
+the output tables. A view's clock-to-output is thus up to 3.4 ps early for
+setup at the top level and up to 3.6 ps early for hold, which is the
+pessimistic side. The reset pins have a setup arc only, because the
+constraints give the resets no hold relation.
 
 Abstract, netlist and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

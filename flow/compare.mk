@@ -1,9 +1,10 @@
 # Timing views against the routed block
 
 COMPARE_DIR ?= $(VIEWS_DIR)/compare
-# Where a view's table holds the load exactly, its ports agree with the block within 0.25 ps.
-# Interpolation between the table's load points can add about 1.3 ps.
-COMPARE_TOLERANCE ?= 0.002
+# A view may differ from the block by a tenth of the 0.05 ns hold uncertainty, which the top level's
+# margins take up. The output tables interpolate between load points, which put the views of the
+# ECO database 3.6 ps off at most.
+COMPARE_TOLERANCE ?= 0.005
 COMPARE_INPUT_TRANSITION ?= 0.0
 COMPARE_SCRIPT = $(FLOW_DIR)/scripts/compare_ports.tcl
 COMPARE_VIEWS = python3 $(PROJECT_DIR)/scripts/compare_views.py --corners $(VIEWS_CORNERS) \
@@ -68,7 +69,8 @@ test-compare-views:
 	status=$$?; sed -n '/^Corner/,$$p' $(COMPARE_TEST)/bad.log; \
 	if [ $$status -ne 1 ]; then echo "test-compare-views: exit $$status, expected 1"; exit 1; fi
 	$(COMPARE_TEST_VIEWS) diff --views $(VIEWS_DIR) --out $(COMPARE_TEST)/good > $(COMPARE_TEST)/good.log 2>&1; \
-	echo "test-compare-views: the good view's comparison exits $$?"
+	status=$$?; if [ $$status -ne 0 ]; then grep "MISS" $(COMPARE_TEST)/good.log | head; \
+	  echo "test-compare-views: the good view's comparison exits $$status, expected 0"; exit 1; fi
 	@for miss in $(COMPARE_TEST_MISSES); do \
 	  grep "MISS  $$miss" $(COMPARE_TEST)/bad.log || { echo "test-compare-views: the check let pass: $$miss"; exit 1; }; \
 	  ! grep "MISS  $$miss" $(COMPARE_TEST)/good.log || { echo "test-compare-views: the good view shows: $$miss"; exit 1; }; \

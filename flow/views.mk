@@ -38,15 +38,17 @@ views: $(VIEWS)
 check-views:
 	$(VIEWS_CHECK) --views $(VIEWS_DIR)
 
-# Copy the constraints without their drivers
-# write_timing_model counts the clock port's driving cell into every arc, so the timing views are
-# written from a copy without set_driving_cell. The top level adds its own driver.
-$(VIEWS_DIR)/work/constraints/func.sdc: $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
+# Copy the constraints without their drivers and loads
+# write_timing_model counts the clock port's driving cell into every arc, and the output load into
+# every output table, which then gave clock-to-output 4 to 71 ps late at the top level's own load.
+# The timing views are written from a copy without set_driving_cell and set_load, and the top level
+# adds its own.
+$(VIEWS_DIR)/work/constraints/func.sdc: $(wildcard $(PROJECT_DIR)/constraints/*.sdc) $(FLOW_DIR)/views.mk
 	rm -rf $(@D) && mkdir -p $(@D)
-	cp $^ $(@D)
-	grep -n "^[[:space:]]*set_driving_cell " $(@D)/*.sdc || true
-	sed -i "/^[[:space:]]*set_driving_cell /d" $(@D)/*.sdc
-	@! grep -n "set_driving_cell" $(@D)/*.sdc || { echo "views: a set_driving_cell is left"; exit 1; }
+	cp $(filter %.sdc,$^) $(@D)
+	grep -n "^[[:space:]]*\(set_driving_cell\|set_load\) " $(@D)/*.sdc || true
+	sed -i "/^[[:space:]]*\(set_driving_cell\|set_load\) /d" $(@D)/*.sdc
+	@! grep -n "set_driving_cell\|set_load" $(@D)/*.sdc || { echo "views: a set_driving_cell or set_load is left"; exit 1; }
 
 # Extract and write one corner's timing view in a session of its own
 $(VIEWS_DIR)/rpe_%.lib: $(VIEWS_ODB) $(VIEWS_SCRIPT) $(VIEWS_DIR)/work/constraints/func.sdc
