@@ -41,6 +41,8 @@ signoff: eco
 	$(MAKE) test-clock-report || status=1; \
 	$(MAKE) views FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
 	$(MAKE) -j3 compare-views FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=2 || status=1; \
+	$(MAKE) test-views FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
+	$(MAKE) test-compare-views FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=2 || status=1; \
 	exit $$status
 
 # Run every check of continuous integration
