@@ -13,7 +13,7 @@ include model/model.mk
 
 SIGNOFF_CONFIG = signoff/rpe.toml
 
-.PHONY: ci ci-steps bench xcheck signoff-function signoff picture placement-picture
+.PHONY: ci ci-steps bench xcheck signoff-function signoff drc-extra picture placement-picture
 
 # Run the testbench outside sign-off
 bench:
@@ -44,6 +44,19 @@ signoff: eco
 	$(MAKE) test-views FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
 	$(MAKE) test-compare-views FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=2 || status=1; \
 	exit $$status
+
+# Run sign-off's DRC with the kit's extra rules on the ECO database
+# The configuration leaves the extra rules out at this size, as a release does, so a copy with them
+# on is written to the build folder. Their decks take over two hours here, hence the patience.
+DRC_EXTRA_DIR = $(FLOW_WORK)/drc_extra
+
+drc-extra:
+	mkdir -p $(DRC_EXTRA_DIR)
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^design = "design.json"$$/&\npatience = 4/' \
+	  $(SIGNOFF_CONFIG) > $(DRC_EXTRA_DIR)/rpe_extra.toml
+	grep -q "^extra_rules = true$$" $(DRC_EXTRA_DIR)/rpe_extra.toml
+	grep -q "^patience = 4$$" $(DRC_EXTRA_DIR)/rpe_extra.toml
+	signoff run $(DRC_EXTRA_DIR)/rpe_extra.toml --only drc -D variant=$(ECO_VARIANT) -j 3 --out $(DRC_EXTRA_DIR)/report
 
 # Run every check of continuous integration
 # The steps run side by side, so the flow runs during sign-off's mutants. No step reads the flow's

@@ -6,8 +6,8 @@ camera-head SoC. It runs on a single 1.2 V supply, has two asynchronous
 clocks and holds six SRAMs. These notes are written for the engineer who
 places and connects it. The ports, packets and records are given in the RPE
 interface specification, and the function in the RPE specification. Figures
-are those of the release run (runs/README.rst names it and its commit)
-unless another run is named.
+are those of the release run release-1 of version 1.0 (run records,
+Release-1) unless another run is named.
 
 Outline and pins
 ----------------
@@ -400,7 +400,7 @@ wrapper, against the routed block with its SPEF at the same corner, both
 with the same clocks, zero port delays, a 15 fF load and a sharp input
 edge. It fails when a port or a figure is on one side only, or when any
 figure differs by more than 5 ps, a tenth of the hold uncertainty. On the
-release run's views the differences, view less block, were:
+views of run release-1 the differences, view less block, were:
 
 .. list-table::
    :header-rows: 1
@@ -459,10 +459,11 @@ Checks left out
    * - Check
      - Reason
    * - The kit's extra DRC rules
-     - left out, as at a release of over 10,000 cells. On the routed block
-       of run route-1, four of the six extra decks found no marker, and the
-       front-end extra rules and the latch-up rules (LU.c, LU.c1) had not
-       finished after 180 minutes on one thread.
+     - left out of the sign-off run, as at a release of over 10,000
+       cells. `make drc-extra` runs them on their own. On the block's GDS
+       the main rules and five of the six extra decks found no marker, and
+       the latch-up deck (LU.c, LU.c1), which runs flat on one thread, had
+       not finished after 3 h 50 min.
    * - Metal and active density
      - not checked. The block holds no metal fill. The density rules apply
        to the whole die, so the top level's fill and its density check

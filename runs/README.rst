@@ -152,6 +152,15 @@ database as sign-off reports it.
      - as eco-2
      - as eco-2
      - as eco-2
+   * - release-1
+     - 6dcb8c5 (`make signoff NUM_CORES=8`, clean checkout, `build/` empty)
+     - GDS after the ECO, whole sign-off (SIGNOFF PASS), views
+     - +0.885 (sign-off, slow)
+     - 0 (sign-off)
+     - +0.0066 (sign-off, fast)
+     - 0 (incremental)
+     - 0 markers on the main rules (sign-off)
+     - 1,247,084; database byte-identical to eco-2
 
 Cell area is that of the scan-replaced cells without synthesis buffers, as
 the outline derivation counts it. Trial-1's repair was made with a
@@ -169,6 +178,9 @@ Records
    * - trial-synthesis.rst
      - cells per unit against the estimate, the adder map, `CANDIDATES` = 2,
        the planned size from trial-3
+   * - release-1.rst
+     - the release run of version 1.0: its verdict and times, the view
+       comparison, the check of the README's figures, the extra DRC rules
    * - route-2.rst
      - the flow's parasitics against sign-off's on one routed database, the
        ECO's second round, the first `make signoff` run end to end
