@@ -128,8 +128,8 @@ Clocks and resets
 
 The two clocks are asynchronous, and the block assumes no phase between
 them. The insertion delays are those of the clock report on the routed
-block. The timing views hold them in their arcs, so the top level's tree
-must not balance the block's pins against its own registers a second time.
+block. The timing views include them in every arc, so count them once
+when you balance the top level's tree against the block's clock pins.
 
 Both resets are active low. Each may be asserted at any time and is
 released inside the block through its own synchronizer, so you may also
@@ -177,7 +177,7 @@ clock tree included.
 
    * - Ports
      - Clock
-     - Budget of the top level (max), functional mode
+     - Budget of the top level (max)
      - Min
    * - camera inputs and `cam_*_tready`
      - `clk_core`
@@ -191,22 +191,27 @@ clock tree included.
      - `clk_fabric`
      - 7.2 ns
      - 0
-   * - `scan_in[0:6]`, `scan_out[0:6]`, `scan_en`, `test_mode`
+   * - `scan_in[0:6]`, `scan_out[0:6]`
      - `clk_core`
-     - 40% of the period (16 ns in shift)
+     - 16 ns in shift (40% of the period)
      - 0
    * - `scan_in[7]`, `scan_out[7]`
      - `clk_fabric`
-     - 40% of the period (16 ns in shift)
+     - 16 ns in shift (40% of the period)
+     - 0
+   * - `scan_en`, `test_mode`
+     - both
+     - 16 ns in shift, held at 0 in functional mode
      - 0
    * - `rst_core_n`, `rst_fabric_n`
      - none
      - 8.0 ns to every reset pin inside the block, no hold relation
      -
 
-The budgets assume an `sg13g2_buf_4` driving each input and a load of
-15 fF on each output. In scan shift every stream port takes 40% of the
-40 ns period, as the scan ports do.
+The stream budgets are those of functional mode. In scan shift every
+stream port takes 40% of the 40 ns period, as the scan ports do. The
+budgets assume an `sg13g2_buf_4` driving each input and a load of 15 fF on
+each output.
 
 Scan
 ----
@@ -234,7 +239,8 @@ changes clock, so no lockup latch is needed, and each runs from its own
      - `clk_fabric`
      - 586
 
-The chains are balanced, so a pattern takes 1,370 shift cycles. The test
+The longest chain has 1,370 flip-flops, so a pattern takes 1,370 shift
+cycles of `clk_core`, and chain 7 needs 586 of `clk_fabric`. The test
 protocol is:
 
 1. Hold `test_mode` at 1 for the whole test. It bypasses both reset
@@ -310,8 +316,8 @@ SRAMs
 
 The SRAMs are clocked by `clk_core` ahead of the registers that capture
 their read data, by 0.110 to 0.397 ns at the slow corner and 0.060 to 0.174
-ns at the fast corner. Their BIST ports are tied off and `A_DLY` is tied to
-1, as the kit's datasheet asks. The kit gives the SRAMs timing views at
+ns at the fast corner. `A_DLY` is tied to 1, as the kit's datasheet asks,
+and the BIST ports are tied off. The kit gives the SRAMs timing views at
 `slow_1p08V_125C`, `typ_1p20V_25C` and `fast_1p32V_m55C`. The fast view is
 characterised at -55 C, while the standard cells' fast view is at -40 C, so
 the block's fast corner joins the two. The block's own fast view carries the
