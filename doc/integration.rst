@@ -469,7 +469,7 @@ Checks left out
        cells. `make drc-extra` runs them on their own. On the block's GDS
        the main rules and five of the six extra decks found no marker, and
        the latch-up deck (LU.c, LU.c1), which runs flat on one thread, had
-       not finished after 3 h 50 min.
+       not finished after 5 h.
    * - Metal and active density
      - not checked. The block holds no metal fill. The density rules apply
        to the whole die, so the top level's fill and its density check

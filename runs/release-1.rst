@@ -111,5 +111,5 @@ a copy of the configuration, in a folder of its own. It was started at
 03:05 on the GDS of eco-2, streamed from the same database as this run's.
 The main rules and five of the six extra decks found no marker. The
 latch-up deck (LU.c and LU.c1), which runs flat on one thread, was still
-running at 07:00, after 3 h 55 min. Its result is given in the README's
-open items.
+running at 08:08, after 5 h, and has no result. The README lists it as
+open.
