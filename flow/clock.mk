@@ -43,3 +43,61 @@ test-clock-report:
 	@grep -q "^clock-report: FAIL (.*$(CLOCK_TEST_SRAM) clocked" $(CLOCK_WORK)/$(CLOCK_STAGE)_$(CLOCK_TEST_CORNER)_delayed.log || \
 	  { echo "test-clock-report: the report let the delayed $(CLOCK_TEST_SRAM) pass"; exit 1; }
 	@echo "test-clock-report: the report rejected the delayed SRAM clock"
+
+# Clock network power and arrival
+# The defaults read this build's ECO database and sign-off's own files. Arrivals are taken at the
+# slow corner, power from sign-off's table at the typical corner and the workload's activity.
+SIGNOFF_WORK ?= $(PROJECT_DIR)/build/signoff/rpe
+CLOCK_POWER_ODB ?= $(ECO_RESULTS)/6_final.odb
+CLOCK_POWER_SPEF ?= $(SIGNOFF_WORK)/parasitics/slow_1p08V_125C.spef
+CLOCK_POWER_INSTANCES ?= $(SIGNOFF_WORK)/power/instances.tsv
+CLOCK_POWER_ACTIVITY ?= $(SIGNOFF_WORK)/activity/activity.tcl
+CLOCK_POWER_NAME ?= $(ECO_VARIANT)
+CLOCK_POWER_WORK = $(FLOW_WORK)/clock_power/$(CLOCK_POWER_NAME)
+CLOCK_POWER_CASE = $(PROJECT_DIR)/tests/cases/clock_power_bad
+
+.PHONY: clock-power test-clock-power
+
+# Walk the tree at the slow corner, then add power and activity
+clock-power:
+	mkdir -p $(CLOCK_POWER_WORK)
+	CLOCK_ODB=$(CLOCK_POWER_ODB) CLOCK_SDC=$(PROJECT_DIR)/constraints/rpe.sdc CLOCK_CORNER=slow \
+	  CLOCK_LIBS="$(CLOCK_LIBS_slow)" CLOCK_SPEF=$(CLOCK_POWER_SPEF) CLOCK_TREE=$(CLOCK_POWER_WORK)/tree.tsv \
+	  openroad -no_splash -threads $(CLOCK_THREADS) -log $(CLOCK_POWER_WORK)/tree.log \
+	  -exit $(PROJECT_DIR)/scripts/clock_power.tcl
+	python3 $(PROJECT_DIR)/scripts/clock_power.py --tree $(CLOCK_POWER_WORK)/tree.tsv \
+	  --instances $(CLOCK_POWER_INSTANCES) --activity $(CLOCK_POWER_ACTIVITY) \
+	  --output $(CLOCK_POWER_WORK)/clock_power.rpt \
+	  --title "Clock network of $(CLOCK_POWER_ODB), arrivals with $(CLOCK_POWER_SPEF)"
+
+# Show that each stage stops on a missing or garbled input
+# The report stage reads the tree that clock-power wrote, so that target runs first.
+test-clock-power:
+	@test -s $(CLOCK_POWER_WORK)/tree.tsv || { echo "test-clock-power: no tree, run make clock-power first"; exit 1; }
+	python3 $(CLOCK_POWER_CASE)/make_case.py $(CLOCK_POWER_INSTANCES) $(CLOCK_POWER_ACTIVITY) $(CLOCK_POWER_WORK)/bad
+	@status=0; \
+	check() { \
+	  name=$$1; expected=$$2; shift 2; \
+	  "$$@" > $(CLOCK_POWER_WORK)/bad/$$name.log 2>&1; result=$$?; \
+	  if [ $$result -ne 1 ]; then echo "test-clock-power: $$name exit $$result, expected 1"; status=1; \
+	  elif ! grep -q "FAIL (.*$$expected" $(CLOCK_POWER_WORK)/bad/$$name.log; then \
+	    echo "test-clock-power: $$name failed for another reason:"; tail -1 $(CLOCK_POWER_WORK)/bad/$$name.log; status=1; \
+	  else echo "test-clock-power: $$name rejected: $$(grep -o 'FAIL (.*' $(CLOCK_POWER_WORK)/bad/$$name.log)"; fi; \
+	}; \
+	report() { python3 $(PROJECT_DIR)/scripts/clock_power.py --tree $(CLOCK_POWER_WORK)/tree.tsv \
+	  --output $(CLOCK_POWER_WORK)/bad/report.rpt "$$@"; }; \
+	check missing_spef "cannot read" env CLOCK_ODB=$(CLOCK_POWER_ODB) CLOCK_SDC=$(PROJECT_DIR)/constraints/rpe.sdc \
+	  CLOCK_CORNER=slow CLOCK_LIBS="$(CLOCK_LIBS_slow)" CLOCK_SPEF=$(CLOCK_POWER_WORK)/bad/absent.spef \
+	  CLOCK_TREE=$(CLOCK_POWER_WORK)/bad/tree.tsv openroad -no_splash -threads 1 -exit $(PROJECT_DIR)/scripts/clock_power.tcl; \
+	check missing_activity "No such file" report --instances $(CLOCK_POWER_INSTANCES) \
+	  --activity $(CLOCK_POWER_WORK)/bad/absent.tcl; \
+	check garbled_activity "unparsed line" report --instances $(CLOCK_POWER_INSTANCES) \
+	  --activity $(CLOCK_POWER_WORK)/bad/garbled_activity.tcl; \
+	check gate_activity "no activity for .*GCLK" report --instances $(CLOCK_POWER_INSTANCES) \
+	  --activity $(CLOCK_POWER_WORK)/bad/no_gate_activity.tcl; \
+	check buffer_power "no power for" report --instances $(CLOCK_POWER_WORK)/bad/no_buffer_power.tsv \
+	  --activity $(CLOCK_POWER_ACTIVITY); \
+	check garbled_power "not a number" report --instances $(CLOCK_POWER_WORK)/bad/garbled_power.tsv \
+	  --activity $(CLOCK_POWER_ACTIVITY); \
+	if [ $$status -ne 0 ]; then exit 1; fi; \
+	echo "test-clock-power: every planted fault stopped the report"
