@@ -710,10 +710,10 @@ tree builder does not balance the subtrees against the register tree.
   them, `u_meas/buffer[353]`, has 10 buffers and is alone at 1.866 ns. The
   next earliest is at 1.980 ns.
 * Against the earliest, the latest flip-flop has 0.576 ns more buffer delay,
-  0.002 ns less gate delay and 0.012 ns more wire delay. Wire delay is 0.25
-  to 0.30 ns on every path, and the latest paths are shorter (about 1,700 um
-  from the port, summed pin to pin) than the earliest (2,100 to 2,300 um), so wire length is
-  not the cause. The slews at these flip-flops' clock pins are 0.03 to
+  0.002 ns less gate delay and 0.012 ns more wire delay. Wire delay lies
+  between 0.236 and 0.322 ns on every path, and the latest paths are shorter
+  (about 1,700 um from the port, summed pin to pin) than the earliest (2,100
+  to 2,300 um), so wire length is not the cause. The slews at these flip-flops' clock pins are 0.03 to
   0.06 ns, and their leaf nets carry 11 to 62 fF of pin load, too little to
   matter against whole buffer levels.
 
