@@ -39,6 +39,7 @@ signoff: eco
 	$(MAKE) clock-report FLOW_VARIANT=$(ECO_VARIANT) CLOCK_STAGE=6_final \
 	  CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) test-clock-report || status=1; \
+	$(MAKE) test-clock-skew FLOW_VARIANT=$(ECO_VARIANT) CLOCK_STAGE=6_final || status=1; \
 	$(MAKE) views FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
 	$(MAKE) -j3 compare-views FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=2 || status=1; \
 	$(MAKE) test-views FLOW_VARIANT=$(ECO_VARIANT) || status=1; \

@@ -6,6 +6,10 @@ CLOCK_THREADS ?= 2
 CLOCK_WORK ?= $(FLOW_WORK)/clock_report/$(FLOW_VARIANT)
 CLOCK_TEST_SRAM = u_mem_a/u_profile/u_macro
 CLOCK_TEST_CORNER = fast
+CLOCK_TEST_REGISTER = u_reset_core.u_sync/data_out$$_DFF_PN0_
+
+# Skew bound over each clock's registers, by corner
+CLOCK_SKEW_LIMIT_slow = clk_core 0.30
 
 # Libraries of each corner
 # The SRAM views are those of the flow settings, with the fast view at -55 C.
@@ -20,11 +24,12 @@ CLOCK_LIBS_fast = $(CLOCK_CELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # One corner in a session of its own: $(1) corner, $(2) report name
 clock_session = CLOCK_ODB=$(FLOW_RESULTS)/$(CLOCK_STAGE).odb CLOCK_SDC=$(PROJECT_DIR)/constraints/rpe.sdc \
   CLOCK_CORNER=$(1) CLOCK_LIBS="$(CLOCK_LIBS_$(1))" CLOCK_SPEF="$(CLOCK_SPEF)" \
+  CLOCK_SKEW_LIMIT="$(CLOCK_SKEW_LIMIT_$(1))" \
   CLOCK_REPORT=$(CLOCK_WORK)/$(2).rpt \
   openroad -no_splash -threads $(CLOCK_THREADS) -log $(CLOCK_WORK)/$(2).log \
   -exit $(PROJECT_DIR)/scripts/clock_report.tcl
 
-.PHONY: clock-report test-clock-report
+.PHONY: clock-report test-clock-report test-clock-skew
 
 # Report the clock tree at both corners
 clock-report:
@@ -101,3 +106,14 @@ test-clock-power:
 	  --activity $(CLOCK_POWER_ACTIVITY); \
 	if [ $$status -ne 0 ]; then exit 1; fi; \
 	echo "test-clock-power: every planted fault stopped the report"
+
+# Show that the report rejects a register clocked 2.4 ns after the others at the slow corner
+test-clock-skew:
+	mkdir -p $(CLOCK_WORK)
+	CLOCK_DELAY_REGISTER='$(CLOCK_TEST_REGISTER)' $(call clock_session,slow,$(CLOCK_STAGE)_slow_skewed); \
+	status=$$?; \
+	if [ $$status -ne 1 ]; then echo "test-clock-skew: exit $$status, expected 1"; exit 1; fi
+	@sed -n 's/^clock-report: FAIL (.*clk_core skew \([0-9.]*\) ns over its registers exceeds 0.30 ns.*/\1/p' \
+	  $(CLOCK_WORK)/$(CLOCK_STAGE)_slow_skewed.log | awk '$$1 >= 2.0 {found = 1} END {exit !found}' || \
+	  { echo "test-clock-skew: the report did not find the 2.4 ns skew of the delayed register"; exit 1; }
+	@echo "test-clock-skew: the report rejected the skewed register"

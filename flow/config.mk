@@ -98,9 +98,23 @@ export POST_RESIZE_TCL = $(RPE_FLOW_DIR)/scripts/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(RPE_FLOW_DIR)/scripts/check_detail_place.tcl
 
 # Clock tree
-# Liberty's fanout limit of 8 binds the tree's leaves too.
+# Liberty's fanout limit of 8 binds the tree's leaves too. clock_tree.tcl places the clock gates
+# and passes these settings to the tree builder.
+export PRE_CTS_TCL = $(RPE_FLOW_DIR)/scripts/clock_tree.tcl
+export RPE_CLOCK_GATE = sg13g2_slgcp_1
+export RPE_ROOT_BUFFER ?= sg13g2_buf_16
+export RPE_TREE_BUFFER ?= sg13g2_buf_8
+export RPE_LEAF_BUFFER ?= sg13g2_buf_4
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_CLUSTER_DIAMETER ?= 50
+export CTS_BUF_DISTANCE ?= 100
+# clock_balance.tcl after the tree: the slew bound on each clock net while buffers are sized down,
+# and the window below the latest register into which early subtrees are padded.
+export RPE_BALANCE_CLOCK = clk_core
+export RPE_CLOCK_SLEW ?= 0.18
+export RPE_SKEW_WINDOW ?= 0.20
+export RPE_LEAF_FLOOR ?= sg13g2_buf_2
+export RPE_BRANCH_FLOOR ?= sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RPE_FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03

@@ -43,3 +43,19 @@ test-power-sources:
 	@if [ -e $(POWER_WORK)/power_sources_bad.toml ]; then \
 	  echo "test-power-sources: the script wrote feed points for a grid that it rejected"; exit 1; fi
 	@echo "test-power-sources: the script rejected both supply nets"
+
+# Clock tree power estimate at the workload
+# The activity is that of a sign-off run's power check, which keeps it in its build folder.
+TREE_STAGE ?= 4_cts
+TREE_ACTIVITY ?= $(PROJECT_DIR)/build/signoff/rpe/activity/activity.tcl
+TREE_WORK = $(FLOW_WORK)/tree_power/$(FLOW_VARIANT)
+TREE_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach macro,$(CLOCK_SRAMS),$(CLOCK_SRAM_LIB)/$(macro)_typ_1p20V_25C.lib)
+
+.PHONY: tree-power
+
+tree-power:
+	mkdir -p $(TREE_WORK)
+	TREE_ODB=$(FLOW_RESULTS)/$(TREE_STAGE).odb TREE_SDC=$(PROJECT_DIR)/constraints/rpe.sdc \
+	  TREE_LIBS="$(TREE_LIBS)" TREE_CLOCK_GATE=sg13g2_slgcp_1 TREE_ACTIVITY=$(TREE_ACTIVITY) TREE_REPORT=$(TREE_WORK)/$(TREE_STAGE).rpt \
+	  openroad -no_splash -threads 2 -log $(TREE_WORK)/$(TREE_STAGE).log -exit $(PROJECT_DIR)/scripts/tree_power.tcl

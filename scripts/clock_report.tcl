@@ -43,22 +43,26 @@ if {[catch {read_db $::env(CLOCK_ODB)} message]} {
     fail "read_db: $message"
 }
 
-# Delay one SRAM clock pin to show the check failing
-# The delay cells are placed on the clock pin, so the estimate adds no wire ahead of them.
-set delayed [expr {[info exists ::env(CLOCK_DELAY_SRAM)] ? $::env(CLOCK_DELAY_SRAM) : ""}]
-if {$delayed ne ""} {
-    set instance [[ord::get_db_block] findInst $delayed]
-    if {$instance eq "NULL" || [$instance findITerm A_CLK] eq "NULL"} {
-        fail "no SRAM $delayed with a clock pin A_CLK"
+# Delay one clock pin to show a check failing
+# CLOCK_DELAY_SRAM names an SRAM (pin A_CLK) and CLOCK_DELAY_REGISTER a flip-flop (pin CLK). The
+# delay cells are placed on the clock pin, so the estimate adds no wire ahead of them.
+foreach {variable pin_name} {CLOCK_DELAY_SRAM A_CLK CLOCK_DELAY_REGISTER CLK} {
+    set delayed [expr {[info exists ::env($variable)] ? $::env($variable) : ""}]
+    if {$delayed eq ""} {
+        continue
     }
-    lassign [[$instance findITerm A_CLK] getAvgXY] found x y
+    set instance [[ord::get_db_block] findInst $delayed]
+    if {$instance eq "NULL" || [$instance findITerm $pin_name] eq "NULL"} {
+        fail "no instance $delayed with a clock pin $pin_name"
+    }
+    lassign [[$instance findITerm $pin_name] getAvgXY] found x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     set stages [expr {[info exists ::env(CLOCK_DELAY_STAGES)] ? $::env(CLOCK_DELAY_STAGES) : 4}]
     for {set stage 0} {$stage < $stages} {incr stage} {
-        insert_buffer -load_pins [get_pins $delayed/A_CLK] -buffer_cell sg13g2_dlygate4sd3_1 \
+        insert_buffer -load_pins [get_pins $delayed/$pin_name] -buffer_cell sg13g2_dlygate4sd3_1 \
             -location $location -buffer_name clock_report_delay
     }
-    puts "clock-report: inserted $stages sg13g2_dlygate4sd3_1 ahead of $delayed/A_CLK"
+    puts "clock-report: inserted $stages sg13g2_dlygate4sd3_1 ahead of $delayed/$pin_name"
 }
 
 # Read the constraints with the tree built
@@ -120,6 +124,8 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
 }
 
 # Tabulate each clock
+# CLOCK_SKEW_LIMIT holds a bound in ns on the registers' skew of each clock that it names.
+set skew_limits [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : ""}]
 set lines {}
 lappend lines "Clock tree report: [file tail $::env(CLOCK_ODB)], $::env(CLOCK_CORNER) corner, parasitics $parasitics"
 lappend lines "Arrival is the late arrival of the rising clock edge at the pin, in ns."
@@ -137,6 +143,76 @@ foreach clock [dict keys $register_times] {
     set skew_all [lindex [spread [concat $registers $srams]] 3]
     lappend lines [format "%-10s %9d %8s %8s %8s %5d %8s %8s %8s %8s %8s" $clock [llength $registers] \
         $least $mean $greatest [llength $srams] $sram_least $sram_mean $sram_greatest $skew $skew_all]
+    if {[dict exists $skew_limits $clock] && $skew > [dict get $skew_limits $clock]} {
+        lappend faults "$clock skew $skew ns over its registers exceeds [dict get $skew_limits $clock] ns"
+    }
+}
+
+# Find the clock gate, if any, that a register's clock passes
+# The walk goes up through the tree's buffers and inverters to a gate's output or the clock port.
+proc clock_gate_of {instance_name} {
+    set instance [[ord::get_db_block] findInst $instance_name]
+    if {$instance eq "NULL"} {
+        set plain [string map {\\\[ \[ \\\] \]} $instance_name]
+        set instance [[ord::get_db_block] findInst [string map {\[ \\\[ \] \\\]} $plain]]
+    }
+    if {$instance eq "NULL"} {
+        fail "no register $instance_name in the database"
+    }
+    set iterm [$instance findITerm CLK]
+    while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {$master eq $::clock_gate_cell} {
+            return [[$driver getInst] getName]
+        }
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+            return ""
+        }
+        set iterm [[$driver getInst] findITerm A]
+    }
+    return ""
+}
+
+# Group the registers by unit and clock gate
+set clock_gate_cell sg13g2_slgcp_1
+set group_times [dict create]
+set gate_times [dict create]
+dict for {name time} $register_arrival {
+    set unit [lindex [split $name "./"] 0]
+    set gate [clock_gate_of $name]
+    dict lappend group_times [list $unit [expr {$gate eq "" ? "free" : "gated"}]] $time
+    if {$gate ne ""} {
+        dict lappend gate_times $gate $time
+    }
+}
+lappend lines ""
+lappend lines [format "%-16s %-6s %9s %8s %8s %8s %8s" Unit Clock Registers min mean max Spread]
+foreach group [lsort [dict keys $group_times]] {
+    set times [dict get $group_times $group]
+    lappend lines [format "%-16s %-6s %9d %8s %8s %8s %8s" {*}$group [llength $times] {*}[spread $times]]
+}
+
+# List the gates whose registers are clocked earliest and latest
+set gate_means {}
+foreach gate [dict keys $gate_times] {
+    lappend gate_means [list $gate [lindex [spread [dict get $gate_times $gate]] 1]]
+}
+set gate_means [lsort -real -index 1 $gate_means]
+lappend lines ""
+lappend lines [format "%-64s %9s %8s %8s %8s" "Clock gate, earliest and latest three" Registers min mean max]
+set shown {}
+foreach entry [concat [lrange $gate_means 0 2] [lrange $gate_means end-2 end]] {
+    set gate [lindex $entry 0]
+    if {$gate in $shown} {
+        continue
+    }
+    lappend shown $gate
+    set times [dict get $gate_times $gate]
+    lappend lines [format "%-64s %9d %8s %8s %8s" $gate [llength $times] {*}[lrange [spread $times] 0 2]]
 }
 
 # Trace each SRAM's read data to the registers that capture it

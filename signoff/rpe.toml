@@ -60,6 +60,19 @@ scheme = "qualified"
 from = ["u_host_fifo.g_word*.memory"]
 reason = "host FIFO words, read only after the synchronised write pointer shows them written"
 
+# Release 1.1 targets for power at the workload and hold margin
+[[goal]]
+figure = "power_mw"
+max = 45.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 15.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.020
+
 # Power and IR drop at the workload run
 [power]
 mode = "func"

@@ -5,6 +5,9 @@
 set ::clock_tree_built 1
 source $::env(RPE_SDC)
 
+# Size the clock buffers and balance the registers' clock
+source $::env(RPE_FLOW_DIR)/scripts/clock_balance.tcl
+
 # Clock the SRAMs ahead of their capture registers
 source $::env(RPE_FLOW_DIR)/scripts/sram_clock.tcl
 
