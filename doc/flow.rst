@@ -115,10 +115,12 @@ Stages
        resizer, splits every net still over 8 loads by location. Checks legality after
        detailed placement.
    * - Clock tree
-     - ``post_cts.tcl``, ``sram_clock.tcl``
-     - Builds both trees with clusters of at most 8 sinks, reads the SDC again for the port
-       budgets, repairs setup and hold, and takes delay buffers off each SRAM's clock until it
-       leads the earliest register that captures its read data by 0.10 ns.
+     - ``clock_tree.tcl``, ``post_cts.tcl``, ``clock_balance.tcl``, ``sram_clock.tcl``
+     - Moves each clock gate to its registers' centroid and builds both trees with buffers by
+       role and clusters of at most 8 sinks (see Clock tree). Reads the SDC again for the port
+       budgets, sizes each clock buffer to its load, pads early subtrees, takes delay buffers
+       off each SRAM's clock until it leads the earliest register that captures its read data
+       by 0.10 ns, and repairs setup and hold.
    * - Routing
      - ``route_layers.tcl``
      - Global routing with the layer adjustments (Metal2 0.65, Metal3 0.5, Metal4 and Metal5
@@ -611,6 +613,58 @@ from the record or a tool error fails the check. ``make test-scan-check`` opens 
 of the middle flip-flop of chain 3 in a copy of the netlist (``--break-chain 3``), and the check
 must then fail on chain 3 with unknown bits.
 
+Clock tree
+----------
+
+Each clock has one port on the south edge (``clk_core`` at its middle). The clock of
+``clk_core`` fans out to 9,587 flip-flops, six SRAMs and 70 clock gates, and ``clk_fabric``
+to 586 flip-flops and 16 gates. The gates sit in the units whose registers they clock, and no
+gate clocks registers of two units, so each gate stays one cell and is never cloned.
+
+The tree is built in three steps.
+
+1. ``clock_tree.tcl`` (before the tree) moves every ``sg13g2_slgcp_1`` to the centroid of the
+   registers that it clocks. Placement leaves a gate beside its enable logic, on average
+   285 um from its registers, and the subtree below a gate is built from where the gate
+   stands. The script then calls TritonCTS with a ``sg13g2_buf_16`` root, which drives the
+   trunk from the pin to the centre of the unit regions, ``sg13g2_buf_8`` branches and
+   ``sg13g2_buf_4`` sink clusters of at most 8 sinks within 50 um, a buffer every 100 um and
+   no dummy loads.
+2. ``clock_balance.tcl`` (after the tree) takes every clock buffer one size down at a time
+   while the slew at its loads stays at or under 0.18 ns at the slow corner. Buffers that
+   drive registers may go down to ``sg13g2_buf_2``, and branch buffers stop at
+   ``sg13g2_buf_8``. It then walks each ``clk_core`` subtree from the root down and pads any
+   subtree whose registers are all more than 0.15 ns before the latest register. A pad is a
+   delay cell or ``sg13g2_buf_2`` at the subtree's clock input, chosen so that the subtree's
+   latest register stays at or before the latest of all. Where a cell drives early registers
+   beside a later branch, only the early registers are padded, by a ``sg13g2_buf_2`` of their
+   own.
+3. ``sram_clock.tcl`` takes delay buffers off each SRAM's clock until it leads its capture
+   registers by 0.10 ns, as in release 1.0. A buffer whose load grew by that is sized up
+   again to the slew bound.
+
+The sizes follow from the loads. A flip-flop's clock pin is 2.9 fF. A cluster of eight with
+about 50 um of wire (0.145 fF/um, 1.12 times at the slow corner) loads its buffer with about
+31 fF. ``sg13g2_buf_2`` (2.6 fF input) drives that with a slew near 0.14 ns at the slow corner,
+17 ps later than ``sg13g2_buf_4``, and release 1.0's ``sg13g2_buf_16`` puts 17.0 fF on the
+level above for each leaf. Sign-off allows 150 ps of clock-pin slew at the typical corner,
+and the bound of 0.18 ns at the slow corner keeps every register's clock pin under it. The
+branch floor of ``sg13g2_buf_8`` holds the insertion delay: with ``sg13g2_buf_4`` branches it
+rose from about 3.0 to 4.2 ns at the slow corner, and every nanosecond of insertion that two
+registers do not share costs them about 0.1 ns under the 5% derates.
+
+The window of 0.15 ns leaves room below the skew bound of 0.30 ns for the tree's own spread
+within a subtree, which padding cannot reach, and for routing, which moved release 1.0's skew
+by 0.06 ns. On release 1.0's placement it gave 0.184 ns at the clock tree stage, against
+0.220 ns with a window of 0.20 ns, for 0.4 mW more clock power. The pad delays at the slow corner, measured ahead of a leaf
+buffer, are 0.10 ns (``sg13g2_buf_2``), 0.215 ns (``sg13g2_dlygate4sd1_1``), 0.30 ns
+(``sg13g2_dlygate4sd2_1``) and 0.61 ns (``sg13g2_dlygate4sd3_1``).
+
+``make tree-power`` estimates the power of a stage (``TREE_STAGE``, default ``4_cts``) at the
+typical corner with placement wires and the activity of a sign-off run's power check
+(``TREE_ACTIVITY``). On release 1.0's tree it gave 30.65 mW for the clock network against
+sign-off's 30.41 mW.
+
 Clock tree report
 -----------------
 
@@ -647,12 +701,18 @@ of the constraints. The report gives these figures in ns:
    * - Margin
      - Earliest less the SRAM's arrival, which must not be negative
 
-The last line is ``clock-report: PASS``, or ``clock-report: FAIL`` with every fault, and the
-session then exits with 1. The report also fails when a file cannot be read, a clock pin has no
+A second table gives the registers of each unit by whether a clock gate clocks them, and a
+third the three gates whose registers are clocked earliest and the three latest.
+
+At the slow corner the skew of ``clk_core`` over its registers must not exceed 0.30 ns
+(``CLOCK_SKEW_LIMIT_slow``). The last line is ``clock-report: PASS``, or
+``clock-report: FAIL`` with every fault, and the session then exits with 1. The report also fails when a file cannot be read, a clock pin has no
 arrival, a clock reaches no register, an SRAM has no capture register or fewer than six SRAMs
 are found. ``make test-clock-report`` puts four delay cells (``sg13g2_dlygate4sd3_1``) ahead of
 the clock pin of ``u_mem_a/u_profile/u_macro`` in the session at the fast corner, and the
-report must then fail on that SRAM.
+report must then fail on that SRAM. ``make test-clock-skew`` puts the same cells ahead of the
+clock pin of ``u_reset_core.u_sync/data_out`` at the slow corner, and the report must then
+fail on a skew of at least 2.0 ns.
 
 Run times
 ---------

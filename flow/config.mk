@@ -112,7 +112,7 @@ export CTS_BUF_DISTANCE ?= 100
 # and the window below the latest register into which early subtrees are padded.
 export RPE_BALANCE_CLOCK = clk_core
 export RPE_CLOCK_SLEW ?= 0.18
-export RPE_SKEW_WINDOW ?= 0.20
+export RPE_SKEW_WINDOW ?= 0.15
 export RPE_LEAF_FLOOR ?= sg13g2_buf_2
 export RPE_BRANCH_FLOOR ?= sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1

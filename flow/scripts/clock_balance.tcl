@@ -146,7 +146,7 @@ proc insert_pad {cell iterms} {
 }
 
 set ::clock_pad_count 0
-for {set round 1} {$round <= 8} {incr round} {
+for {set round 1} {$round <= 10} {incr round} {
     set latest 0.0
     set registers {}
     set arrival_of [dict create]
