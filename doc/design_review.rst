@@ -203,3 +203,72 @@ Second review
      - The window of row r+2 is written 19 to 31 cycles after row r's last
        beat, and only rows 0 and 1 are written before a frame starts.
      - bench run `workload` (the stripe moves about 12 pixels a row)
+
+Clock tree of release 1.1
+-------------------------
+
+Release 1.1 replaces the stock clock tree of release 1.0 with one designed for power, skew and
+hold margin (see the implementation flow guide, section Clock tree). Its plan was reviewed
+against release 1.0's reports in the same way, and each fault was fixed as shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The ECO repairs hold with a 0.05 ns margin on the parasitics from
+       before its edits, then buffers SRAM pins, repairs slew on estimates,
+       splits fanout and routes, with no hold check after. Release 1.0's
+       worst endpoint (`A_DIN[33]` of a profile SRAM) fell from 0.05 ns to
+       +0.0066 ns, so a 0.020 ns target repaired the same way reads about
+       -0.023 ns.
+     - serious
+     - Hold is repaired in a second ECO round, on sign-off's parasitics of
+       the first round's routed database, and only the nets that it changes
+       are routed again.
+     - the ECO log's hold slack at the repair and sign-off's hold slack on
+       the same database, and the goal `hold_slack_ns` of at least
+       0.020 ns
+   * - C2
+     - The plan compared 0.321 ns of skew at the fast corner on the tree
+       stage with 0.585 ns at the slow corner after routing, and concluded
+       that skew grows after the tree. At the fast corner the routed skew
+       is 0.265 ns, lower than at the tree.
+     - moderate
+     - Skew is traced in the tree as built and ideas are compared at the
+       slow corner, where 0.30 ns is about 0.14 ns at the fast one.
+     - `make clock-report` with its 0.30 ns bound at the slow corner, and
+       `make test-clock-skew`
+   * - C3
+     - A new insertion delay changes every port arc that the top sees. A
+       top balanced for release 1.0 with a mean insertion 0.10 ns later at
+       the fast corner misses hold on a camera input by about 0.05 to
+       0.07 ns.
+     - moderate
+     - Release 1.1 is stated as needing new port timing at the top, and
+       the integration notes give the change of mean insertion and of the
+       largest port arcs at each corner.
+     - `make compare-views` on the new database, and the table of changes
+       in the integration notes
+   * - C4
+     - A clock gate cloned for each leaf cluster costs about 1.7 uW
+       whether open or not and makes the level above it run every cycle.
+       Some 420 clusters of eight seldom-enabled registers would add about
+       2 mW against a 15.0 mW clock target.
+     - moderate
+     - A gate is cloned at most once per unit region. No gate of this
+       design clocks registers of two units, so none is cloned; each is
+       moved to its registers' centroid.
+     - sign-off's `clock_power_mw` on the run that places the gates
+   * - C5
+     - runs/signoff.csv holds 59.30 mW, and sign-off's `record` check
+       allows 2%, so a release run at 45 mW ends in SIGNOFF FAIL.
+     - moderate
+     - The best full run is recorded with `--record` and committed before
+       the release run, which must repeat its database.
+     - the release run's `record` check
