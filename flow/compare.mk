@@ -76,3 +76,74 @@ test-compare-views:
 	  ! grep "MISS  $$miss" $(COMPARE_TEST)/good.log || { echo "test-compare-views: the good view shows: $$miss"; exit 1; }; \
 	done
 	@echo "test-compare-views: the check rejected every planted fault and found none in the good view"
+
+# Port arcs of an earlier release's views against this build's
+# OLD_VIEWS is the folder of the earlier release's timing views. For a release's own views, give
+# FLOW_VARIANT=eco, or give NEW_VIEWS.
+OLD_VIEWS ?=
+NEW_VIEWS ?= $(VIEWS_DIR)
+RELEASES_DIR ?= $(PROJECT_DIR)/build/compare_releases
+COMPARE_RELEASES = python3 $(PROJECT_DIR)/scripts/compare_releases.py
+
+.PHONY: compare-releases test-compare-releases
+
+compare-releases:
+	@test -n "$(OLD_VIEWS)" || { echo "compare-releases: give OLD_VIEWS, the earlier release's views folder"; exit 1; }
+	mkdir -p $(RELEASES_DIR) && rm -f $(RELEASES_DIR)/rpe_*.txt
+	@status=0; \
+	for corner in $(VIEWS_CORNERS); do \
+	  echo "compare-releases: $$corner corner"; \
+	  $(COMPARE_RELEASES) --old $(OLD_VIEWS)/rpe_$$corner.lib --new $(NEW_VIEWS)/rpe_$$corner.lib \
+	    --report $(RELEASES_DIR)/rpe_$$corner.txt || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "compare-releases: a corner failed"; exit 1; fi; \
+	echo "compare-releases: reports in $(RELEASES_DIR)"
+
+# Show that the comparison finds planted changes, none in a view against itself, and stops on faults
+# The planted copy has meas_tvalid's clock-to-output 0.100 ns later and cam_a_tlast's hold
+# 0.050 ns lower. The fast view of OLD_VIEWS is used, or this build's without it.
+RELEASES_TEST = $(RELEASES_DIR)/test
+RELEASES_BASE = $(or $(OLD_VIEWS),$(NEW_VIEWS))/rpe_fast.lib
+
+test-compare-releases:
+	rm -rf $(RELEASES_TEST) && mkdir -p $(RELEASES_TEST)
+	python3 $(PROJECT_DIR)/tests/cases/release_views/make_case.py $(RELEASES_BASE) $(RELEASES_TEST)
+	@status=0; \
+	compare() { \
+	  name=$$1; expected=$$2; old=$$3; new=$$4; \
+	  $(COMPARE_RELEASES) --old $$old --new $$new --report $(RELEASES_TEST)/$$name.txt \
+	    > $(RELEASES_TEST)/$$name.log 2>&1; result=$$?; \
+	  if [ $$result -ne $$expected ]; then \
+	    echo "test-compare-releases: $$name exit $$result, expected $$expected"; tail -3 $(RELEASES_TEST)/$$name.log; \
+	    status=1; return 1; \
+	  fi; \
+	}; \
+	expect() { \
+	  name=$$1; shift; \
+	  for line in "$$@"; do \
+	    found=$$(grep -m1 -- "$$line" $(RELEASES_TEST)/$$name.log); \
+	    if [ -n "$$found" ]; then echo "test-compare-releases: $$name: $$found"; \
+	    else echo "test-compare-releases: $$name lacks: $$line"; status=1; fi; \
+	  done; \
+	}; \
+	compare same 0 $(RELEASES_BASE) $(RELEASES_BASE) && \
+	  expect same "Largest increase: none" "Largest decrease: none" "Every value is unchanged" "PASS"; \
+	compare planted 0 $(RELEASES_BASE) $(RELEASES_TEST)/planted.lib && \
+	  expect planted "Largest increase: +0.10000 at meas_tvalid from clk_core .*, rising_edge cell_rise" \
+	    "Largest decrease: -0.05000 at cam_a_tlast from clk_core, hold_rising rise_constraint" \
+	    "^rising_edge  *cell_fall  .* none  *none$$" "^hold_rising  *fall_constraint .* none  *none$$"; \
+	compare garbled 2 $(RELEASES_BASE) $(RELEASES_TEST)/garbled.lib && \
+	  expect garbled "FAIL (.*garbled.lib:[0-9]*: '[-0-9.]*e' is not a number)"; \
+	compare truncated 2 $(RELEASES_BASE) $(RELEASES_TEST)/truncated.lib && \
+	  expect truncated "FAIL (.*truncated.lib:[0-9]*: expected } to close .* found the end of the file)"; \
+	compare absent 2 $(RELEASES_BASE) $(RELEASES_TEST)/absent.lib && \
+	  expect absent "FAIL (.*absent.lib: no such file)"; \
+	compare reindexed 1 $(RELEASES_BASE) $(RELEASES_TEST)/reindexed.lib && \
+	  expect reindexed "MISS  cell_rise of the rising_edge arc of meas_tvalid from clk_core has other index values"; \
+	compare unpaired 1 $(RELEASES_BASE) $(RELEASES_TEST)/unpaired.lib && \
+	  expect unpaired "MISS  pin host_tlast is in the old view only" "MISS  pin host_tlast_open is in the new view only" \
+	    "MISS  setup_rising arc of cam_b_tlast from clk_core is in the old view only"; \
+	compare no_arcs 1 $(RELEASES_TEST)/no_arcs.lib $(RELEASES_TEST)/no_arcs.lib && \
+	  expect no_arcs "FAIL (no arc compared)"; \
+	if [ $$status -ne 0 ]; then echo "test-compare-releases: FAIL"; exit 1; fi; \
+	echo "test-compare-releases: the planted changes were found, the view against itself is unchanged and every fault stopped the comparison"
