@@ -64,6 +64,10 @@ they are out of date.
    * - ``make compare-views``, ``make test-compare-views``
      - each timing view's port figures against the routed block at the same corner, one session
        for each side and corner, and its test with a view that lost a pin and has a slower output
+   * - ``make compare-releases OLD_VIEWS=<folder>``, ``make test-compare-releases``
+     - ``scripts/compare_releases.py``: every port arc's tables of an earlier release's timing
+       views against this build's (``NEW_VIEWS``) at each corner, with reports in
+       ``build/compare_releases``, and its test with planted changes and faulty copies
 
 ``NUM_CORES`` sets the thread count (default 8) and ``FLOW_VARIANT`` the result folder (default
 ``base``). Placement and routing give the same result again only at the same thread count, so keep

@@ -434,6 +434,18 @@ setup at the top level and up to 3.6 ps early for hold, which is the
 pessimistic side. The reset pins have a setup arc only, because the
 constraints give the resets no hold relation.
 
+`make compare-releases` compares the timing views of two releases table by
+table. At every index point of every arc it takes the later release's
+value less the earlier one's, and it gives for each timing type and table
+the largest increase and the largest decrease with their pins. The tables
+are not interpolated, so both releases must have the same index values. The
+comparison fails when a pin, arc or table is in one release only, when an
+index differs or when a view cannot be read. A new clock tree moves the port
+arcs by its change of insertion delay, which the `min_clock_tree_path` and
+`max_clock_tree_path` arcs of `clk_core` and `clk_fabric` show directly. You
+balance your clock tree again from the largest changes of the `hold_rising`
+and `rising_edge` arcs at each corner.
+
 Abstract, netlist and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
