@@ -117,3 +117,50 @@ test-clock-skew:
 	  $(CLOCK_WORK)/$(CLOCK_STAGE)_slow_skewed.log | awk '$$1 >= 2.0 {found = 1} END {exit !found}' || \
 	  { echo "test-clock-skew: the report did not find the 2.4 ns skew of the delayed register"; exit 1; }
 	@echo "test-clock-skew: the report rejected the skewed register"
+
+# Clock tree picture
+# The default draws this build's ECO database. CLOCK_PICTURE_ODB names any other database.
+CLOCK_PICTURE_STAGE ?= 6_final
+CLOCK_PICTURE_ODB ?= $(ECO_RESULTS)/$(CLOCK_PICTURE_STAGE).odb
+CLOCK_PICTURE_PORT ?= clk_core
+CLOCK_PICTURE_PNG ?= runs/clock-tree.png
+CLOCK_PICTURE_NAME = $(notdir $(patsubst %/,%,$(dir $(CLOCK_PICTURE_ODB))))
+CLOCK_PICTURE_WORK = $(FLOW_WORK)/clock_picture/$(CLOCK_PICTURE_NAME)
+CLOCK_PICTURE_CASE = $(PROJECT_DIR)/tests/cases/clock_tree_empty
+
+# One picture: $(1) database, $(2) work folder, $(3) PNG
+clock_picture = CLOCK_PICTURE_ODB=$(1) CLOCK_PICTURE_PORT=$(CLOCK_PICTURE_PORT) \
+  CLOCK_PICTURE_TREE=$(2)/tree.tsv CLOCK_PICTURE_OUTLINE=$(2)/outline.tsv \
+  openroad -no_splash -threads $(CLOCK_THREADS) -log $(2)/dump.log -exit $(PROJECT_DIR)/scripts/clock_tree_dump.tcl && \
+  klayout -zz -r $(PROJECT_DIR)/scripts/clock_tree_png.py -rd tree=$(2)/tree.tsv -rd outline=$(2)/outline.tsv \
+  -rd png=$(3) -rd title="$(CLOCK_PICTURE_PORT) tree of $(notdir $(patsubst %/,%,$(dir $(1))))/$(notdir $(1))"
+
+.PHONY: clock-tree-picture test-clock-tree-picture
+
+# Draw the clock tree by level into runs/clock-tree.png
+clock-tree-picture:
+	mkdir -p $(CLOCK_PICTURE_WORK)
+	$(call clock_picture,$(CLOCK_PICTURE_ODB),$(CLOCK_PICTURE_WORK),$(CLOCK_PICTURE_PNG))
+
+# Show that the picture stops on a missing database and on a tree without loads
+test-clock-tree-picture:
+	mkdir -p $(CLOCK_PICTURE_WORK)/bad
+	CASE_ODB=$(CLOCK_PICTURE_ODB) CASE_PORT=$(CLOCK_PICTURE_PORT) CASE_OUTPUT=$(CLOCK_PICTURE_WORK)/bad/empty.odb \
+	  openroad -no_splash -threads 1 -exit $(CLOCK_PICTURE_CASE)/make_case.tcl
+	@status=0; \
+	check() { \
+	  name=$$1; expected=$$2; odb=$$3; \
+	  rm -f $(CLOCK_PICTURE_WORK)/bad/$$name.png; \
+	  mkdir -p $(CLOCK_PICTURE_WORK)/bad/$$name; \
+	  ( $(call clock_picture,$$odb,$(CLOCK_PICTURE_WORK)/bad/$$name,$(CLOCK_PICTURE_WORK)/bad/$$name.png) ) \
+	    > $(CLOCK_PICTURE_WORK)/bad/$$name.log 2>&1; result=$$?; \
+	  if [ $$result -ne 1 ]; then echo "test-clock-tree-picture: $$name exit $$result, expected 1"; status=1; \
+	  elif [ -e $(CLOCK_PICTURE_WORK)/bad/$$name.png ]; then echo "test-clock-tree-picture: $$name drew a picture"; status=1; \
+	  elif ! grep -q "FAIL (.*$$expected" $(CLOCK_PICTURE_WORK)/bad/$$name.log; then \
+	    echo "test-clock-tree-picture: $$name failed for another reason:"; tail -1 $(CLOCK_PICTURE_WORK)/bad/$$name.log; status=1; \
+	  else echo "test-clock-tree-picture: $$name rejected: $$(grep -o 'FAIL (.*' $(CLOCK_PICTURE_WORK)/bad/$$name.log)"; fi; \
+	}; \
+	check missing_database "cannot read" $(CLOCK_PICTURE_WORK)/bad/absent.odb; \
+	check empty_tree "0 clock buffers and 0 registers" $(CLOCK_PICTURE_WORK)/bad/empty.odb; \
+	if [ $$status -ne 0 ]; then exit 1; fi; \
+	echo "test-clock-tree-picture: every planted fault stopped the picture"
