@@ -33,6 +33,9 @@ they are out of date.
    * - ``make placement-picture``
      - ``runs/placement.png`` from ``3_place.odb``: the placed cells coloured by unit, the SRAMs
        outlined and labelled, with a legend
+   * - ``make clock-tree-picture``, ``make test-clock-tree-picture``
+     - ``runs/clock-tree.png``: the ``clk_core`` tree of the ECO's ``6_final.odb`` by level (see
+       Clock tree), and its test with a missing database and a port without loads
    * - ``make early``
      - ``signoff run signoff/rpe.toml --early`` on ``3_place.odb``
    * - ``make check-floorplan``
@@ -664,6 +667,18 @@ buffer, are 0.10 ns (``sg13g2_buf_2``), 0.215 ns (``sg13g2_dlygate4sd1_1``), 0.3
 typical corner with placement wires and the activity of a sign-off run's power check
 (``TREE_ACTIVITY``). On release 1.0's tree it gave 30.65 mW for the clock network against
 sign-off's 30.41 mW.
+
+``make clock-tree-picture`` draws the ``clk_core`` tree into ``runs/clock-tree.png``.
+``scripts/clock_tree_dump.tcl`` walks the tree in OpenROAD from the port and writes each clock
+pin with its net's driver to ``build/flow/clock_picture/<variant>/tree.tsv``, and
+``scripts/clock_tree_png.py`` draws it in KLayout. Every pin is a straight line from the driver
+of its net, coloured by the net's level (level 0 is the net that the port drives). A buffer,
+clock gate or pad takes the level of the net that it drives, and the legend counts them by level.
+Lines to registers and SRAMs are drawn thin, buffers as small squares, clock gates
+(``sg13g2_slgcp_1``) as white squares and pads (``clkpad_*``) as black diamonds. You draw another
+database with ``CLOCK_PICTURE_ODB`` (or another ECO stage with ``CLOCK_PICTURE_STAGE``) and write
+elsewhere with ``CLOCK_PICTURE_PNG``. The picture stops without a PNG when the database is missing
+or the tree has no buffer or no register.
 
 Clock tree report
 -----------------
