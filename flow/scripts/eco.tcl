@@ -20,37 +20,18 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout
 
-# Record each net's pins and their places
-proc net_signature {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set instance [$iterm getInst]
-        lappend pins "[$instance getName]/[[$iterm getMTerm] getName] [$instance getLocation] [$instance getOrient]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-proc net_pins {} {
-    set pins_of [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {![$net isSpecial]} {
-            dict set pins_of [$net getName] [net_signature $net]
-        }
-    }
-    return $pins_of
-}
-set pins_before [net_pins]
+source $::env(RPE_FLOW_DIR)/scripts/reroute.tcl
+set pins_before [rpe_net_pins]
 
-# Repair slew, capacitance, setup and hold with sign-off's parasitics
+# Repair slew, capacitance and setup with sign-off's parasitics
+# Hold is repaired by eco_hold.tcl on the extraction of this result once it is routed. A hold
+# cell could otherwise be resized for slew on the estimates below and lose its delay unseen.
 remove_fillers
 source $::env(RPE_FLOW_DIR)/scripts/layers.tcl
 source $::env(RPE_FLOW_DIR)/scripts/route_layers.tcl
 log_cmd global_route -start_incremental
 log_cmd repair_design -slew_margin 20 -cap_margin 20
 log_cmd repair_timing -setup -setup_margin 0.15 -repair_tns 100
-log_cmd repair_timing -hold -hold_margin 0.05
 
 # Buffer each SRAM pin that still breaks its slew or load limit
 # The resizer leaves macro pins alone. A buffer beside the pin takes the long wire instead.
@@ -79,37 +60,8 @@ rpe_split_fanout 8 sg13g2_buf_2
 log_cmd detailed_placement
 check_placement -verbose
 
-# Remove the wires of every net whose pins changed or moved
-set rerouted 0
-foreach net [[ord::get_db_block] getNets] {
-    set name [$net getName]
-    if {[$net isSpecial]} {
-        continue
-    }
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_signature $net]} {
-        continue
-    }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-}
-puts "ECO: $rerouted nets to route again"
-log_cmd global_route -end_incremental
-
-# Route the changed nets and repair antennas
-set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt -verbose 1]
-log_cmd detailed_route {*}$route_arguments
-for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
-    repair_antennas
-    log_cmd detailed_route {*}$route_arguments
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
-
-# Fill and connect the supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+# Route the changed nets, repair antennas and fill
+rpe_route_changed $pins_before 6_0_eco
 
 # Report the repaired database
 puts "ECO: after repair, parasitics of the changed nets not yet extracted"
@@ -117,5 +69,5 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_0_eco.sdc
