@@ -49,7 +49,9 @@ they are out of date.
        and detailed routing with antenna repair), ``6_final.odb`` and ``6_final.gds``
    * - ``make eco``
      - ``signoff run --only parasitics`` on ``6_final.odb``, then the routed-database repair of
-       ``flow/scripts/eco.tcl`` with those parasitics, finish and GDS in the variant ``eco``
+       ``flow/scripts/eco.tcl`` with those parasitics, sign-off's parasitics of its routed result
+       ``6_0_eco.odb``, the hold repair of ``flow/scripts/eco_hold.tcl`` with these, finish and
+       GDS in the variant ``eco``
    * - ``make signoff``
      - ``make eco``, then the whole ``signoff run`` on the variant ``eco`` and the project's own
        checks on its final database (four-state reset, floorplan, feed points, scan shift,
@@ -129,12 +131,18 @@ Stages
        each corner's worst setup and hold slack and every slew, load and fanout miss in
        ``reports/.../6_final_corners.rpt``.
    * - Routed-database ECO
-     - ``eco.tcl``, ``fanout.tcl``
-     - Reads sign-off's parasitics of the three corners and repairs slew, capacitance, setup
-       and hold. Buffers each SRAM pin still over its limit, then repairs again on placement
+     - ``eco.tcl``, ``fanout.tcl``, ``reroute.tcl``
+     - Reads sign-off's parasitics of the three corners and repairs slew, capacitance and
+       setup. Buffers each SRAM pin still over its limit, then repairs again on placement
        estimates, which the nets that it made lack, and splits fanout over 8. Legalizes,
        removes the wires of every net whose pins changed or moved, and routes them again
        incrementally.
+   * - ECO hold repair
+     - ``eco_hold.tcl``, ``reroute.tcl``
+     - Reads sign-off's parasitics of the routed ECO and repairs hold alone, with the margin
+       ``ECO_HOLD_MARGIN`` (0.05 ns). Reports the hold slack of each corner and the 20 worst
+       endpoints at the fast corner before and at the repair, then legalizes and routes the
+       changed nets as the ECO does.
 
 A stage stops with an error, and ``make`` with it, on any of these faults: a constraint pattern
 that matches nothing (the SDC raises it), an unconstrained endpoint, an input with neither an
