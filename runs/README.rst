@@ -194,6 +194,9 @@ Records
    * - explore-route.rst
      - what the clock tree and routing meet, and the layer adjustments to
        change before the next routing run
+   * - hold-1.0.rst
+     - the cause of release-1's fast-corner hold figure (run hold-1) and the
+       ECO's second round for hold with its margin (run hold-2)
    * - route-1.rst
      - the SRAM clock lead and the flow's bound on the test controls (r1),
        the run of record to GDS, the whole sign-off run on it, the ECO and

@@ -8,9 +8,9 @@ set ::clock_tree_built 1
 source $::env(RPE_SDC)
 
 # Read sign-off's parasitics of the routed ECO
-# The resizer sees no wire on a net that it makes here, which makes the new paths look faster
-# than routed. Placement estimates are not made ahead of the extraction, because the resizer then
-# timed extracted nets on estimates as well.
+# The resizer sees no wire on a net that it makes here, so a new path looks faster than it is
+# once routed. That errs on the safe side for hold, but the new cells' slew is checked only by
+# sign-off.
 foreach {corner spef} $::env(ECO_SPEF) {
     log_cmd read_spef -corner $corner $spef
 }
