@@ -58,7 +58,7 @@ ahead of the SRAM pin.
      - +0.3070
      - +0.0066
 
-The path lost 0.300 ns, not 0.043 ns. At the hold repair of release-1 this
+The path lost 0.300 ns between the repair and sign-off. At the hold repair of release-1 this
 endpoint stood at +0.307 ns, so the repair left it alone. The 0.050 ns that
 the repair reported is the worst slack over the whole design after it, and
 it belongs to other endpoints::
@@ -102,8 +102,8 @@ checked, so the second round reads the extraction alone.
 Hold margin
 -----------
 
-The second round repairs to `ECO_HOLD_MARGIN` = 0.05 ns. Sign-off must
-read at least +0.020 ns, so 0.030 ns is left for what the repair cannot
+The second round repairs to `ECO_HOLD_MARGIN` = 0.05 ns. The next release
+needs at least +0.020 ns at sign-off, so 0.030 ns is left for what the repair cannot
 see: the wires of the nets that it makes and the moves of legalization,
 which in run hold-2 displaced cells by up to 42 um and changed the pins of
 1,444 nets. A hold cell's own wire adds delay to the path that it repairs,
@@ -116,7 +116,8 @@ Run hold-2
 
 Run hold-2 is one `make eco NUM_CORES=4` of commit 46e3c56 on the base
 database of release-1, copied into the build folder with its times moved
-so that no stage of the flow ran again. Note that the flow repeats exactly
+so that no stage of the flow ran again apart from the GDS merge, which the
+flow's makefile always repeats. Note that the flow repeats exactly
 only at the same thread count, so the routing of hold-2 is not that of
 release-1 (eco-2), which used 8 threads.
 
@@ -126,17 +127,17 @@ release-1 (eco-2), which used 8 threads.
    * - Step
      - Started
      - Time
-   * - Sign-off's parasitics of the base database
-     - 12:42
-     - 4:43
+   * - GDS merge of the base database and its sign-off parasitics
+     - 12:42:07
+     - 5:12
    * - First round (`eco.tcl`), 323 nets routed again, one antenna round
-     - 12:47
-     - about 54 min
+     - 12:47:19
+     - 51:38
    * - Sign-off's parasitics of `6_0_eco.odb`
-     - 13:41
-     - about 5 min
+     - 13:38:57
+     - 4:23
    * - Second round (`eco_hold.tcl`), 1,444 nets routed again
-     - 13:46
+     - 13:43:20
      - running at the time of writing
 
 The ECO log prints hold at each corner before and at the second round's
@@ -154,7 +155,9 @@ repair, on sign-off's parasitics of the routed first round::
   ECO hold: typ worst slack 0.1053
   ECO hold: fast worst slack 0.0411
 
-The resizer reports three hold buffers, but the legalizer counts 274 cells
+Before the repair the routed first round stood at -0.032 ns at the fast
+corner, on the same scan inputs that the base database misses, because the
+first round no longer repairs hold. The resizer reports three hold buffers, but the legalizer counts 274 cells
 more than after the first round (64,926 against 64,652), so the message
 undercounts what it inserted. One endpoint (`u_mem_b/record_frame[3]` scan
 input) stayed at +0.041 ns, below the margin, and every other of the 20
