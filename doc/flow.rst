@@ -140,9 +140,11 @@ Stages
        each corner's worst setup and hold slack and every slew, load and fanout miss in
        ``reports/.../6_final_corners.rpt``.
    * - Routed-database ECO
-     - ``eco.tcl``, ``fanout.tcl``, ``reroute.tcl``
-     - Reads sign-off's parasitics of the three corners and repairs slew, capacitance and
-       setup. Buffers each SRAM pin still over its limit, then repairs again on placement
+     - ``eco.tcl``, ``eco_clock.tcl``, ``clock_procs.tcl``, ``fanout.tcl``, ``reroute.tcl``
+     - Reads sign-off's parasitics of the three corners. Buffers each SRAM clock pin whose
+       slew exceeds 0.18 ns at the slow corner and pads the ``clk_core`` subtrees that routing
+       left more than ``ECO_SKEW_WINDOW`` (0.15 ns) before the latest register, never whole
+       above an SRAM. Then repairs slew, capacitance and setup. Buffers each SRAM pin still over its limit, then repairs again on placement
        estimates, which the nets that it made lack, and splits fanout over 8. Legalizes,
        removes the wires of every net whose pins changed or moved, and routes them again
        incrementally.
@@ -150,8 +152,8 @@ Stages
      - ``eco_hold.tcl``, ``reroute.tcl``
      - Reads sign-off's parasitics of the routed ECO and repairs hold alone, with the margin
        ``ECO_HOLD_MARGIN`` (0.05 ns). Reports the hold slack of each corner and the 20 worst
-       endpoints at the fast corner before and at the repair, then legalizes and routes the
-       changed nets as the ECO does.
+       endpoints at the fast corner before and at the repair. Legalizes the new and resized
+       cells with every other cell locked, then routes the changed nets as the ECO does.
 
 A stage stops with an error, and ``make`` with it, on any of these faults: a constraint pattern
 that matches nothing (the SDC raises it), an unconstrained endpoint, an input with neither an
@@ -657,6 +659,13 @@ The tree is built in three steps.
 3. ``sram_clock.tcl`` takes delay buffers off each SRAM's clock until it leads its capture
    registers by 0.10 ns, as in release 1.0. A buffer whose load grew by that is sized up
    again to the slew bound.
+4. The routed-database ECO balances the tree once more on sign-off's parasitics
+   (``eco_clock.tcl``). The size-up of step 3 speeds up the subtrees that it touches after
+   the padding of step 2, and routing moves arrivals too. On the full run's tree stage the
+   skew read 0.325 ns with placement estimates, and the same padding took it to 0.150 ns.
+   A subtree that holds an SRAM is not padded whole there, so that the SRAM keeps its lead.
+   An SRAM clock pin whose slew exceeds the bound gets a ``sg13g2_buf_8`` beside it, because
+   one buffer can be left driving two SRAMs over several hundred microns after step 3.
 
 The sizes follow from the loads. A flip-flop's clock pin is 2.9 fF. A cluster of eight with
 about 50 um of wire (0.145 fF/um, 1.12 times at the slow corner) loads its buffer with about

@@ -11,6 +11,7 @@ ECO_HOLD_SPEF = slow $(ECO_HOLD_PARASITICS)/parasitics/slow_1p08V_125C.spef \
   fast $(ECO_HOLD_PARASITICS)/parasitics/fast_1p32V_m40C.spef \
   typ $(ECO_HOLD_PARASITICS)/parasitics/typ_1p20V_25C.spef
 ECO_HOLD_MARGIN ?= 0.05
+ECO_SKEW_WINDOW ?= 0.15
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) TMPDIR=/tmp
@@ -29,7 +30,7 @@ eco: final
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/outline.json $(FLOW_RESULTS)/scan_chains.json \
 	  $(ECO_RESULTS)/
 	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  CORNERS="slow fast typ" ECO_SPEF="$(ECO_SPEF)"
+	  CORNERS="slow fast typ" ECO_SPEF="$(ECO_SPEF)" ECO_SKEW_WINDOW=$(ECO_SKEW_WINDOW)
 	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(ECO_VARIANT) -D stage=6_0_eco -j $(NUM_CORES) \
 	  --out $(ECO_HOLD_PARASITICS)
 	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold \

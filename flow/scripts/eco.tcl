@@ -30,6 +30,12 @@ remove_fillers
 source $::env(RPE_FLOW_DIR)/scripts/layers.tcl
 source $::env(RPE_FLOW_DIR)/scripts/route_layers.tcl
 log_cmd global_route -start_incremental
+
+# Balance the clock on sign-off's parasitics
+# Routing and the SRAM clock lead move subtrees apart after the tree's own balance, which read
+# placement estimates.
+source $::env(RPE_FLOW_DIR)/scripts/eco_clock.tcl
+
 log_cmd repair_design -slew_margin 20 -cap_margin 20
 log_cmd repair_timing -setup -setup_margin 0.15 -repair_tns 100
 
