@@ -29,9 +29,12 @@ signoff-function:
 
 # Build to GDS, repair by ECO and run the whole sign-off and the project's own checks
 # Every check runs even when an earlier one fails.
+# SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: eco
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D variant=$(ECO_VARIANT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D variant=$(ECO_VARIANT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) check-floorplan FLOW_VARIANT=$(ECO_VARIANT) FLOORPLAN_STAGE=6_final CHECK_DEPENDS= || status=1; \
 	$(MAKE) check-power-sources || status=1; \
