@@ -161,6 +161,46 @@ database as sign-off reports it.
      - 0 (incremental)
      - 0 markers on the main rules (sign-off)
      - 1,247,084; database byte-identical to eco-2
+   * - t1 to t7
+     - 0540d2f and 0d4a3b7 with make settings (clock-trials.rst), on
+       release-1's `3_place.odb`
+     - global routing (t4 and t5 stopped in the tree stage)
+     - not recorded; no setup repair needed at global routing (t6)
+     - not recorded
+     - 304 to 825 hold buffers at the tree stage
+     - 0 after global routing (t6)
+     - not run
+     - not recorded
+   * - v1
+     - 4523c93, `do-cts NUM_CORES=8` on the `3_place.odb` of run full-1
+     - clock tree
+     - as full-1
+     - as full-1
+     - as full-1
+     - not run
+     - not run
+     - `4_cts.odb` byte-identical to full-1's (commit 0d4a3b7), which
+       shows that moving the padding into `clock_procs.tcl` left the
+       tree stage unchanged
+   * - hold-1
+     - 7af535c, the first steps of `eco.tcl` on release-1's base database
+       with a path report after each
+     - ECO repair, not routed
+     - as release-1
+     - as release-1
+     - the endpoint at +0.307 ns at the repair
+     - not run
+     - not run
+     - as release-1
+   * - hold-2
+     - 46e3c56, `make eco NUM_CORES=4` on release-1's base database
+     - GDS after both ECO rounds
+     - +0.88 at the repair (flow, slow)
+     - not recorded
+     - +0.041 at the repair (fast), -0.013 in the flow's final extraction
+     - 0 (incremental)
+     - 0 router markers
+     - not recorded
 
 Cell area is that of the scan-replaced cells without synthesis buffers, as
 the outline derivation counts it. Trial-1's repair was made with a
@@ -194,6 +234,12 @@ Records
    * - explore-route.rst
      - what the clock tree and routing meet, and the layer adjustments to
        change before the next routing run
+   * - clock-1.0.rst
+     - release 1.0's clock network: power by level, cell and gate, the
+       ungated flip-flops' load rates, and the cause of its skew
+   * - clock-trials.rst
+     - the clock tree of release 1.1, from seven tree-stage trials on
+       release-1's placement (t1 to t7)
    * - hold-1.0.rst
      - the cause of release-1's fast-corner hold figure (run hold-1) and the
        ECO's second round for hold with its margin (run hold-2)
