@@ -195,9 +195,9 @@ database as sign-off reports it.
    * - hold-2
      - 46e3c56, `make eco NUM_CORES=4` on release-1's base database
      - GDS after both ECO rounds
-     - +0.88 at the repair (flow, slow)
+     - +0.88 at the repair (flow, slow), +0.901 (sign-off, slow)
      - not recorded
-     - +0.041 at the repair (fast), -0.013 in the flow's final extraction
+     - +0.041 at the repair (fast), -0.0127 (sign-off, fast)
      - 0 (incremental)
      - 0 router markers
      - not recorded

@@ -175,24 +175,36 @@ extraction.
    * - Hold, func, slow / typ / fast
      - +0.1266 / +0.0493 / +0.0066
      - +0.1776 / +0.1053 / +0.0411 (both modes timed together)
-     - not yet measured
+     - +0.0654 / +0.0171 / -0.0127
    * - Hold, shift, slow / typ / fast
      - +0.1266 / +0.0493 / +0.0066
      - as above
-     - not yet measured
+     - +0.0654 / +0.0171 / -0.0127
    * - Setup, func, slow / typ / fast
      - +0.885 / +2.737 / +3.180
      - +0.88 (worst over the corners)
-     - not yet measured
+     - +0.901 / +2.740 / +3.182
    * - Setup, shift, slow / typ / fast
      - +2.851 / +4.859 / +6.024
      - as above
-     - not yet measured
+     - +2.880 / +4.876 / +6.033
 
 Setup figures are those that sign-off records, which count recovery, so
-the shift figures of release-1 are its recovery slack. The sign-off timing
-of hold-2 (`signoff run signoff/rpe.toml --only timing -D variant=eco -j 4
---out build/signoff/hold-2`) had not run when this record was written, so
-the loss between the repair and sign-off, and with it the margin, is still
-unmeasured. The ECO's slew, capacitance, fanout, DRC and antenna results
-after the second round are likewise unchecked by sign-off.
+the shift figures are recovery slack. The sign-off timing of hold-2 was
+`signoff run signoff/rpe.toml --only timing -D variant=eco -j 4 --out
+build/signoff/hold-2` (SIGNOFF FAIL on the slack check alone; no other
+check was run). The worst fast-corner hold fell from +0.041 ns at the
+repair to -0.013 ns at sign-off, a loss of 0.054 ns, on
+`u_mem_a/u_point1/u_macro/A_DIN[0]`, which stood above +0.041 ns at the
+repair and took no hold cell.
+
+The cause is the legalization after the repair. The repair inserted hold
+cells, and `detailed_placement` then moved every cell that stood in their
+way, up to 42 um, which changed the pins of 1,444 nets. A path that the
+repair had timed was therefore moved after it. The round now locks every
+cell that it neither added nor resized before it legalizes (commit
+4523c93). Repeated on the first round of hold-2 up to the legalization,
+the same repair then moved only its own 263 new and resized cells and
+changed 525 nets. The effect at sign-off is measured by the next full
+run, whose ECO log and sign-off give the repair's and sign-off's figures
+on one database.
