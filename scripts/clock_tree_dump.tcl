@@ -91,7 +91,7 @@ while {[llength $queue]} {
             set kind other
         } elseif {[string match sg13g2_slgcp_* $master]} {
             set kind gate
-        } elseif {[string match clkpad_* $name]} {
+        } elseif {[string match clkpad_* $name] || [string match eco_clkpad_* $name]} {
             set kind pad
         } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
             set kind buffer

@@ -69,7 +69,8 @@ if len(ports) != 1:
 port = ports[0]
 sinks = []
 for row in tree_rows:
-    if row["kind"] == "port":
+    # Antenna diodes that routing put on clock nets are no part of the tree and are not drawn
+    if row["kind"] in ("port", "diode"):
         continue
     if row["kind"] not in DRIVERS + LEAVES:
         fail(f"unknown kind {row['kind']!r} of {row['instance']} in {tree}")
@@ -189,7 +190,7 @@ canvas.shapes(gate_layer).insert(square(left + 30, y, gate_size))
 write_text(f"clock gate ({sum(count['gate'] for count in counts)})", left + 90, y)
 y -= row_pitch
 canvas.shapes(pad_layer).insert(diamond(left + 30, y, marker_size * 1.5))
-write_text(f"padding cell clkpad_* ({sum(count['pad'] for count in counts)})", left + 90, y)
+write_text(f"padding cell clkpad_*, eco_clkpad_* ({sum(count['pad'] for count in counts)})", left + 90, y)
 y -= row_pitch
 write_text(f"thin lines: {leaves} registers, SRAMs", left, y)
 y -= row_pitch
