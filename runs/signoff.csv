@@ -3,16 +3,16 @@ rpe,bench_cam_stall_cycles,0
 rpe,bench_profiles_per_s,3443
 rpe,bench_row_latency_cycles,20
 rpe,bench_window_latency_cycles,639
-rpe,cell_area_um2,1.24708e+06
+rpe,cell_area_um2,1.15855e+06
 rpe,core_area_um2,3.2675e+06
 rpe,die_area_um2,3.34934e+06
-rpe,excepted_endpoints,19482
+rpe,excepted_endpoints,19484
 rpe,exceptions,12
-rpe,hold_slack_ns,0.006603
+rpe,hold_slack_ns,0.028824
 rpe,max_delays_ns,8
 rpe,period_ns,8.474
-rpe,power_mw,59.2951
-rpe,setup_slack_ns,0.885153
+rpe,power_mw,42.0808
+rpe,setup_slack_ns,0.809743
 rpe,synth_cells,55259
-rpe,timed_endpoints,61310
-rpe,wire_length_um,3.36751e+06
+rpe,timed_endpoints,61311
+rpe,wire_length_um,3.35538e+06
