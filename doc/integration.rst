@@ -131,6 +131,37 @@ them. The insertion delays are those of the clock report on the routed
 block. The timing views include them in every arc, so count them once
 when you balance the top level's tree against the block's clock pins.
 
+Release 1.1 changes the clock tree (implementation flow guide, Clock tree), so its
+insertion delays and every port arc of its timing views differ from release 1.0's. A top
+that was timed with 1.0's views needs new port timing and a new balance of its tree before
+it takes 1.1. The figures below are sign-off's mean register arrival of `clk_core` and the
+largest changes that `make compare-releases` found between 1.0's views (run release-1) and
+1.1's (run full-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival of `clk_core`, 1.0 / 1.1 (ns)
+     - Largest hold change of an input (ns)
+     - Largest clock-to-output change of an output (ns)
+   * - slow
+     - 2.114 / 2.884
+     - +1.502 (`scan_in[3]`), -0.507 (`host_tdata[13]`, `clk_fabric`)
+     - +1.131 (`scan_out[5]`)
+   * - typical
+     - 1.350 / 1.789
+     - +0.871 (`scan_in[3]`), -0.328 (`host_tdata[13]`, `clk_fabric`)
+     - +0.668 (`scan_out[5]`)
+   * - fast
+     - 0.927 / 1.193
+     - +0.536 (`scan_in[3]`), -0.231 (`host_tdata[13]`, `clk_fabric`)
+     - +0.415 (`scan_out[5]`)
+
+In release 1.1 the `clk_core` registers receive the clock between 2.876 and 3.064 ns at the
+slow corner and between 1.239 and 1.324 ns at the fast one (clock report of run full-1), and
+the `clk_fabric` registers between 1.265 and 1.386 ns and between 0.542 and 0.600 ns.
+
 Both resets are active low. Each may be asserted at any time and is
 released inside the block through its own synchronizer, so you may also
 release it at any time. A reset of one domain alone behaves as below.

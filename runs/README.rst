@@ -201,6 +201,16 @@ database as sign-off reports it.
      - 0 (incremental)
      - 0 router markers
      - not recorded
+   * - full-1
+     - `make final` at 0d4a3b7, then `make signoff SIGNOFF_ARGS=--record`
+       at 8c53cee in the same clean checkout (`NUM_CORES=8`)
+     - GDS after both ECO rounds, whole sign-off (SIGNOFF PASS), views
+     - +0.810 (sign-off, slow)
+     - 0 (sign-off)
+     - +0.0501 at the repair, +0.0288 (sign-off, fast)
+     - 0 (incremental)
+     - 0 markers on the main rules (sign-off)
+     - 1,158,554
 
 Cell area is that of the scan-replaced cells without synthesis buffers, as
 the outline derivation counts it. Trial-1's repair was made with a
@@ -237,6 +247,10 @@ Records
    * - clock-1.0.rst
      - release 1.0's clock network: power by level, cell and gate, the
        ungated flip-flops' load rates, and the cause of its skew
+   * - full-1.rst
+     - the first full run of release 1.1, recorded in runs/signoff.csv:
+       its verdict, the ECO's clock and hold rounds, and release 1.0
+       against 1.1
    * - clock-trials.rst
      - the clock tree of release 1.1, from seven tree-stage trials on
        release-1's placement (t1 to t7)
@@ -251,7 +265,10 @@ Records
 Pictures
 --------
 
-Both pictures are generated and are committed with their generators.
+The pictures are generated and are committed with their generators.
+`clock-tree.png` is drawn by `make clock-tree-picture`
+(`scripts/clock_tree_dump.tcl`, `scripts/clock_tree_png.py`) from the ECO's
+final database of run full-1.
 `layout.png` is drawn by `make picture` (`scripts/layout_png.py`) from the
 routed database of run eco-2. `placement.png` is drawn by `make placement-picture`
 (`scripts/placement_png.py`) from `3_place.odb` of run route-2 (commit
