@@ -8,9 +8,8 @@ set ::clock_tree_built 1
 source $::env(RPE_SDC)
 
 # Read sign-off's parasitics of the routed ECO
-# The resizer sees no wire on a net that it makes here, so a new path looks faster than it is
-# once routed. That errs on the safe side for hold, but the new cells' slew is checked only by
-# sign-off.
+# The nets that the repair makes or changes have no extracted wire until the next extraction, so
+# the slack reported at the repair is checked again by sign-off on the finished database.
 foreach {corner spef} $::env(ECO_SPEF) {
     log_cmd read_spef -corner $corner $spef
 }
