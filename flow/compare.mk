@@ -147,3 +147,61 @@ test-compare-releases:
 	  expect no_arcs "FAIL (no arc compared)"; \
 	if [ $$status -ne 0 ]; then echo "test-compare-releases: FAIL"; exit 1; fi; \
 	echo "test-compare-releases: the planted changes were found, the view against itself is unchanged and every fault stopped the comparison"
+
+# Setup paths of two sign-off runs, endpoint by endpoint
+# OLD_SIGNOFF and NEW_SIGNOFF are sign-off output folders (build/signoff/rpe of a run), whose
+# timing scripts and the files they name must still be in place. Each is read in an OpenROAD
+# session of its own at one corner and mode; the earlier run reports the later one's worst
+# endpoints. scripts/compare_setup.py then splits each path's slack into its clock and data terms.
+OLD_SIGNOFF ?=
+NEW_SIGNOFF ?= $(PROJECT_DIR)/build/signoff/rpe
+SETUP_CORNER ?= slow_1p08V_125C
+SETUP_MODE ?= func
+SETUP_WORST ?= 10
+SETUP_DIR ?= $(PROJECT_DIR)/build/compare_setup
+SETUP_SESSION = SETUP_PATHS_STA=$(1)/timing/$(SETUP_MODE)/$(SETUP_CORNER)/sta.tcl SETUP_PATHS_OUT=$(SETUP_DIR)/$(2) \
+  SETUP_PATHS_WORST=$(SETUP_WORST) SETUP_PATHS_COUNT=3000 \
+  openroad -no_splash -no_init -threads 2 -log $(SETUP_DIR)/$(2).log -exit $(PROJECT_DIR)/scripts/setup_paths.tcl
+
+.PHONY: compare-setup
+
+compare-setup:
+	@test -n "$(OLD_SIGNOFF)" || { echo "compare-setup: give OLD_SIGNOFF, the earlier run's sign-off folder"; exit 1; }
+	rm -rf $(SETUP_DIR) && mkdir -p $(SETUP_DIR)/old $(SETUP_DIR)/new
+	SETUP_PATHS_ENDS= $(call SETUP_SESSION,$(NEW_SIGNOFF),new)
+	SETUP_PATHS_ENDS="$$(cat $(SETUP_DIR)/new/worst.txt)" $(call SETUP_SESSION,$(OLD_SIGNOFF),old)
+	python3 $(PROJECT_DIR)/scripts/compare_setup.py --old $(SETUP_DIR)/old --new $(SETUP_DIR)/new \
+	  > $(SETUP_DIR)/compare.txt; status=$$?; cat $(SETUP_DIR)/compare.txt; exit $$status
+
+# Show that the comparison stops on a report that it cannot read, on a missing file and on terms
+# that do not add up to the slack, using copies of compare-setup's folders
+SETUP_TEST = $(SETUP_DIR)/test
+
+.PHONY: test-compare-setup
+
+test-compare-setup:
+	@test -f $(SETUP_DIR)/new/worst.txt || { echo "test-compare-setup: run compare-setup first"; exit 1; }
+	@rm -rf $(SETUP_TEST) && mkdir -p $(SETUP_TEST); status=0; \
+	first=$$(head -n1 $(SETUP_DIR)/new/worst.txt | sed 's/[^A-Za-z0-9_.]/_/g').rpt; \
+	plant() { \
+	  name=$$1; rm -rf $(SETUP_TEST)/$$name && cp -r $(SETUP_DIR)/new $(SETUP_TEST)/$$name; \
+	}; \
+	check() { \
+	  name=$$1; expected=$$2; \
+	  python3 $(PROJECT_DIR)/scripts/compare_setup.py --old $(SETUP_DIR)/old --new $(SETUP_TEST)/$$name \
+	    > $(SETUP_TEST)/$$name.log 2>&1; result=$$?; \
+	  if [ $$result -ne 2 ]; then \
+	    echo "test-compare-setup: $$name exit $$result, expected 2"; status=1; \
+	  elif grep -q -- "$$expected" $(SETUP_TEST)/$$name.log; then \
+	    echo "test-compare-setup: $$name: $$(grep -m1 -- "$$expected" $(SETUP_TEST)/$$name.log)"; \
+	  else echo "test-compare-setup: $$name lacks: $$expected"; status=1; fi; \
+	}; \
+	plant garbled; sed -i '0,/library setup time/s/library setup time/library setup tim/' $(SETUP_TEST)/garbled/$$first; \
+	check garbled "FAIL (.*: cannot read '.*library setup tim')"; \
+	plant absent; rm $(SETUP_TEST)/absent/worst.txt; check absent "FAIL (.*worst.txt: no such file)"; \
+	plant summed; sed -i '0,/clock reconvergence pessimism/s/^\( *\)[0-9.][0-9.]*\( .*clock reconvergence pessimism\)/\19.9999\2/' \
+	  $(SETUP_TEST)/summed/$$first; \
+	check summed "FAIL (.*: the terms' change .* is not the slack's change)"; \
+	if python3 $(PROJECT_DIR)/scripts/compare_setup.py --old $(SETUP_DIR)/old --new $(SETUP_DIR)/new > /dev/null; then :; \
+	else echo "test-compare-setup: the unchanged folders fail"; status=1; fi; \
+	[ $$status -eq 0 ] && echo "test-compare-setup: the comparison rejected every planted fault"; exit $$status

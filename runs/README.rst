@@ -254,6 +254,9 @@ Records
    * - clock-trials.rst
      - the clock tree of release 1.1, from seven tree-stage trials on
        release-1's placement (t1 to t7)
+   * - setup-1.1.rst
+     - the cause of release 1.1's lower setup slack against 1.0 (sign-off
+       folders of release-1 and full-1, `make compare-setup`)
    * - hold-1.0.rst
      - the cause of release-1's fast-corner hold figure (run hold-1) and the
        ECO's second round for hold with its margin (run hold-2)
