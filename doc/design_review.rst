@@ -271,4 +271,5 @@ against release 1.0's reports in the same way, and each fault was fixed as shown
      - moderate
      - The best full run is recorded with `--record` and committed before
        the release run, which must repeat its database.
-     - the release run's `record` check
+     - the release run's `record` check (release-1.1: 19 of 19 items
+       passed)

@@ -6,8 +6,10 @@ camera-head SoC. It runs on a single 1.2 V supply, has two asynchronous
 clocks and holds six SRAMs. These notes are written for the engineer who
 places and connects it. The ports, packets and records are given in the RPE
 interface specification, and the function in the RPE specification. Figures
-are those of the release run release-1 of version 1.0 (run records,
-Release-1) unless another run is named.
+are those of the release run release-1.1 of version 1.1 (run records,
+Release-1.1), whose database is byte-identical to that of run full-1,
+unless another run is named. Version 1.0's are in these notes as of its
+commit, 7af535c.
 
 Outline and pins
 ----------------
@@ -78,14 +80,15 @@ what the block leaves.
      - Block's drop (sign-off, workload at 1.20 V)
      - Left to the top level
    * - VDD
-     - 0.058% (0.70 mV)
-     - 2.94% (35.3 mV)
+     - 0.042% (0.51 mV)
+     - 2.96% (35.5 mV)
    * - VSS
-     - 0.086% (1.03 mV)
-     - 2.91% (35.0 mV)
+     - 0.056% (0.68 mV)
+     - 2.94% (35.3 mV)
 
-The block draws 59.3 mW (49.4 mA) at the typical corner in the testbench's
-`workload` run, of which the clock network takes 30.4 mW.
+The block draws 42.1 mW (35.1 mA) at the typical corner in the testbench's
+`workload` run, of which the clock network takes 13.7 mW (59.3 and 30.4 mW
+in release 1.0).
 
 Keep-out
 --------
@@ -120,11 +123,11 @@ Clocks and resets
    * - `clk_core`
      - 8.474 ns (118 MHz)
      - 40 ns
-     - 1.824 to 2.410 ns / 0.832 to 1.097 ns
+     - 2.876 to 3.064 ns / 1.239 to 1.324 ns
    * - `clk_fabric`
      - 16.0 ns (62.5 MHz)
      - 40 ns
-     - 1.223 to 1.312 ns / 0.540 to 0.592 ns
+     - 1.265 to 1.386 ns / 0.542 to 0.600 ns
 
 The two clocks are asynchronous, and the block assumes no phase between
 them. The insertion delays are those of the clock report on the routed
@@ -136,7 +139,7 @@ insertion delays and every port arc of its timing views differ from release 1.0'
 that was timed with 1.0's views needs new port timing and a new balance of its tree before
 it takes 1.1. The figures below are sign-off's mean register arrival of `clk_core` and the
 largest changes that `make compare-releases` found between 1.0's views (run release-1) and
-1.1's (run full-1).
+1.1's (run full-1, whose views release-1.1 repeated byte for byte).
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +162,7 @@ largest changes that `make compare-releases` found between 1.0's views (run rele
      - +0.415 (`scan_out[5]`)
 
 In release 1.1 the `clk_core` registers receive the clock between 2.876 and 3.064 ns at the
-slow corner and between 1.239 and 1.324 ns at the fast one (clock report of run full-1), and
+slow corner and between 1.239 and 1.324 ns at the fast one (clock report of release-1.1), and
 the `clk_fabric` registers between 1.265 and 1.386 ns and between 0.542 and 0.600 ns.
 
 Both resets are active low. Each may be asserted at any time and is
@@ -346,7 +349,7 @@ SRAMs
      - design profiles, south-west and south-east corners
 
 The SRAMs are clocked by `clk_core` ahead of the registers that capture
-their read data, by 0.110 to 0.397 ns at the slow corner and 0.060 to 0.174
+their read data, by 0.227 to 0.531 ns at the slow corner and 0.109 to 0.216
 ns at the fast corner. `A_DLY` is tied to 1, as the kit's datasheet asks,
 and the BIST ports are tied off. The kit gives the SRAMs timing views at
 `slow_1p08V_125C`, `typ_1p20V_25C` and `fast_1p32V_m55C`. The fast view is
@@ -437,7 +440,7 @@ wrapper, against the routed block with its SPEF at the same corner, both
 with the same clocks, zero port delays, a 15 fF load and a sharp input
 edge. It fails when a port or a figure is on one side only, or when any
 figure differs by more than 5 ps, a tenth of the hold uncertainty. On the
-views of run release-1 the differences, view less block, were:
+views of run release-1.1 the differences, view less block, were:
 
 .. list-table::
    :header-rows: 1
@@ -448,16 +451,16 @@ views of run release-1 the differences, view less block, were:
      - Output earliest arrival
    * - slow
      - within 0.01 ps
-     - -1.68 ps at most (`meas_tdata[7]`)
-     - -1.87 ps at most (`cam_a_tready`)
+     - -1.90 ps at most (`meas_tdata[3]`)
+     - -1.67 ps at most (`meas_tdata[3]`)
    * - typ
      - within 0.01 ps
-     - -2.58 ps at most (`cam_a_tready`)
-     - -2.90 ps at most (`cam_a_tready`)
+     - -2.55 ps at most (`cam_a_tready`)
+     - -2.80 ps at most (`cam_a_tready`)
    * - fast
      - within 0.01 ps
-     - -3.40 ps at most (`cam_a_tready`)
-     - -3.58 ps at most (`cam_a_tready`)
+     - -3.49 ps at most (`cam_a_tready`)
+     - -3.60 ps at most (`cam_a_tready`)
 
 The output differences come from interpolation between the load points of
 the output tables. A view's clock-to-output is thus up to 3.4 ps early for

@@ -211,6 +211,16 @@ database as sign-off reports it.
      - 0 (incremental)
      - 0 markers on the main rules (sign-off)
      - 1,158,554
+   * - release-1.1
+     - 2b3a7c8 (`make signoff NUM_CORES=8`, clean checkout, `build/` empty)
+     - GDS after both ECO rounds, whole sign-off (SIGNOFF PASS, `record`
+       passed), views
+     - +0.810 (sign-off, slow)
+     - 0 (sign-off)
+     - +0.0501 at the repair, +0.0288 (sign-off, fast)
+     - 0 (incremental)
+     - 0 markers on the main rules (sign-off)
+     - 1,158,554; database byte-identical to full-1
 
 Cell area is that of the scan-replaced cells without synthesis buffers, as
 the outline derivation counts it. Trial-1's repair was made with a
@@ -231,6 +241,9 @@ Records
    * - release-1.rst
      - the release run of version 1.0: its verdict and times, the view
        comparison, the check of the README's figures, the extra DRC rules
+   * - release-1.1.rst
+     - the release run of version 1.1: its verdict and times, the repeat of
+       full-1's databases and views, its figures
    * - route-2.rst
      - the flow's parasitics against sign-off's on one routed database, the
        ECO's second round, the first `make signoff` run end to end

@@ -106,11 +106,14 @@ Release 1.0 against 1.1
 The 1.0 levels are those of runs/clock-1.0.rst, and 1.1's come from `make clock-power` on
 full-1's final database, sign-off's slow SPEF, power table and activity (build folder
 `clock_power/full-1`). The clock network falls by 16.7 mW and the flip-flops by 0.5 mW, so
-the saving is the tree's. Setup lost 0.075 ns at the slow corner, which the longer insertion
-and the 5% derates on it explain in part. It was not traced.
+the saving is the tree's. Setup lost 0.075 ns at the slow corner. `make compare-setup` traced it to a
+NOR gate on the pose filter's program-decode paths that release 1.0's ECO slew repair had upsized
+and 1.1's did not; the clock terms of the worst path changed by +0.017 ns (runs/setup-1.1.rst).
 
 Not run
 -------
 
-The release run of 1.1, one `make signoff` from a clean checkout at the release commit with
-`build/` empty, has not been made. The kit's extra DRC rules were not run on this database.
+The kit's extra DRC rules were not run in this run. The release run release-1.1, one
+`make signoff` from a clean checkout of 2b3a7c8 with `build/` empty, repeated this run's
+databases and views byte for byte and passed `record` against its figures
+(runs/release-1.1.rst).
