@@ -431,12 +431,31 @@ whose trace setting is on for the frame.
    * - 49:34
      - column, Q10.6
    * - 33:17
-     - write cycle, counted from the rail's `tuser` beat (cycle 0)
+     - write cycle, counted from the `tuser` beat (cycle 0) that started the
+       frame in bits 15:0
    * - 15:0
      - rail frame number, counted from 0 after a core reset
 
 The row latency, from the row's last beat to the cycle in which its point
-word is written, is at most 32 cycles.
+word is written, is at least 1 and at most 32 cycles.
+
+The frame number and the write cycle of a record always name one frame. A
+`tuser` can cut a frame after its last row has ended and before that row's
+point is written. The record of that point then carries the cut frame's
+number, and its write cycle goes on counting from the cut frame's `tuser`
+beat, so the row latency read from it stays within 1 to 32 cycles. This
+holds for a second `tuser` within the latency too.
+
+Release 1.1 erratum
+^^^^^^^^^^^^^^^^^^^
+
+In release 1.1 the write cycle restarts at every `tuser` of the rail. When a
+`tuser` cuts a frame between the end of its last row and the write of that
+row's point, the record carries the cut frame's number with a write cycle
+counted from the next frame's `tuser`. The row latency read from such a
+record falls outside 1 to 32. The row, column and frame number are correct.
+Release 1.2 corrects the write cycle, and every other field and record is
+the same in both releases.
 
 Queuing
 ~~~~~~~
