@@ -7,6 +7,8 @@ include flow/flow.mk
 include flow/clock.mk
 include flow/power.mk
 include flow/eco.mk
+include flow/eco1.mk
+-include flow/eco1_bench.mk
 include flow/views.mk
 include flow/compare.mk
 include model/model.mk
@@ -28,11 +30,22 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
 
 # Build to GDS, repair by ECO and run the whole sign-off and the project's own checks
+# Release 1.1 is built first. Its sign-off and the release 1.2 ECO then run side by side on half
+# the threads each, and the port arcs of the two releases' views are compared at the end.
 # Every check runs even when an earlier one fails.
 # SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv.
 SIGNOFF_ARGS ?=
+SIGNOFF_HALF_CORES = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
 
 signoff: eco
+	status=0; \
+	$(MAKE) -k -j2 --no-print-directory signoff-rpe signoff-eco1 NUM_CORES=$(SIGNOFF_HALF_CORES) || status=1; \
+	$(MAKE) compare-releases OLD_VIEWS=$(VIEWS_WORK)/$(ECO_VARIANT) FLOW_VARIANT=$(ECO1_VARIANT) || status=1; \
+	$(MAKE) test-compare-releases OLD_VIEWS=$(VIEWS_WORK)/$(ECO_VARIANT) FLOW_VARIANT=$(ECO1_VARIANT) || status=1; \
+	exit $$status
+
+# Sign off release 1.1 and run the project's checks on its database
+signoff-rpe:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D variant=$(ECO_VARIANT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) xcheck || status=1; \

@@ -1,0 +1,95 @@
+# Rail profile engine release 1.2 sign-off
+
+# Release 1.2 is the write-cycle ECO on release 1.1's final database. Its RTL, bench, model and
+# cases are the patched copy that make eco1-sources writes, and its reference for equivalence is
+# that RTL synthesised by the release's synthesis script.
+include = ["signoff/rpe.limits.toml", "signoff/power_sources.toml"]
+name = "rpe_eco1"
+design = "build/eco1/design.json"
+
+[vars]
+stage = "6_final"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/rpe/eco1_synth/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/rpe/eco1/$stage.odb"
+gds = "build/flow/results/ihp-sg13g2/rpe/eco1/6_final.gds"
+
+# Release 1.1's final database as make rebuilds it
+[frozen]
+start = "build/flow/results/ihp-sg13g2/rpe/eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["eco1_clock_leaf_*", "*row_write_cycle*"]
+reason = "the ECO adds the flip-flops of row_write_cycle in both rail memories, and their clock pins join the tree through new leaf buffers eco1_clock_leaf_*, one for each group of at most eight, because every released leaf already drives eight clock pins"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flip-flops after synthesis and stitches eight chains during placement"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["shift"]
+reason = "in test mode the reset pins drive the flip-flops directly and are held inactive while scan shifts"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, asserted at once and released through rpe_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_core.u_sync.data_out", "u_reset_fabric.u_sync.data_out"]
+modes = ["func"]
+reason = "each domain's released reset is sampled by the other domain's rpe_sync, so that either reset clears both host FIFO sides"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_fifo.write_pointer_gray", "u_host_fifo.read_pointer_gray", "u_host_fifo.write_pointer[4]"]
+reason = "host FIFO pointers in Gray code, one bit changes per step; synthesis merges the Gray and binary top bits, which are equal, into write_pointer[4]"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_fifo.g_word*.memory"]
+reason = "host FIFO words, read only after the synchronised write pointer shows them written"
+
+# Release 1.1 targets for power at the workload and hold margin, kept by release 1.2
+[[goal]]
+figure = "power_mw"
+max = 45.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 15.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.020
+
+# Power and IR drop at the workload run
+[power]
+mode = "func"
+workload = "test=workload"
+
+[decks]
+# The kit's extra rules are left out, as at a release of over 10,000 cells. On the routed block
+# (run route-1) four of the six extra decks found no marker, and the front-end extra rules and the
+# latch-up rules (LU.c, LU.c1) had not finished after 180 minutes on one thread.
+extra_rules = false
