@@ -84,8 +84,11 @@ ci:
 	$(MAKE) --no-print-directory -j$(CI_JOBS) ci-steps SKIP_REPORT_METRICS=1
 	@echo "ci: every step passed"
 
-ci-steps: test-model xcheck signoff-function test-floorplan-check check-floorplan scan-check early \
-  test-power-sources check-power-sources
+# List the steps longest path first
+# Make starts them in this order, so the flow takes the first job and the longer checks of the
+# placed design start ahead of the short ones when it ends.
+ci-steps: early scan-check check-floorplan check-power-sources signoff-function eco1-function xcheck test-model \
+  test-floorplan-check test-power-sources
 
 # Draw the routed layout into runs/layout.png
 # PICTURE_STAGE=3_place PICTURE_LAYERS= draws the placed cells instead.

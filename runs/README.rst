@@ -277,6 +277,9 @@ Records
      - the SRAM clock lead and the flow's bound on the test controls (r1),
        the run of record to GDS, the whole sign-off run on it, the ECO and
        the sign-off run on its result, with the misses by cause
+   * - ci-time.rst
+     - where the time of `make ci` goes, the scan shift check cut to its
+       chains' cells, and the steps' order
 
 Pictures
 --------

@@ -8,14 +8,12 @@ import random
 import re
 import subprocess
 import sys
+import time
 
 CHAINS = 8
 SCAN_FLOP = r"sg13g2_sdf\w+"
 STDCELL_LIB = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
-SRAM_LIBS = [
-    "ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib",
-    "ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib",
-]
+CONE_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_cone.tcl")
 HELD_HIGH = {"scan_en", "test_mode", "rst_core_n", "rst_fabric_n"}
 
 # The cell models come from Liberty, which gives the clock gate no function.
@@ -32,12 +30,16 @@ endmodule
 
 def run(command, log, what):
     print(f"scan-shift: {what}", flush=True)
+    start = time.monotonic()
     with open(log, "w") as handle:
         status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT).returncode
+    with open(log) as handle:
+        lines = handle.readlines()
     if status != 0:
-        with open(log) as handle:
-            sys.stdout.write("".join(handle.readlines()[-20:]))
+        sys.stdout.write("".join(lines[-20:]))
         sys.exit(f"scan-shift: FAIL, {command[0]} exited with {status} (log {log})")
+    sys.stdout.write("".join(line for line in lines if line.startswith("scan-shift:")))
+    print(f"scan-shift: {command[0]} took {time.monotonic() - start:.1f} s", flush=True)
 
 
 def break_chain(netlist, chain):
@@ -169,22 +171,24 @@ def main():
         if not low <= chain <= high:
             sys.exit(f"scan-shift: FAIL, chain {chain} is on {clock}")
 
-    # Write the netlist from the database
+    # Write the netlist of the cells that the shift passes through
+    # The functional logic, which scan_en masks, took over half of the simulation's time.
     netlist = os.path.join(work, "rpe_scan.v")
     script = os.path.join(work, "write_netlist.tcl")
     with open(script, "w") as handle:
-        handle.write(f"read_db {os.path.abspath(args.odb)}\nwrite_verilog {netlist}\n")
+        handle.write(f"read_db {os.path.abspath(args.odb)}\nsource {CONE_SCRIPT}\n"
+                     f"write_verilog {netlist}\n")
     run(["openroad", "-no_splash", "-exit", script], os.path.join(work, "write_netlist.log"),
-        f"writing the netlist of {args.odb}")
+        f"writing the scan cone of {args.odb}")
     if args.break_chain is not None:
         break_chain(netlist, args.break_chain)
 
     # Build the cell models from Liberty
+    # opt_clean drops the second register that the reader builds for a flip-flop's unused
+    # inverted state. It more than doubled the shift's time and slowed Icarus's compile six times.
     cells = os.path.join(work, "cells.v")
-    srams = os.path.join(work, "srams.v")
-    commands = (f"read_liberty -ignore_miss_func {pdk}/{STDCELL_LIB}; "
-                + "".join(f"read_liberty -lib {pdk}/{lib}; " for lib in SRAM_LIBS)
-                + f"write_verilog -noattr {cells}; write_verilog -noattr -blackboxes {srams}")
+    commands = (f"read_liberty -ignore_miss_func {pdk}/{STDCELL_LIB}; opt_clean; "
+                f"write_verilog -noattr {cells}")
     run(["yosys", "-q", "-p", commands], os.path.join(work, "cells.log"),
         "building cell models from Liberty")
     gate = os.path.join(work, "clock_gate.v")
@@ -207,12 +211,14 @@ def main():
     bench = os.path.join(work, "scan_shift_tb.v")
     open(bench, "w").write(testbench(ports, cycles, domains))
     simulation = os.path.join(work, "scan_shift.vvp")
-    run(["iverilog", "-g2012", "-o", simulation, "-s", "scan_shift_tb", bench, gate, cells, srams,
-         netlist], os.path.join(work, "iverilog.log"), f"compiling {len(ports)} ports, {cycles} cycles")
+    run(["iverilog", "-g2012", "-o", simulation, "-s", "scan_shift_tb", bench, gate, cells, netlist],
+        os.path.join(work, "iverilog.log"), f"compiling {len(ports)} ports, {cycles} cycles")
     print("scan-shift: shifting", flush=True)
+    start = time.monotonic()
     status = subprocess.run(["vvp", "-n", simulation], cwd=work, stdout=subprocess.DEVNULL).returncode
     if status != 0:
         sys.exit(f"scan-shift: FAIL, vvp exited with {status}")
+    print(f"scan-shift: vvp took {time.monotonic() - start:.1f} s", flush=True)
 
     # Compare every chain's output with its pattern
     failures = 0
