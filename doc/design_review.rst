@@ -273,3 +273,81 @@ against release 1.0's reports in the same way, and each fault was fixed as shown
        the release run, which must repeat its database.
      - the release run's `record` check (release-1.1: 19 of 19 items
        passed)
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 counts a point record's write cycle from its own frame and is made as a functional
+ECO on release 1.1's final database (see the implementation flow guide, section Release 1.2
+ECO). Its plan was reviewed against the requirements and the sign-off tool's documentation, and
+each fault was fixed as shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan repaired hold after placing and stitching the new cells
+       and before routing them. The new nets (scan links of 0.16 to 0.20 ns
+       clock-to-output at fast among them) have no wires then, and the
+       incremental router and antenna diodes move nearby paths after it.
+       Release 1.1 signs off at +0.0288 ns against +0.020 ns, so 9 ps of
+       change fails the goal.
+     - serious
+     - The ECO routes, repairs antennas and is extracted with sign-off's
+       parasitics first. Hold is then repaired at the fast corner in both
+       modes by release 1.1's second round, which routes again.
+     - the hold slack at the repair and at sign-off on one database, and
+       sign-off's hold goal on `rpe_eco1`
+   * - E2
+     - About 17 new flip-flops a rail need clock pins, and every released
+       leaf buffer drives eight, the fanout limit. Stretching a leaf 150 um
+       to a free pin makes its sinks 14 ps later at fast. A new clock gate
+       adds 0.33 to 0.36 ns at slow and breaks the 0.30 ns skew bound.
+     - serious
+     - The new flip-flops have no clock gate. Each group of at most eight
+       gets a new `sg13g2_buf_4` leaf at its centroid, fed from a
+       leaf-level node with a free load and the median arrival. The leaves
+       and the new clock pins are excepted in `[frozen]` with the reason.
+     - sign-off's frozen, electrical, clocks and slack checks on
+       `rpe_eco1`, and `make clock-report` with its 0.30 ns bound on the
+       ECO database
+   * - E3
+     - The acceptance run cut frames at eight offsets. A `tuser` at any
+       offset from 1 to the point's latency comes before the write, and a
+       second `tuser` inside that latency is a case of its own.
+     - moderate
+     - The bench run `cut_sweep` cuts both rails' frames at every offset
+       from 1 to 33 cycles and once twice within the latency.
+     - `cut_sweep` fails on release 1.1's RTL and netlists and passes on
+       the patched RTL and the ECO's netlist; `make compare-records` finds
+       every record equal outside bits 33:17
+   * - E4
+     - Views written from the ECO's session with several corners loaded
+       would give the fast view the slow clock-to-output (1.85 ns for
+       0.84 ns), which hides hold misses at the top.
+     - moderate
+     - The views are written from the ECO's final database by the
+       project's views flow, one corner to a session.
+     - `make check-views` and `make compare-views` on the ECO database,
+       and `make compare-releases` against release 1.1
+   * - E5
+     - The plan met SRAM input hold by clocking the macros later than
+       their input registers, which adds to the hold needed.
+     - minor
+     - The macros lead their input registers, as the clock plan states.
+       The ECO adds no SRAM clock and moves no SRAM clock pin.
+     - the clock report's SRAM margin on every database
+   * - E6
+     - Not a fault: a configuration that includes the locked limits file
+       passes the lock check under the name `rpe_eco1`. A patched file
+       that is missing fails it, so CI must apply the patch first.
+     - none
+     - CI runs `make eco1-sources` ahead of sign-off's lock, design and
+       bench checks on `signoff/rpe_eco1.toml`.
+     - `make eco1-function` in CI

@@ -55,10 +55,14 @@ they are out of date.
        ``flow/scripts/eco.tcl`` with those parasitics, sign-off's parasitics of its routed result
        ``6_0_eco.odb``, the hold repair of ``flow/scripts/eco_hold.tcl`` with these, finish and
        GDS in the variant ``eco``
+   * - ``make eco1``
+     - release 1.2: the write-cycle ECO on the variant ``eco``'s final database, in the variant
+       ``eco1`` (see Release 1.2 ECO)
    * - ``make signoff``
      - ``make eco``, then the whole ``signoff run`` on the variant ``eco`` and the project's own
        checks on its final database (four-state reset, floorplan, feed points, scan shift,
-       clock report, hand-off views)
+       clock report, hand-off views), and beside them ``make eco1`` and the same for release
+       1.2 (``signoff/rpe_eco1.toml``), and last the port arcs of the two releases' views
    * - ``make clock-report``, ``make test-clock-report``
      - ``scripts/clock_report.tcl``: skew and insertion delay of both clocks at the slow and
        fast corners, and its test with an SRAM clock delayed
@@ -620,15 +624,23 @@ stage would then drive ``scan_out`` directly, which sign-off's crossing check do
 nearest flip-flop before it is moved to the chain's end. The stitching writes the chain lengths
 to ``results/.../scan_chains.json`` and the order to ``reports/.../scan_chains.rpt``.
 
-``make scan-check`` writes the placed netlist from ``3_place.odb`` and simulates it in Icarus
-with cell models that Yosys builds from the kit's typical Liberty. The clock gate has no
-function in Liberty, so the script models it. The SRAMs are left as empty modules. With
-``scan_en``, ``test_mode`` and both resets held at 1, each chain shifts a random pattern of its
-length plus 64 bits on its own clock (both at 40 ns, out of phase), and the pattern must come
-out at ``scan_out`` after exactly the chain's length. Any wrong or unknown bit, a chain missing
-from the record or a tool error fails the check. ``make test-scan-check`` opens the scan input
-of the middle flip-flop of chain 3 in a copy of the netlist (``--break-chain 3``), and the check
-must then fail on chain 3 with unknown bits.
+``make scan-check`` writes from ``3_place.odb`` the netlist of the cells that the scan outputs
+depend on in shift (``scripts/scan_cone.tcl``) and simulates it in Icarus with cell models that
+Yosys builds from the kit's typical Liberty. The cut is traced back from every ``scan_out``
+through the combinational cells and clock gates, and through each scan flip-flop's ``SCD``,
+``SCE``, ``CLK`` and ``RESET_B`` but not its ``D``. It keeps the flip-flops of all eight chains
+with their scan path, clock, enable and reset logic (14,338 of 60,863 cells at placement) and
+leaves out the functional logic and the SRAMs. A flip-flop whose ``SCE`` is not held at 1 reads
+its undriven ``D`` and shifts unknown bits, so the cut hides no fault from the check. The clock
+gate has no function in Liberty, so the script models it. Yosys removes the second register that
+its Liberty reader builds for each flip-flop's unused inverted output (``opt_clean``), because
+it more than doubled the time of the shift. With ``scan_en``, ``test_mode`` and both resets held
+at 1, each chain shifts a random pattern of its length plus 64 bits on its own clock (both at
+40 ns, out of phase), and the pattern must come out at ``scan_out`` after exactly the chain's
+length. Any wrong or unknown bit, a chain missing from the record or a tool error fails the
+check. ``make test-scan-check`` opens the scan input of the middle flip-flop of chain 3 in a
+copy of the netlist (``--break-chain 3``), and the check must then fail on chain 3 with unknown
+bits.
 
 Clock tree
 ----------
@@ -750,6 +762,83 @@ report must then fail on that SRAM. ``make test-clock-skew`` puts the same cells
 clock pin of ``u_reset_core.u_sync/data_out`` at the slow corner, and the report must then
 fail on a skew of at least 2.0 ns.
 
+Release 1.2 ECO
+---------------
+
+Release 1.2 changes the point record's write cycle (RPE interface specification, Point record)
+and is made as a functional ECO on release 1.1's final database. Release 1.1's RTL, bench,
+model, cases and flow scripts stay as they are, so ``make eco`` still rebuilds it and
+``signoff/rpe.toml`` still signs it off. The changes of release 1.2 are patches under ``eco/``.
+The block has no spare cells, so the ECO adds cells and routes on every layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make eco1-sources``
+     - a copy of ``rtl``, ``tb``, ``model``, ``tests`` and ``design.json`` in
+       ``build/eco1/src`` with the patches applied in name order, and ``build/eco1/design.json``,
+       its design description with paths from the repository's root, for sign-off
+   * - ``make eco1-synth``
+     - the patched RTL synthesised by the release's synthesis settings, in the variant
+       ``eco1_synth``: sign-off's reference for equivalence
+   * - ``make eco1-patch``
+     - ``scripts/eco_patch.py``: ``build/eco1/eco1_patch.tcl``, the new flip-flops with the
+       gates of their fan-in, and the registers that read a new leaf
+   * - ``make eco1``
+     - the database ECO below, then release 1.1's hold round, finish and GDS in the variant
+       ``eco1``. ``ECO1_DEPENDS=`` starts from the release's database as it stands
+   * - ``make eco1-bench``, ``make eco1-bench-frozen``
+     - the bench of the patched copy, and its ``cut_sweep`` run on release 1.1's RTL, which
+       must fail on row latency alone
+   * - ``make eco1-bench-cut-twice``
+     - the ``cut_twice`` run, which fails on both releases (see the README's open items)
+   * - ``make compare-records``, ``make test-compare-records``
+     - ``scripts/compare_records.py``: every record of ``cut_sweep`` on both releases' RTL,
+       equal outside bits 33:17 of the point records, and its test with planted differences
+   * - ``make eco1-mutants``
+     - hand-written mutants of the new logic (``tests/cases/eco1_mutants``), each of which the
+       bench must catch
+   * - ``make eco1-gates-frozen``
+     - sign-off's gate simulation of the patched bench on release 1.1's netlists, which must
+       fail
+   * - ``make eco1-function``
+     - ``signoff run signoff/rpe_eco1.toml --only lock,design,bench``, as CI runs it
+
+Both netlists come from one synthesis script, so registers and macros keep their names while
+gates and nets do not. ``eco_patch.py`` reads both, flattened by Yosys, and compares the leaves
+(registers, macros, ports) of every register input and output. A register that the old netlist
+lacks is new, and the gates of its fan-in are copied down to registers or to a named net that
+computes the same in both, such as ``core_rst_n``. A register whose fan-in reads one other
+leaf is rewired in place. Any other difference stops the script.
+
+``flow/scripts/eco1.tcl`` then works on a copy of release 1.1's ``6_final.odb`` with sign-off's
+parasitics of it:
+
+1. It adds the new flip-flops as scan flip-flops and the copied gates, and places each new cell
+   at the mean of the cells that it connects to. A load on a released net goes to the buffered
+   copy of that net nearest it whose driver has a free load.
+2. In each register that reads a new leaf, it moves the pins that read the old leaf to the new
+   one, through gates that serve that register alone. It stops when a gate is shared.
+3. It splits the new flip-flops into groups of at most eight by location and clocks each group
+   from a new ``sg13g2_buf_4`` leaf at its centroid, with no clock gate, because every
+   released leaf drives eight clock pins already. The leaf's input is the leaf-level node of
+   ``clk_core`` with a free load whose arrival is nearest the median leaf input, with 10 ps
+   charged for every 100 um of new wire.
+4. It enables scan on the new flip-flops and stitches each group, ordered by nearest neighbour,
+   into the ``clk_core`` chain link whose detour is shortest, and writes the new chain lengths
+   to ``scan_chains.json``.
+5. It legalizes the new cells with every released cell locked, repairs slew, load and fanout on
+   placement estimates, legalizes again, and routes every net whose pins changed, with antenna
+   repair and fill, into ``6_0_eco.odb``.
+
+Hold is repaired afterwards by release 1.1's ``eco_hold.tcl``, on sign-off's parasitics of that
+routed result, so that the new nets and the router's changes are timed before the repair.
+The configuration ``signoff/rpe_eco1.toml`` keeps release 1.1's limits and goals and compares
+the result with release 1.1's final database in its ``[frozen]`` table, with the new
+flip-flops and their clock leaves excepted.
+
 Run times
 ---------
 
@@ -800,6 +889,8 @@ thread.
      - about 15 min
      -
 
-``make ci`` runs its steps four at a time and took 18 min 45 s on a clean checkout. Its
-longest path is the flow through placement (about 10 minutes at ``NUM_CORES = 4``) followed by
-``make scan-check`` (about 7.5 minutes).
+``make ci`` runs its steps four at a time (``CI_JOBS``), listed longest path first, so the flow
+takes the first job. Its longest path is the flow through placement followed by
+``signoff run --early``, which takes about 40 s. Sign-off's function checks and the short checks
+run beside the flow and leave two jobs free for most of it. The run record CI time gives each
+step's time.

@@ -437,7 +437,9 @@ whose trace setting is on for the frame.
      - rail frame number, counted from 0 after a core reset
 
 The row latency, from the row's last beat to the cycle in which its point
-word is written, is at least 1 and at most 32 cycles.
+word is written, is at least 1 and at most 32 cycles. The write cycle
+counts up to 131,071 and holds there, so a point written later in its frame
+(after a long pause of the camera) reads 131,071.
 
 The frame number and the write cycle of a record always name one frame. A
 `tuser` can cut a frame after its last row has ended and before that row's

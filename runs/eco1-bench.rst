@@ -2,20 +2,23 @@ Eco1-bench
 ==========
 
 Release 1.2 counts the write cycle of a point record from the `tuser` beat
-that started the frame whose number the record carries (RPE interface
-specification, Point record, and its Release 1.1 erratum). This record
-shows the bench run `cut_sweep`, which is written for that rule, failing on
-release 1.1's RTL and passing on the patched RTL of release 1.2, with the
-other eleven runs. It also shows that every record of the sweep is the same
-in both releases outside bits 33:17 of the point records. A further run,
-`cut_twice`, fails on both releases because of a fault in the sums that
-release 1.2 leaves in.
+that started the frame whose number the record carries, up to 131,071, where
+it holds (RPE interface specification, Point record, and its Release 1.1
+erratum). This record shows the bench run `cut_sweep`, which is written for
+that rule, failing on release 1.1's RTL and passing on the patched RTL of
+release 1.2, with the other eleven runs. It also shows that every record of
+the sweep is the same in both releases outside bits 33:17 of the point
+records, and that the rail memory's unit testbench follows the new rule. A
+further run, `cut_twice`, fails on both releases because of a fault in the
+sums that release 1.2 leaves in.
 
-Every run below was made from commit 5848b58 with the patches eco/bench.patch,
-eco/cases.patch, eco/model.patch and eco/rtl.patch in the working tree, not
-yet committed, applied by `make eco1-sources` to the copy in
-build/eco1/src/. Verilator 5.046 built the bench with 4 threads, and the
-generator ran on Python 3.11.7.
+Every run below was made from commit a2915f3 with the five patches under
+eco/ as they stand in the working tree, not yet committed, applied by `make
+eco1-sources` to the copy in build/eco1/src/. Against the first version of
+this record, eco/bench.patch, eco/cases.patch and eco/model.patch take in
+the exact row latency, the cut by a short row and the camera pause described
+below, and eco/unit.patch is new. Verilator 5.046 built the bench with 4
+threads, and the generator ran on Python 3.11.7.
 
 The run
 -------
@@ -26,20 +29,32 @@ frame 1, 2, and so on up to 33 cycles after the last beat of its row 3, so
 that it comes before, in and after the cycle in which the point of row 3 is
 written (20 cycles after the row's last beat). Frame 33 is then cut 3 cycles
 after its last beat by frame 34, which the next `tuser` cuts 5 cycles later,
-after 5 beats of its row 0: a double cut 8 cycles after the row's last
-beat, before its point is written. Frame 35 has 4 rows, and after 1,500
-cycles frame 36 is whole on both rails and takes part in an update, so that
-the run also sends a pose record and a frame record. The run is 56,871
-cycles long and sends 1 frame record, 1 pose record and 501 and 497 point
+after 5 beats of its row 0. This double cut comes 8 cycles after the row's
+last beat, before its point is written.
+
+Frame 35 is cut 1 cycle after its last beat by frame 36, whose row 0 has 16
+beats and so is too short to be searched. That row ends 16 cycles after frame
+35's last beat, 4 cycles before the point of frame 35's row 3 is written.
+After 1,500 cycles of blanking, both cameras deliver frame 37 with `tvalid`
+held low for 130,928 cycles before row 1 (camera flag bit 4). Its rows 1, 2
+and 3 end at cycles 131,055, 131,119 and 131,183 of the frame, so all three
+points are written after the write cycle has reached 131,071. After another
+1,500 cycles frame 38 is whole on both rails and takes part in an update, so
+that the run also sends a pose record and a frame record. The run is 189,763
+cycles long and sends 1 frame record, 1 pose record and 508 and 504 point
 records.
 
 The bench counts a point record as across a cut when its row ended at most
 32 cycles before the `tuser` that cut its frame, whether the record arrives
-before or after that `tuser`. The run has 33 such cuts on each rail (1 to
-32 cycles and the double cut; the cut at 33 cycles comes after any write
-that the 32-cycle bound allows), and design.json runs it with
-`+cut_points=66`, so that the run fails unless the row latency of all 66 is
-checked.
+before or after that `tuser`. The run has 34 such cuts on each rail (1 to
+32 cycles, the double cut and the cut by the short row; the cut at 33 cycles
+comes after any write that the 32-cycle bound allows). A row that ends at
+cycle 131,039 or later of its frame is a held point, whose write cycle can
+read 131,071. For such a row the bench expects the row's end plus the
+latency, or 131,071 when that is larger (RPE testbench, Checks). design.json
+runs the sweep with `+cut_points=68 +row_latency=20 +held_points=6`, so the
+run fails unless all 68 cuts and all 6 held points are checked, and unless
+every point record reads exactly 20 cycles after its row's end, or 131,071.
 
 Release 1.1
 -----------
@@ -50,35 +65,55 @@ what the target requires:
 
 .. code-block:: text
 
-   FAIL cut_sweep                   0.7 s  BENCH FAIL: 36 row latency (exit 0), see build/tb/cut_sweep.log
+   FAIL cut_sweep                   1.7 s  BENCH FAIL: 38 row latency (exit 0), see build/tb/cut_sweep.log
+   eco1-bench-frozen: the sweep fails on release 1.1's RTL as it must (BENCH FAIL: 38 row latency), see .../build/eco1/bench-frozen/build/tb/cut_sweep.log
 
-The log (build/eco1/bench-frozen/build/tb/cut_sweep.log) prints the first
-12 errors of the class and counts the rest:
+The log prints the first 12 errors of the class and counts the rest:
 
 .. code-block:: text
 
    ERROR row latency: cycle 2877: rail A frame 0 row 3 written at cycle 19, row ended at cycle 255: latency -236 is outside 1 to 32
    ERROR row latency: cycle 2885: rail B frame 0 row 3 written at cycle 19, row ended at cycle 255: latency -236 is outside 1 to 32
-   ERROR row latency: cycle 3133: rail A frame 1 row 3 written at cycle 18, row ended at cycle 255: latency -237 is outside 1 to 32
-   ERROR row latency: cycle 3141: rail B frame 1 row 3 written at cycle 18, row ended at cycle 255: latency -237 is outside 1 to 32
-   ERROR row latency: cycle 3390: rail A frame 2 row 3 written at cycle 17, row ended at cycle 255: latency -238 is outside 1 to 32
-   ERROR row latency: cycle 3398: rail B frame 2 row 3 written at cycle 17, row ended at cycle 255: latency -238 is outside 1 to 32
-   ERROR row latency: cycle 3648: rail A frame 3 row 3 written at cycle 16, row ended at cycle 255: latency -239 is outside 1 to 32
-   ERROR row latency: cycle 3656: rail B frame 3 row 3 written at cycle 16, row ended at cycle 255: latency -239 is outside 1 to 32
-   ERROR row latency: cycle 3907: rail A frame 4 row 3 written at cycle 15, row ended at cycle 255: latency -240 is outside 1 to 32
-   ERROR row latency: cycle 3915: rail B frame 4 row 3 written at cycle 15, row ended at cycle 255: latency -240 is outside 1 to 32
-   ERROR row latency: cycle 4167: rail A frame 5 row 3 written at cycle 14, row ended at cycle 255: latency -241 is outside 1 to 32
+   ...
    ERROR row latency: cycle 4175: rail B frame 5 row 3 written at cycle 14, row ended at cycle 255: latency -241 is outside 1 to 32
    ERROR row latency: further errors of this class are counted only
-   FIGURE cut_points 66
-   BENCH FAIL: 36 row latency
+   FIGURE cut_points 68
+   FIGURE held_points 6
+   BENCH FAIL: 38 row latency
 
-The 36 records are those of row 3 of frames 0 to 16 and of frame 33 on
-each rail, that is the cuts of 1 to 17 cycles and the double cut.
-Release 1.1 writes them with a write cycle of 19 down to 3 (12 for the
-double cut), counted from the `tuser` that cut the frame, where release 1.2
-writes 275, which is the row's end at cycle 255 plus 20. The cuts of 18
-cycles and later give the same write cycle in both releases.
+The 38 records are those of row 3 of frames 0 to 16, 33 and 35 on each rail,
+that is the cuts of 1 to 17 cycles, the double cut and the cut by the short
+row. Release 1.1 writes them with a write cycle of 19 down to 3 (12 for the
+double cut, 19 for the cut by the short row), counted from the `tuser` that
+cut the frame, where release 1.2 writes 275, which is the row's end at
+cycle 255 plus 20. The cuts of 18 cycles and later give the same write cycle
+in both releases. Release 1.1's count also holds at 131,071, so the 6 held
+points of frame 37 pass on both releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First version
+     - Now
+   * - Cuts checked (`+cut_points`)
+     - 66
+     - 68
+   * - Held points checked (`+held_points`)
+     - none
+     - 6
+   * - Row latency required
+     - 1 to 32
+     - exactly 20, or 131,071 when held
+   * - Run length (cycles)
+     - 56,871
+     - 189,763
+   * - Point records, rail A and rail B
+     - 501 and 497
+     - 508 and 504
+   * - Release 1.1's row-latency errors
+     - 36
+     - 38
 
 Both releases compared
 ----------------------
@@ -90,30 +125,32 @@ Both releases compared
 
 .. code-block:: text
 
-   compare_records: .../release-1.1.log: BENCH FAIL: 36 row latency
+   compare_records: .../release-1.1.log: BENCH FAIL: 38 row latency
    compare_records: .../release-1.2.log: BENCH PASS
-   compare_records: 1 frame, 1 pose, 501 point_a, 497 point_b records in .../release-1.1.log
-   compare_records: 36 point records differ in bits 33:17 alone
+   compare_records: 1 frame, 1 pose, 508 point_a, 504 point_b records in .../release-1.1.log
+   compare_records: 38 point records differ in bits 33:17 alone
    compare_records: point_a record 3, row 3 of frame 0: write cycle 19 against 275
    ...
-   compare_records: point_b record 135, row 3 of frame 33: write cycle 12 against 275
+   compare_records: point_a record 139, row 3 of frame 35: write cycle 19 against 275
+   ...
+   compare_records: point_b record 139, row 3 of frame 35: write cycle 19 against 275
    compare_records: PASS, every record is equal outside bits 33:17 of the point records
 
 `make test-compare-records` compares each log of
-tests/cases/compare_records_bad/ with its reference log in both orders (17
-comparisons). The comparison passes on bits 33 and 17 of a point record and
-fails on bit 34, on bit 16, on bit 20 of a frame record, on a missing
-record, on a gap in a kind's indices, on an unreadable RECORD line and on a
-log without a `BENCH` line. With a copy of the comparison whose mask leaves
-out bits 34:17, one bit too many
-(build/eco1/bench-compare-test/compare_records_wide.py, passed as
-`COMPARE_RECORDS`), the test fails: `2 of 17 comparisons went wrong`, both
-on the column bit.
+tests/cases/compare_records_bad/ with its reference log in both orders and
+ends with `all 17 comparisons gave the expected outcome`. The comparison
+passes on bits 33 and 17 of a point record and fails on bit 34, on bit 16,
+on bit 20 of a frame record, on a missing record, on a gap in a kind's
+indices, on an unreadable RECORD line and on a log without a `BENCH` line.
+With a copy of the comparison whose mask leaves out bits 34:17, one bit too
+many (build/eco1/bench-compare-test/compare_records_wide.py, passed as
+`COMPARE_RECORDS`), the test fails with `2 of 17 comparisons went wrong`.
 
 Release 1.2
 -----------
 
-`make eco1-bench` runs all twelve runs on the patched copy:
+`make eco1-bench` runs all twelve runs on the patched copy. Every run
+prints `cam_stall_cycles 0` as well.
 
 .. list-table::
    :header-rows: 1
@@ -122,31 +159,31 @@ Release 1.2
      - Time (s)
      - Figures
    * - workload
-     - 1.3
+     - 1.1
      - profiles_per_s 3443, row_latency_cycles 20, window_latency_cycles 639
    * - core_reset
-     - 0.9
+     - 0.8
      - row_latency_cycles 20, window_latency_cycles 639
    * - fabric_reset
-     - 0.8
+     - 0.9
      - row_latency_cycles 20, window_latency_cycles 676
    * - hidden_stripe
      - 1.0
      - profiles_per_s 2295, row_latency_cycles 20, window_latency_cycles 767
    * - profile_load
-     - 0.8
+     - 0.7
      - profiles_per_s 2957, row_latency_cycles 20, window_latency_cycles 639
    * - skew
-     - 1.1
+     - 1.0
      - profiles_per_s 3435, row_latency_cycles 20, window_latency_cycles 701
    * - absent_rail
-     - 1.0
+     - 1.1
      - profiles_per_s 3443, row_latency_cycles 20, window_latency_cycles 701
    * - host_backlog
-     - 0.9
+     - 0.8
      - row_latency_cycles 20, window_latency_cycles 639
    * - cut_frame
-     - 1.0
+     - 0.9
      - profiles_per_s 4309, row_latency_cycles 20, cut_points 1, window_latency_cycles 657
    * - negative_pivot
      - 0.4
@@ -155,26 +192,90 @@ Release 1.2
      - 0.7
      - profiles_per_s 3443, row_latency_cycles 20, window_latency_cycles 639
    * - cut_sweep
-     - 0.6
-     - profiles_per_s 386383, row_latency_cycles 20, cut_points 66, window_latency_cycles 647
+     - 1.7
+     - profiles_per_s 31165, row_latency_cycles 20, cut_points 68, held_points 6, window_latency_cycles 647
 
-All twelve pass, with 11.0 s of simulation together against the bound of
-40 s, and cam_stall_cycles is 0 in every run. The sweep's profile rate
-counts one frame record against 37 short frames and means nothing; sign-off
-takes bench_profiles_per_s from the workload run. Run by hand from the
-repository root, with the plusargs of build/eco1/design.json (which add
+All twelve pass, with 11.6 s of simulation together against the bound of
+40 s. `cut_sweep` is 132,892 cycles longer than in the first version of
+this record, almost all of it the camera pause, and still runs in under 2 s.
+The sweep's profile rate counts one frame record against many short frames
+and means nothing, and sign-off takes bench_profiles_per_s from the workload
+run. Run by hand from the repository root, with the
+plusargs of build/eco1/design.json (which add
 `+cases=build/eco1/src/tests/cases/`) and `+period_ns=8.474`, as sign-off
-runs them, the same twelve runs pass in 10.8 s together. Without `+cases`
-from the root, cut_sweep ends with `BENCH FAIL: 8 setup`, because
-tests/cases/cut_sweep/ is not in the frozen tree. With `+cut_points=65` it
-ends with `BENCH FAIL: 1 row latency`.
+runs them one after another in a shell loop, the same twelve runs pass in
+14.1 s together. The record of frame 37 on each rail reads 83 for row 0 and
+131,071 for rows 1 to 3 with `+print_records`.
 
-In the copy, `python3 -m pytest tests/model` passes (91 tests), which
-regenerates every case and compares it with the patched cases, and
-`model/generate_cases.py cut_sweep` writes the same bytes again. The
-generator refuses the run when a cut frame's row 3 has no point record:
-with rail B's trace off it stops with `ValueError: cut_sweep: rail B frame
-0 has no point record of row 3`.
+Each of the sweep's own checks was seen to fail once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - `+cut_points=67`
+     - `BENCH FAIL: 1 row latency`, 68 cuts checked, not 67
+   * - `+row_latency=21`
+     - `BENCH FAIL: 1006 row latency`, every point record but the 6 held
+       ones, beginning with `latency 20 is not the 21 of +row_latency`
+   * - `+held_points=5`
+     - `BENCH FAIL: 1 row latency`, 6 held points checked, not 5
+   * - the count wrapping at 131,071 (`saturation_removed`)
+     - `BENCH FAIL: 6 row latency`, beginning with `rail A frame 37 row 1
+       written at cycle 3, row ended at cycle 131055: latency 1 to 32 with
+       the count held at 131071 gives 131056 or more`
+   * - the count holding at 131,070 (`saturation_one_short`)
+     - `BENCH FAIL: 6 row latency`, beginning with `rail A frame 37 row 1
+       written at cycle 131070, row ended at cycle 131055: latency 20 of
+       +row_latency with the count held at 131071 gives 131071`
+   * - a schedule with the pause before row 0
+     - `ERROR setup: camera A: a pause before row 0 would move the tuser
+       beat`, and the run fails
+   * - the generator with the stripe hidden in row 2 of frame 37
+     - `ValueError: cut_sweep: rail A frame 37 has no point record of row 2`
+   * - the model with the pause left out of its row ends
+     - 2 of the 8 tests of the camera pause fail
+
+In the copy, `python3 -m pytest tests/model` passes (99 tests, 8 of them
+for the camera pause), which regenerates every case and compares it with the
+patched cases, and `model/generate_cases.py cut_sweep cut_twice` writes the
+same bytes again. `make eco1-sources` applies all five patches cleanly, and
+patches written again from release 1.1's tree and the copy are the same
+bytes.
+
+Rail memory unit testbench
+--------------------------
+
+The unit testbench of the rail memory (run by tests/unit/run_resid.sh) now
+expects the write cycle of each point record to count from the `tuser` of
+the frame in the record and to hold at 131,071. It writes no point before
+the first searched row end after reset, as the point network never does,
+and adds a frame whose rows end 131,033, 131,059, 131,110 and 131,161 edges
+after its `tuser`. The first version of the testbench, built with the
+patched rail memory, ended with 48 record errors (only the first 19 are
+printed). With eco/unit.patch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Result
+   * - release 1.2 (patched copy)
+     - `333981 checks, 0 errors`, `1 passed, 0 failed`, 3 held write
+       cycles
+   * - release 1.1 (`RTL_DIR=rtl`)
+     - `333981 checks, 30 errors`, `0 passed, 1 failed`, for example
+       `record 3960101000280000, expected 3960101017a40000` (write cycle 20
+       against 3,026)
+   * - `saturation_removed`
+     - 3 errors
+   * - `saturation_one_short`
+     - 3 errors
+
+The residual testbench and its model check, which the same script runs, pass
+on both releases. With the long frame shortened to 1,000 cycles, the
+testbench fails with `no write cycle held at its last count`.
 
 A fault outside the sweep
 -------------------------
@@ -204,7 +305,7 @@ the fault stands:
 
 .. code-block:: text
 
-   FAIL cut_twice                   0.8 s  BENCH FAIL: 2 record mismatch (exit 0), see build/tb/cut_twice.log
+   FAIL cut_twice                   0.4 s  BENCH FAIL: 2 record mismatch (exit 0), see build/tb/cut_twice.log
    ERROR record mismatch: cycle 36283: pose record 0 differs: x0 got 0xfffff22e expected 0xfffff204; x1 got 0x55a expected 0x524; x2 got 0x1419 expected 0x144c;
    ERROR record mismatch: cycle 42452: frame record 0 differs: cant got 0x22832 expected 0x22898; A points got 0x16a expected 0x169; B points got 0x15d expected 0x15c;
    BENCH FAIL: 2 record mismatch
@@ -245,18 +346,12 @@ same two record mismatches come with the row-latency errors that release
      - 348
      - 349
 
-With `cut_twice` in eco/model.patch and eco/cases.patch, `make eco1-sources`
-applies all four patches, `python3 -m pytest tests/model` still passes in
-the copy (91 tests), and `make eco1-bench` still passes all twelve runs, in
-12.7 s of simulation. These runs were limited to 2 CPUs and shared the
-machine with a layout run, so their times are not comparable with the table
-above.
-
 Commands
 --------
 
 .. code-block:: sh
 
+   make eco1-sources
    make eco1-bench
    make eco1-bench-frozen
    make compare-records
@@ -265,10 +360,23 @@ Commands
      > build/eco1/bench-compare-test/compare_records_wide.py
    make test-compare-records COMPARE_RECORDS="python3 build/eco1/bench-compare-test/compare_records_wide.py"
    cd build/eco1/src && PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests/model
-   build/eco1/src/build/tb/Vrpe_tb +test=cut_sweep +cut_points=65 +cases=build/eco1/src/tests/cases +period_ns=8.474
+   cd build/eco1/src && python3 model/generate_cases.py cut_sweep cut_twice
+   build/eco1/src/build/tb/Vrpe_tb +test=cut_sweep +cut_points=67 +row_latency=20 +held_points=6 \
+     +cases=build/eco1/src/tests/cases +period_ns=8.474
+   cd build/eco1/src && tests/unit/run_resid.sh
+   cd build/eco1/src && UNIT_WORK=$PWD/../fold/unit-release-1.1 RTL_DIR=$PWD/../../../rtl tests/unit/run_resid.sh
    make eco1-bench-cut-twice
-   make eco1-frozen-copy
    cd build/eco1/bench-frozen && tests/run_bench.sh cut_twice
 
-Sign-off's bench check (`signoff run ... --only bench`) was not run on the
-ECO's design description.
+Not run
+-------
+
+Sign-off's bench check (`signoff run ... --only bench`) and its gate-level
+simulation were not run on the ECO's design description or netlist with
+these patches. The bad inputs in the tables above were made by hand in
+scratch copies under build/eco1/fold/, apart from the two saturation
+mutants, which `make eco1-mutants` also runs, so they are not standing
+tests. The
+specification's data flow still says that rows follow each other with no
+gap, while the interface specification allows the pause that the sweep
+uses, and this was not reconciled.

@@ -557,13 +557,25 @@ proc rpe_legalize_new {} {
 }
 rpe_legalize_new
 
-# Repair the slew, load and fanout of the changed nets on placement estimates
-# The released nets met every limit at sign-off, so the resizer finds work only where the patch
-# added loads. Repaired cells are legalized like the new ones.
+# Repair the slew, load and fanout of the new nets on placement estimates
+# Every released cell is held, because a resized one would have to move to stay legal and
+# the frozen placement allows no move. A released net with new loads is buffered instead.
+# Repaired cells are legalized like the new ones.
+set held {}
+foreach instance [$block getInsts] {
+    if {[dict exists $::released [$instance getName]] && ![$instance isDoNotTouch]} {
+        $instance setDoNotTouch 1
+        lappend held $instance
+    }
+}
+puts "ECO1: [llength $held] released cells held for the repair"
 source $::env(LAYER_PARASITICS_FILE)
 log_cmd estimate_parasitics -placement
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 log_cmd repair_design -slew_margin 20 -cap_margin 20
+foreach instance $held {
+    $instance setDoNotTouch 0
+}
 rpe_legalize_new
 
 # Count what the patch and the repair changed among the released cells
@@ -574,7 +586,13 @@ foreach instance [$block getInsts] {
         lappend resized $name
     }
 }
-puts "ECO1: [expr {[llength [$block getInsts]] - [dict size $::released] + [llength $resized]}] cells added or resized, [llength $resized] of them released cells resized"
+set added_count 0
+foreach instance [$block getInsts] {
+    if {![dict exists $::released [$instance getName]]} {
+        incr added_count
+    }
+}
+puts "ECO1: $added_count cells added, [llength $resized] released cells resized"
 foreach name [lrange $resized 0 19] {
     puts "ECO1: resized [dict get $::released $name] $name to [[[$block findInst $name] getMaster] getName]"
 }
