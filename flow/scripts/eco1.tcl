@@ -557,26 +557,16 @@ proc rpe_legalize_new {} {
 }
 rpe_legalize_new
 
-# Repair the slew, load and fanout of the new nets on placement estimates
-# Every released cell is held, because a resized one would have to move to stay legal and
-# the frozen placement allows no move. A released net with new loads is buffered instead.
-# Repaired cells are legalized like the new ones.
-set held {}
-foreach instance [$block getInsts] {
-    if {[dict exists $::released [$instance getName]] && ![$instance isDoNotTouch]} {
-        $instance setDoNotTouch 1
-        lappend held $instance
-    }
-}
-puts "ECO1: [llength $held] released cells held for the repair"
+# Split the fanout of the new gates by location
+# Synthesis leaves a few of the copied gates with ten loads. The resizer is not used here,
+# because on placement estimates it would also resize released cells, which would then have to
+# move. Released nets keep their limits, since each new load went to a copy with a free load.
+source $::env(RPE_FLOW_DIR)/scripts/fanout.tcl
+rpe_split_fanout 8 sg13g2_buf_2
+rpe_legalize_new
 source $::env(LAYER_PARASITICS_FILE)
 log_cmd estimate_parasitics -placement
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-log_cmd repair_design -slew_margin 20 -cap_margin 20
-foreach instance $held {
-    $instance setDoNotTouch 0
-}
-rpe_legalize_new
 
 # Count what the patch and the repair changed among the released cells
 set resized {}
