@@ -11,6 +11,7 @@ include flow/eco1.mk
 -include flow/eco1_bench.mk
 include flow/views.mk
 include flow/compare.mk
+include flow/abstracts.mk
 include model/model.mk
 
 SIGNOFF_CONFIG = signoff/rpe.toml
@@ -31,7 +32,8 @@ signoff-function:
 
 # Build to GDS, repair by ECO and run the whole sign-off and the project's own checks
 # Release 1.1 is built first. Its sign-off and the release 1.2 ECO then run side by side on half
-# the threads each, and the port arcs of the two releases' views are compared at the end.
+# the threads each, and the port arcs and abstract pins of the two releases' views are compared
+# at the end.
 # Every check runs even when an earlier one fails.
 # SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv.
 SIGNOFF_ARGS ?=
@@ -42,6 +44,8 @@ signoff: eco
 	$(MAKE) -k -j2 --no-print-directory signoff-rpe signoff-eco1 NUM_CORES=$(SIGNOFF_HALF_CORES) || status=1; \
 	$(MAKE) compare-releases OLD_VIEWS=$(VIEWS_WORK)/$(ECO_VARIANT) FLOW_VARIANT=$(ECO1_VARIANT) || status=1; \
 	$(MAKE) test-compare-releases OLD_VIEWS=$(VIEWS_WORK)/$(ECO_VARIANT) FLOW_VARIANT=$(ECO1_VARIANT) || status=1; \
+	$(MAKE) compare-abstracts || status=1; \
+	$(MAKE) test-compare-abstracts || status=1; \
 	exit $$status
 
 # Sign off release 1.1 and run the project's checks on its database

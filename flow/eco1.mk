@@ -80,7 +80,8 @@ eco1: $(ECO1_DEPENDS) eco1-patch
 	cp $(ECO1_SYNTH_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/outline.json $(ECO1_RESULTS)/
 	$(ECO1_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco1.tcl RUN_LOG_NAME_STEM=6_0_eco1 \
 	  CORNERS="slow fast typ" ECO_SPEF="$(ECO1_START_SPEF)" ECO1_PATCH=$(ECO1_PATCH)
-	signoff run $(ECO1_CONFIG) --only parasitics -D stage=6_0_eco -j $(NUM_CORES) --out $(ECO1_HOLD_PARASITICS)
+	signoff run $(ECO1_CONFIG) --only parasitics -D variant=$(ECO1_VARIANT) -D stage=6_0_eco -j $(NUM_CORES) \
+	  --out $(ECO1_HOLD_PARASITICS)
 	$(ECO1_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold \
 	  CORNERS="slow fast typ" ECO_SPEF="$(ECO1_HOLD_SPEF)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	$(ECO1_ORFS) do-finish
@@ -92,7 +93,7 @@ eco1: $(ECO1_DEPENDS) eco1-patch
 signoff-eco1:
 	status=0; \
 	$(MAKE) eco1 ECO1_DEPENDS= || status=1; \
-	signoff run $(ECO1_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(ECO1_CONFIG) -j $(NUM_CORES) -D variant=$(ECO1_VARIANT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco1-xcheck || status=1; \
 	$(MAKE) check-floorplan FLOW_VARIANT=$(ECO1_VARIANT) FLOORPLAN_STAGE=6_final CHECK_DEPENDS= || status=1; \
 	$(MAKE) scan-check FLOW_VARIANT=$(ECO1_VARIANT) SCAN_STAGE=6_final CHECK_DEPENDS= || status=1; \
@@ -126,10 +127,10 @@ eco1-gates-frozen: eco1-sources
 	mkdir -p $(ECO1_FROZEN_GATES)
 	sed -e 's|^name = "rpe_eco1"$$|name = "rpe_eco1_frozen_gates"|' \
 	  -e 's|rpe/eco1_synth/1_2_yosys.v|rpe/$(FLOW_VARIANT)/1_2_yosys.v|' \
-	  -e 's|rpe/eco1/|rpe/$(ECO_VARIANT)/|' -e '/^\[frozen\]$$/,/^$$/d' \
+	  -e 's|^variant = "eco1"$$|variant = "$(ECO_VARIANT)"|' -e '/^\[frozen\]$$/,/^$$/d' \
 	  $(ECO1_CONFIG) > $(ECO1_FROZEN_GATES_CONFIG)
 	grep -q '^name = "rpe_eco1_frozen_gates"$$' $(ECO1_FROZEN_GATES_CONFIG)
-	! grep -q 'eco1_synth\|rpe/eco1/\|^\[frozen\]' $(ECO1_FROZEN_GATES_CONFIG)
+	! grep -q 'eco1_synth\|^variant = "eco1"\|^\[frozen\]' $(ECO1_FROZEN_GATES_CONFIG)
 	signoff run $(ECO1_FROZEN_GATES_CONFIG) --only gatesim -j $(NUM_CORES) --out $(ECO1_FROZEN_GATES)/report \
 	  > $(ECO1_FROZEN_GATES)/signoff.log 2>&1; \
 	status=$$?; cat $(ECO1_FROZEN_GATES)/signoff.log; \

@@ -8,12 +8,13 @@ name = "rpe_eco1"
 design = "build/eco1/design.json"
 
 [vars]
+variant = "eco1"
 stage = "6_final"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/rpe/eco1_synth/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/rpe/eco1/$stage.odb"
-gds = "build/flow/results/ihp-sg13g2/rpe/eco1/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/rpe/$variant/$stage.odb"
+gds = "build/flow/results/ihp-sg13g2/rpe/$variant/6_final.gds"
 
 # Release 1.1's final database as make rebuilds it
 [frozen]

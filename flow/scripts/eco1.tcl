@@ -70,19 +70,33 @@ proc rpe_driver_xy {net} {
     error "ECO1: net [$net getName] has no driver"
 }
 
-# Choose the copy of a net nearest a point whose driver can take one more load
-# Released nets keep their fanout of at most eight. When every copy is full, the nearest is
-# returned, and the resizer buffers it after placement.
+# Choose the copy of a net with a pin nearest a point and room for one more load
+# Released nets keep their fanout of at most eight, and a copy is taken only with at most six
+# loads, since the router may add an antenna diode to it. Distance is counted to the copy's
+# nearest pin, so that a net whose driver is near but whose loads are spread is not taken. When
+# no copy has room, the nearest is returned, and the fanout split after placement buffers it.
 proc rpe_nearest_copy {net x y} {
     set best ""
     set best_full ""
     foreach copy [rpe_buffered_copies $net] {
-        lassign [rpe_driver_xy $copy] copy_x copy_y
-        set distance [expr {abs($copy_x - $x) + abs($copy_y - $y)}]
+        set distance ""
+        foreach iterm [$copy getITerms] {
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            if {$found} {
+                set reach [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+                if {$distance eq "" || $reach < $distance} {
+                    set distance $reach
+                }
+            }
+        }
+        if {$distance eq ""} {
+            lassign [rpe_driver_xy $copy] pin_x pin_y
+            set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        }
         if {$best_full eq "" || $distance < [lindex $best_full 1]} {
             set best_full [list $copy $distance]
         }
-        if {[rpe_load_count $copy] < 8 && ($best eq "" || $distance < [lindex $best 1])} {
+        if {[rpe_load_count $copy] <= 6 && ($best eq "" || $distance < [lindex $best 1])} {
             set best [list $copy $distance]
         }
     }
@@ -252,14 +266,14 @@ for {set round 0} {$round < 30} {incr round} {
 }
 
 # Move each load of a released net to the copy nearest it that has room
+# Every new load is taken off first, so that none counts as a pin or a load of its net.
+foreach pair $external {
+    [lindex $pair 0] disconnect
+}
 foreach pair $external {
     lassign $pair iterm net
     lassign [[$iterm getInst] getLocation] x y
-    set copy [rpe_nearest_copy $net $x $y]
-    if {$copy ne $net} {
-        $iterm disconnect
-        $iterm connect $copy
-    }
+    $iterm connect [rpe_nearest_copy $net $x $y]
 }
 
 # Rewire the registers that read a new leaf
