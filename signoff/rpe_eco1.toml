@@ -87,7 +87,8 @@ min = 0.020
 # Power and IR drop at the workload run
 [power]
 mode = "func"
-workload = "test=workload"
+# The patched copy's runs carry +cases=, whose folder the run's name leaves out
+workload = "test=workload,cases="
 
 [decks]
 # The kit's extra rules are left out, as at a release of over 10,000 cells. On the routed block

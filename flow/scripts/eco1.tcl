@@ -71,6 +71,7 @@ proc rpe_driver_xy {net} {
 }
 
 # Choose the copy of a net with a pin nearest a point and room for one more load
+# Only copies that released buffers drive are taken, so that no new gate can feed itself.
 # Released nets keep their fanout of at most eight, and a copy is taken only with at most six
 # loads, since the router may add an antenna diode to it. Distance is counted to the copy's
 # nearest pin, so that a net whose driver is near but whose loads are spread is not taken. When
@@ -79,6 +80,10 @@ proc rpe_nearest_copy {net x y} {
     set best ""
     set best_full ""
     foreach copy [rpe_buffered_copies $net] {
+        set driver [$copy getFirstOutput]
+        if {$copy ne $net && ($driver eq "NULL" || ![dict exists $::released [[$driver getInst] getName]])} {
+            continue
+        }
         set distance ""
         foreach iterm [$copy getITerms] {
             lassign [$iterm getAvgXY] found pin_x pin_y
@@ -419,6 +424,11 @@ foreach net [$block getNets] {
     if {$registers == 0 || $feed eq "NULL" || [rpe_clock_root $feed] ne "clk_core"} {
         continue
     }
+    set feed_driver [$feed getFirstOutput]
+    if {$feed_driver eq "NULL" ||
+        [lsearch -exact {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} [[[$feed_driver getInst] getMaster] getName]] < 0} {
+        continue
+    }
     set arrival [get_property [get_pins [$leaf getName]/A] arrival_max_rise]
     lappend leaf_arrivals $arrival
     dict set feeds [$feed getName] $arrival
@@ -430,8 +440,11 @@ puts [format "ECO1: %d clk_core leaves, median input arrival %.3f ns, %d feed ne
 
 # Clock each group from a new leaf at its centroid
 # The feed is the leaf-level node with a free load whose arrival is nearest the median, with
-# 10 ps charged for every 100 um of new wire.
+# 10 ps charged for every 100 um of new wire. Each feed takes one new leaf at most, and only a
+# node that a buffer of size 4 or more drives is taken, since run eco1-3 hung three leaves on
+# one padded node and made its registers 80 ps later than the rest.
 set leaf_count 0
+set fed {}
 foreach group $groups {
     set sum_x 0
     set sum_y 0
@@ -446,7 +459,7 @@ foreach group $groups {
     set best ""
     dict for {name arrival} $feeds {
         set feed [$block findNet $name]
-        if {[rpe_load_count $feed] >= 8} {
+        if {[rpe_load_count $feed] >= 8 || $name in $fed} {
             continue
         }
         lassign [rpe_driver_xy $feed] feed_x feed_y
@@ -459,6 +472,7 @@ foreach group $groups {
         error "ECO1: no leaf-level clock node has a free load"
     }
     lassign $best feed cost arrival
+    lappend fed [$feed getName]
 
     incr leaf_count
     set leaf [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco1_clock_leaf_$leaf_count]
@@ -578,7 +592,41 @@ rpe_legalize_new
 source $::env(RPE_FLOW_DIR)/scripts/fanout.tcl
 rpe_split_fanout 8 sg13g2_buf_2
 rpe_legalize_new
+
+# Upsize the new gates whose output slew is high on placement estimates
+# Synthesis sized a few copied gates for loads that the fanout split has since changed, such as
+# a small gate driving a large buffer's input (0.757 ns at sign-off in run eco1-3). The bound
+# leaves room for the difference between estimates and sign-off's parasitics.
 source $::env(LAYER_PARASITICS_FILE)
+for {set round 1} {$round <= 3} {incr round} {
+    log_cmd estimate_parasitics -placement
+    set upsized 0
+    foreach instance [$block getInsts] {
+        if {[dict exists $::released [$instance getName]] ||
+            ![regexp {^(sg13g2_.*_)([0-9]+)$} [[$instance getMaster] getName] -> stem size]} {
+            continue
+        }
+        set output [$instance getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set worst 0.0
+        foreach iterm [[$output getNet] getITerms] {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+        set bigger "$stem[expr {$size * 2}]"
+        if {$worst > 0.45 && [[ord::get_db] findMaster $bigger] ne "NULL"} {
+            replace_cell [$instance getName] $bigger
+            incr upsized
+        }
+    }
+    puts "ECO1: upsizing round $round, $upsized new gates one size up"
+    if {$upsized == 0} {
+        break
+    }
+}
+rpe_legalize_new
 log_cmd estimate_parasitics -placement
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
