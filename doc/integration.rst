@@ -523,3 +523,71 @@ Checks left out
    * - Antennas across the block's edge
      - not visible to the top level's router, because the abstract has no
        antenna data (see above)
+
+Release 1.2
+-----------
+
+Release 1.2 changes the write cycle of the point record (RPE interface
+specification, Point record) and nothing else that the ports show. It is an
+ECO on release 1.1's final database, and the block has no spare cells, so
+the ECO adds cells and routes on every layer. No release 1.1 cell was moved
+or removed. Figures in this section are those of run eco1-4 (run records,
+eco1), which is not a release run.
+
+The abstract has the same 262 pins and the same 446 pin shapes as release
+1.1's, supplies included (`make compare-abstracts`), so release 1.2 takes
+release 1.1's place at the top level without a change of floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change (sign-off's frozen check)
+     - Count
+   * - Cells added (34 scan flip-flops, their fan-in gates, 6 clock leaf
+       buffers, fanout buffers, hold buffers, antenna diodes)
+     - 342
+   * - Released cells resized, moved or removed
+     - 0
+   * - Nets routed again
+     - 775
+
+Port timing changed where the ECO loaded a clock node above a port
+register. `make compare-releases` finds every port arc within 5 ps of
+release 1.1's except these (largest change of any table value, new less
+old):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - slow
+     - typ
+     - fast
+   * - `cam_a_tuser` (hold and setup constraint)
+     - +0.046 / -0.046 ns
+     - +0.025 / -0.025 ns
+     - +0.014 / -0.014 ns
+   * - `cam_a_tready` (clock to output)
+     - +0.044 ns
+     - +0.027 ns
+     - +0.015 ns
+   * - `scan_out[2]` (clock to output)
+     - +0.010 ns
+     - +0.006 ns
+     - within 0.005 ns
+
+The capture register of `cam_a_tuser` (`u_front_a/port_user`) sits below
+the clock node `clknet_7_38_0_clk_core_regs`, which also feeds one of the
+new clock leaves, so it is clocked later and `cam_a_tuser` needs 46 ps more
+hold at the slow corner and 14 ps more at the fast one. The output path of
+`cam_a_tready` runs from x = 2166 um to the west edge along y = 816 um,
+where the new cells of both rails were placed. Its wires have the same
+length as in release 1.1, so the extra delay most likely comes from the
+capacitance of the new wires beside it. That, and the cause of the change
+at `scan_out[2]`, was not traced further. You must time these ports again
+with release 1.2's views. The `clk_core` insertion in the views changed by
+5.6 ps at most.
+
+The new flip-flops join two scan chains, which then hold 1,387 flip-flops
+(chain 3) and 1,386 (chain 4). A pattern therefore takes 1,387 shift cycles
+of `clk_core`. The other chains and the test protocol are unchanged.

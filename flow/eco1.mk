@@ -135,5 +135,5 @@ eco1-gates-frozen: eco1-sources
 	  > $(ECO1_FROZEN_GATES)/signoff.log 2>&1; \
 	status=$$?; cat $(ECO1_FROZEN_GATES)/signoff.log; \
 	if [ $$status -eq 0 ]; then echo "eco1-gates-frozen: release 1.1's netlists pass the sweep"; exit 1; fi; \
-	grep -rh "^ERROR row latency" $(ECO1_FROZEN_GATES)/report | head -n 4; \
-	grep -rh "^BENCH FAIL" $(ECO1_FROZEN_GATES)/report | sort | uniq -c
+	grep -rh --include="*.log" "^ERROR row latency" $(ECO1_FROZEN_GATES)/report | head -n 4; \
+	grep -rh --include="*.log" "^BENCH FAIL" $(ECO1_FROZEN_GATES)/report | sort | uniq -c

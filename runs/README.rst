@@ -221,6 +221,45 @@ database as sign-off reports it.
      - 0 (incremental)
      - 0 markers on the main rules (sign-off)
      - 1,158,554; database byte-identical to full-1
+   * - eco1-1
+     - 62806ab, `make eco1 ECO1_DEPENDS= NUM_CORES=6` on release 1.1 rebuilt
+     - stopped in the ECO's repair (RSZ-3006)
+     - not timed
+     - not timed
+     - not timed
+     - -
+     - -
+     - -
+   * - eco1-2
+     - scripts of bf9410f, `NUM_CORES=8`
+     - GDS, whole sign-off (SIGNOFF FAIL, 10 checks: a combinational loop
+       through a new buffer)
+     - +0.83 (flow, slow)
+     - -
+     - +0.0303 before the hold round, +0.0500 at the repair (flow, fast)
+     - 0 (incremental)
+     - 0 markers (sign-off)
+     - -
+   * - eco1-3
+     - scripts of fc367de, variant `eco1b`, `NUM_CORES=4`
+     - GDS, whole sign-off (SIGNOFF FAIL: slew at 2 pins, no record row)
+     - +0.806 (sign-off, slow)
+     - 0 (sign-off)
+     - +0.0502 at the repair, +0.0304 (sign-off, fast)
+     - 0 (incremental)
+     - 0 markers (sign-off)
+     - 1,163,772
+   * - eco1-4
+     - 512dbab, `make eco1 ECO1_DEPENDS= NUM_CORES=4`, then `signoff run
+       signoff/rpe_eco1.toml --record`
+     - GDS, whole sign-off (SIGNOFF PASS at `rpe_eco1`), views, every
+       project check
+     - +0.802 (sign-off, slow)
+     - 0 (sign-off)
+     - +0.0502 at the repair, +0.0321 (sign-off, fast)
+     - 0 (incremental)
+     - 0 markers on the main rules (sign-off)
+     - 1,163,792
 
 Cell area is that of the scan-replaced cells without synthesis buffers, as
 the outline derivation counts it. Trial-1's repair was made with a
@@ -277,6 +316,13 @@ Records
      - the SRAM clock lead and the flow's bound on the test controls (r1),
        the run of record to GDS, the whole sign-off run on it, the ECO and
        the sign-off run on its result, with the misses by cause
+   * - eco1.rst
+     - the release 1.2 ECO on release 1.1's rebuilt database (eco1-1 to
+       eco1-4), recorded in runs/signoff.csv by eco1-4
+   * - eco1-bench.rst, eco1-mutants.rst
+     - the `cut_sweep` and `cut_twice` bench runs on both releases' RTL
+       and netlists, the record comparison, and the hand-written mutants
+       of the new logic
    * - ci-time.rst
      - where the time of `make ci` goes, the scan shift check cut to its
        chains' cells, and the steps' order

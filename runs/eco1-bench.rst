@@ -380,3 +380,18 @@ tests. The
 specification's data flow still says that rows follow each other with no
 gap, while the interface specification allows the pause that the sweep
 uses, and this was not reconciled.
+
+Release 1.1's netlists
+----------------------
+
+`make eco1-gates-frozen NUM_CORES=4` ran sign-off's gate simulation of the patched bench on
+release 1.1's synthesised netlist and on its final netlist (the variant `eco` of run eco1-4's
+build). Eleven runs passed on both netlists, and `cut_sweep` failed on both, from every start,
+with row-latency errors alone::
+
+  FAIL  gatesim      22 of 24 items passed, 170 s
+        fail synth/test=cut_sweep,cut_points=68,row_latency=20,held_points=6,cases=: fails from seed1, seed2, seed3, ones: BENCH FAIL: 38 row latency
+        fail final/test=cut_sweep,cut_points=68,row_latency=20,held_points=6,cases=: fails from seed1, seed2, seed3, ones: BENCH FAIL: 38 row latency
+  ERROR row latency: cycle 2885: rail B frame 0 row 3 written at cycle 19, row ended at cycle 255: latency -236 is outside 1 to 32
+
+The ECO's own netlists pass every run in sign-off's gatesim check of run eco1-4 (24 of 24).
