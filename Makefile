@@ -69,15 +69,18 @@ signoff-rpe:
 # Run sign-off's DRC with the kit's extra rules on the ECO database
 # The configuration leaves the extra rules out at this size, as a release does, so a copy with them
 # on is written to the build folder. Their decks take over two hours here, hence the patience.
-DRC_EXTRA_DIR = $(FLOW_WORK)/drc_extra
+# DRC_EXTRA_CONFIG=signoff/rpe_eco1.toml DRC_EXTRA_VARIANT=eco1 runs them on release 1.2's database.
+DRC_EXTRA_CONFIG ?= $(SIGNOFF_CONFIG)
+DRC_EXTRA_VARIANT ?= $(ECO_VARIANT)
+DRC_EXTRA_DIR ?= $(FLOW_WORK)/drc_extra/$(DRC_EXTRA_VARIANT)
 
 drc-extra:
 	mkdir -p $(DRC_EXTRA_DIR)
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^design = "design.json"$$/&\npatience = 4/' \
-	  $(SIGNOFF_CONFIG) > $(DRC_EXTRA_DIR)/rpe_extra.toml
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^design = ".*"$$/&\npatience = 4/' \
+	  $(DRC_EXTRA_CONFIG) > $(DRC_EXTRA_DIR)/rpe_extra.toml
 	grep -q "^extra_rules = true$$" $(DRC_EXTRA_DIR)/rpe_extra.toml
 	grep -q "^patience = 4$$" $(DRC_EXTRA_DIR)/rpe_extra.toml
-	signoff run $(DRC_EXTRA_DIR)/rpe_extra.toml --only drc -D variant=$(ECO_VARIANT) -j 3 --out $(DRC_EXTRA_DIR)/report
+	signoff run $(DRC_EXTRA_DIR)/rpe_extra.toml --only drc -D variant=$(DRC_EXTRA_VARIANT) -j 3 --out $(DRC_EXTRA_DIR)/report
 
 # Run every check of continuous integration
 # The steps run side by side, so the flow runs during sign-off's mutants. No step reads the flow's
