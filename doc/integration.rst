@@ -512,10 +512,11 @@ Checks left out
      - Reason
    * - The kit's extra DRC rules
      - left out of the sign-off run, as at a release of over 10,000
-       cells. `make drc-extra` runs them on their own. On the block's GDS
-       the main rules and five of the six extra decks found no marker, and
-       the latch-up deck (LU.c, LU.c1), which runs flat on one thread, had
-       not finished after 5 h.
+       cells. `make drc-extra` runs them on their own. On the GDS of
+       releases 1.0, 1.1 and 1.2 the main rules and five of the six extra
+       decks found no marker, and the latch-up deck (LU.c, LU.c1), which
+       runs flat on one thread, had not finished after 5 h (1.0) or in any
+       later run.
    * - Metal and active density
      - not checked. The block holds no metal fill. The density rules apply
        to the whole die, so the top level's fill and its density check
@@ -531,8 +532,10 @@ Release 1.2 changes the write cycle of the point record (RPE interface
 specification, Point record) and nothing else that the ports show. It is an
 ECO on release 1.1's final database, and the block has no spare cells, so
 the ECO adds cells and routes on every layer. No release 1.1 cell was moved
-or removed. Figures in this section are those of run eco1-4 (run records,
-eco1), which is not a release run.
+or removed. Figures in this section are those of the release run
+release-1.2 (run records, release-1.2), whose ECO database is
+byte-identical to that of run eco1-4 (run records, eco1). The traces of
+the port arcs were made on eco1-4's database.
 
 The abstract has the same 262 pins and the same 446 pin shapes as release
 1.1's, supplies included (`make compare-abstracts`), so release 1.2 takes
@@ -576,17 +579,27 @@ old):
      - +0.006 ns
      - within 0.005 ns
 
-The capture register of `cam_a_tuser` (`u_front_a/port_user`) sits below
-the clock node `clknet_7_38_0_clk_core_regs`, which also feeds one of the
-new clock leaves, so it is clocked later and `cam_a_tuser` needs 46 ps more
-hold at the slow corner and 14 ps more at the fast one. The output path of
-`cam_a_tready` runs from x = 2166 um to the west edge along y = 816 um,
-where the new cells of both rails were placed. Its wires have the same
-length as in release 1.1, so the extra delay most likely comes from the
-capacitance of the new wires beside it. That, and the cause of the change
-at `scan_out[2]`, was not traced further. You must time these ports again
-with release 1.2's views. The `clk_core` insertion in the views changed by
-5.6 ps at most.
+Each of the three changes was traced in a timing session at the slow
+corner on the final databases of both releases, each with its own
+slow-corner parasitics from the flow's extraction:
+
+* `cam_a_tuser`: its capture register (`u_front_a/port_user`) sits below
+  the clock node `clknet_7_38_0_clk_core_regs`, which also feeds one of the
+  new clock leaves, so it is clocked later and `cam_a_tuser` needs 46 ps
+  more hold at the slow corner and 14 ps more at the fast one.
+* `cam_a_tready`: its launch clock is unchanged. The output path's
+  455 um net from `place21309` to `wire6278`, along y = 816 um, has the
+  same pins and route as in release 1.1, but new ECO nets were routed
+  beside it. Its capacitance rose from 47.3 fF to 67.8 fF, 13.4 fF of it
+  coupling to three new nets of the write-cycle logic, so `place21309`
+  (`sg13g2_buf_4`) and `wire6278` each take about 21 ps more.
+* `scan_out[2]`: the net `fifo_data[17]` of the flip-flop that ends chain
+  2 gained 3.0 fF of coupling to `scan_en_3_0`, which the ECO routed again
+  to reach a new flip-flop's scan enable. The flip-flop's clock-to-Q rose
+  by 7 ps and the path to the port by 10 ps.
+
+You must time these ports again with release 1.2's views. The `clk_core`
+insertion in the views changed by 5.6 ps at most.
 
 The new flip-flops join two scan chains, which then hold 1,387 flip-flops
 (chain 3) and 1,386 (chain 4). A pattern therefore takes 1,387 shift cycles

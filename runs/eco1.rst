@@ -153,8 +153,30 @@ the same build, gave SIGNOFF PASS for `rpe` with `record` passing.
 The release comparison found three ports whose arcs moved by more than 5 ps: `cam_a_tuser`
 (hold constraint +0.046 ns at the slow corner), whose capture register hangs below the node
 `clknet_7_38_0_clk_core_regs` that feeds one new leaf, `cam_a_tready` (+0.044 ns), whose
-output wires lie where the new cells were placed, and `scan_out[2]` (+0.010 ns). The last two
-were not traced further. A feed node without port registers below it would avoid the first.
+output wires lie where the new cells were placed, and `scan_out[2]` (+0.010 ns). A feed node
+without port registers below it would avoid the first.
+
+Traces on eco1-4's database
+---------------------------
+
+Two OpenROAD timing sessions at the slow corner, one on each release's final database with its
+own slow-corner SPEF from the flow's extraction, reported the paths to `cam_a_tready` and
+`scan_out[2]`, and the SPEF nets on them were compared:
+
+* `cam_a_tready`: the launch clock is within 0.1 ps. The 455 um net from `place21309` to
+  `wire6278` has the same pins and route, and its total capacitance rose from 47.3 to 67.8 fF,
+  13.4 fF of it coupling to three new nets (`eco1_net_28547` 8.2 fF, `eco1_net_28453` 3.6 fF,
+  `eco1_net_29635` 1.6 fF). `place21309` took 0.2876 ns and then 0.3119 ns, `wire6278` 0.2153
+  and then 0.2364 ns: +46 ps on the path.
+* `scan_out[2]`: `fifo_data[17]`, the output of `u_host_fifo/read_data[17]`, gained 3.0 fF of
+  coupling to `scan_en_3_0`, which the ECO routed again for a new scan enable; clock-to-Q rose
+  from 0.5375 to 0.5449 ns, and the path by 10 ps.
+
+Sign-off's worst slew at the slow corner is at a new gate, `u_mem_a/eco1_0742/B`, at 0.7253 ns
+against the 0.75 ns limit (release 1.1: 0.486 ns at an SRAM pin). Its driver `eco1_0711`
+(`sg13g2_o21ai_1`) drives four new loads over 33 fF of wire (46 fF in all). The ECO's upsizing
+judged slew on placement estimates before routing, which put it under 0.45 ns, and the
+library has no larger `o21ai`. The limit is met with 25 ps to spare.
 
 Not run here: a `make signoff` from a clean checkout (the release run of 1.2), `make
 test-compare-releases` with these views, and the kit's extra DRC rules.
