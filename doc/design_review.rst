@@ -303,7 +303,7 @@ each fault was fixed as shown.
        parasitics first. Hold is then repaired at the fast corner in both
        modes by release 1.1's second round, which routes again.
      - the hold slack at the repair and at sign-off on one database, and
-       sign-off's hold goal on `rpe_eco1` (eco1-4: +0.0502 ns at the
+       sign-off's hold goal on `rpe_eco1` (eco1-4 and release-1.2: +0.0502 ns at the
        repair, +0.0321 ns at sign-off, fast corner, both modes)
    * - E2
      - About 17 new flip-flops a rail need clock pins, and every released
@@ -317,7 +317,7 @@ each fault was fixed as shown.
        and the new clock pins are excepted in `[frozen]` with the reason.
      - sign-off's frozen, electrical, clocks and slack checks on
        `rpe_eco1`, and `make clock-report` with its 0.30 ns bound on the
-       ECO database (eco1-4: all pass, `clk_core` skew 0.189 ns)
+       ECO database (eco1-4 and release-1.2: all pass, `clk_core` skew 0.189 ns)
    * - E3
      - The acceptance run cut frames at eight offsets. A `tuser` at any
        offset from 1 to the point's latency comes before the write, and a
@@ -326,7 +326,7 @@ each fault was fixed as shown.
      - The bench run `cut_sweep` cuts both rails' frames at every offset
        from 1 to 33 cycles and once twice within the latency.
      - `cut_sweep` fails on release 1.1's RTL and netlists (38 row-latency
-       errors) and passes on the patched RTL and the ECO's netlists (eco1-4
+       errors) and passes on the patched RTL and the ECO's netlists (eco1-4 and release-1.2
        gatesim); `make compare-records` finds every record equal outside
        bits 33:17
    * - E4
@@ -337,7 +337,7 @@ each fault was fixed as shown.
      - The views are written from the ECO's final database by the
        project's views flow, one corner to a session.
      - `make check-views` and `make compare-views` on the ECO database,
-       and `make compare-releases` against release 1.1 (eco1-4: views
+       and `make compare-releases` against release 1.1 (eco1-4 and release-1.2: views
        within 3.5 ps of the block, three ports moved by over 5 ps, listed
        in the integration notes)
    * - E5
@@ -346,7 +346,7 @@ each fault was fixed as shown.
      - minor
      - The macros lead their input registers, as the clock plan states.
        The ECO adds no SRAM clock and moves no SRAM clock pin.
-     - the clock report's SRAM margin on every database (eco1-4: 0.227 to
+     - the clock report's SRAM margin on every database (eco1-4 and release-1.2: 0.227 to
        0.530 ns at the slow corner)
    * - E6
      - Not a fault: a configuration that includes the locked limits file

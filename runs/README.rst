@@ -260,6 +260,17 @@ database as sign-off reports it.
      - 0 (incremental)
      - 0 markers on the main rules (sign-off)
      - 1,163,792
+   * - release-1.2
+     - 61b4652 (`make signoff NUM_CORES=8`, clean checkout, `build/` empty)
+     - release 1.1 and the release 1.2 ECO to GDS, whole sign-off of both
+       (SIGNOFF PASS at `rpe` and `rpe_eco1`, `record` passed in both),
+       views, every project check
+     - +0.802 (sign-off, slow)
+     - 0 (sign-off)
+     - +0.0502 at the repair, +0.0321 (sign-off, fast)
+     - 0 (incremental)
+     - 0 markers on the main rules (sign-off)
+     - 1,163,792; database byte-identical to eco1-4
 
 Cell area is that of the scan-replaced cells without synthesis buffers, as
 the outline derivation counts it. Trial-1's repair was made with a
@@ -283,6 +294,9 @@ Records
    * - release-1.1.rst
      - the release run of version 1.1: its verdict and times, the repeat of
        full-1's databases and views, its figures
+   * - release-1.2.rst
+     - the release run of version 1.2: both releases' verdicts and times,
+       the repeat of eco1-4's database and views, release 1.2's figures
    * - route-2.rst
      - the flow's parasitics against sign-off's on one routed database, the
        ECO's second round, the first `make signoff` run end to end
@@ -318,7 +332,8 @@ Records
        the sign-off run on its result, with the misses by cause
    * - eco1.rst
      - the release 1.2 ECO on release 1.1's rebuilt database (eco1-1 to
-       eco1-4), recorded in runs/signoff.csv by eco1-4
+       eco1-4), recorded in runs/signoff.csv by eco1-4, and the traces of
+       its port-arc changes and its worst slew
    * - eco1-bench.rst, eco1-mutants.rst
      - the `cut_sweep` and `cut_twice` bench runs on both releases' RTL
        and netlists, the record comparison, and the hand-written mutants
@@ -334,8 +349,9 @@ The pictures are generated and are committed with their generators.
 `clock-tree.png` is drawn by `make clock-tree-picture`
 (`scripts/clock_tree_dump.tcl`, `scripts/clock_tree_png.py`) from the ECO's
 final database of run full-1.
-`layout.png` is drawn by `make picture` (`scripts/layout_png.py`) from the
-routed database of run eco-2. `placement.png` is drawn by `make placement-picture`
+`layout.png` is drawn by `make picture FLOW_VARIANT=eco1`
+(`scripts/layout_png.py`) from release 1.2's final database of run
+release-1.2. `placement.png` is drawn by `make placement-picture`
 (`scripts/placement_png.py`) from `3_place.odb` of run route-2 (commit
 7bced6d). It shows each unit's cells in one colour, found by
 instance-name prefix, and outlines the SRAMs and the keep-out.
