@@ -159,7 +159,10 @@ before placement, and two jobs stay free through the flow.
 Not checked
 -----------
 
-* `.ci/run` at `NUM_CORES=8` was not run, so its new time is not known.
+* `.ci/run` at `NUM_CORES=8` was not run in these measurements. On clean
+  checkouts it later took 7:30 at 62806ab (beside an ECO run), 8:10 at
+  61b4652 and 7:37 at 36794f7 (beside one thread of `make drc-extra`),
+  with `make eco1-function` among its steps.
 * The routed and ECO databases were not checked, as no routed database was
   at hand. The check on `4_cts.odb` covers the clock trees.
 * The step that CI will gain for the ECO's bench was not in place and was
