@@ -512,11 +512,12 @@ Checks left out
      - Reason
    * - The kit's extra DRC rules
      - left out of the sign-off run, as at a release of over 10,000
-       cells. `make drc-extra` runs them on their own. On the GDS of
-       releases 1.0, 1.1 and 1.2 the main rules and five of the six extra
-       decks found no marker, and the latch-up deck (LU.c, LU.c1), which
-       runs flat on one thread, had not finished after 5 h (1.0) or in any
-       later run.
+       cells. `make drc-extra` runs them on their own. On release 1.2's
+       GDS all 862 rules, the latch-up deck (LU.c, LU.c1) included, found
+       no marker (3 h 22 min on three threads). On the GDS of releases 1.0
+       and 1.1 the main rules and five of the six extra decks found no
+       marker, and the latch-up deck, which runs flat on one thread, had
+       not finished.
    * - Metal and active density
      - not checked. The block holds no metal fill. The density rules apply
        to the whole die, so the top level's fill and its density check

@@ -209,9 +209,18 @@ Not run
 -------
 
 The kit's extra DRC rules are left out of this run, as sign-off does at a
-release of over 10,000 cells (`extra_rules = false`). `make drc-extra` on
-eco1-4's GDS, whose database is byte-identical to this run's, is recorded
-in the README's open items. The GDS files of the two runs have the same
+release of over 10,000 cells (`extra_rules = false`). `make drc-extra
+DRC_EXTRA_CONFIG=signoff/rpe_eco1.toml DRC_EXTRA_VARIANT=eco1` (the
+target as commit 95296c4 has it) ran beside this run on eco1-4's GDS, whose database is byte-identical to this run's,
+from 04:16 to 07:34:34 on three threads::
+
+  PASS  drc          3 of 3 items passed, 12131 s
+        note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
+        note: density was not checked
+  deck: ran 862 KLayout rules
+
+Every deck's marker database is empty, the latch-up deck's (LU.c, LU.c1)
+included, which ended at 07:34:29. The GDS files of the two runs have the same
 length and differ in 1,656 bytes. A record-by-record reading of both
 (10,036,727 records, by a short script that is not part of the project)
 found them equal except 276 library and structure header records, which
