@@ -8,6 +8,7 @@ include flow/clock.mk
 include flow/power.mk
 include flow/eco.mk
 include flow/eco1.mk
+include flow/eco2.mk
 -include flow/eco1_bench.mk
 include flow/views.mk
 include flow/compare.mk

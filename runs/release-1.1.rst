@@ -127,9 +127,10 @@ report of this run:
 README figures
 --------------
 
-Each figure of the README's Release 1.1 section and of its table of
-targets was taken from this run's sign-off report, clock report, bench
-figures and project checks, and the README names this run for them.
+Each figure of the release notes' Release 1.1 section, and of the README's
+table of targets while 1.1 was the latest release, was taken from this
+run's sign-off report, clock report, bench figures and project checks, and
+both name this run for them.
 
 Not run
 -------

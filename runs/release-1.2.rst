@@ -200,10 +200,10 @@ the clock report and the comparisons of this run:
 README figures
 --------------
 
-Each figure of the README's Release 1.2 section and of its table of
-targets was taken from this run's sign-off report at `rpe_eco1`, its clock
-report, bench figures and project checks, or from the comparisons above,
-and the README names this run for them.
+Each figure of the release notes' Release 1.2 section and of the README's
+table of targets was taken from this run's sign-off report at `rpe_eco1`,
+its clock report, bench figures and project checks, or from the comparisons
+above, and both name this run for them.
 
 Not run
 -------
