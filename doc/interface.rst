@@ -373,6 +373,32 @@ Unlisted bits are zero, and so is every figure whose valid bit is clear.
    * - 10
      - a division by zero occurred in the update's program
 
+A rail's second pass gives no figures when the `tuser` beat of a frame that
+starts in its buffer ends it (RPE specification, Residual unit). The record
+then has that rail's wear valid bits clear (bits 5 and 6 for rail A, 7 and
+8 for rail B) with both wear fields zero, and its crown points zero. The
+gauge needs both rails, so bit 9 is clear and the gauge is zero. The present
+bit and the points fitted come from the first pass and are unchanged, and so
+are the cant and every other record.
+
+Releases 1.0 to 1.2 erratum
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Releases 1.0 to 1.2 tell a frame by the parity of its point buffer, which
+frames N and N+2 of a rail share. Two faults follow, and release 1.3
+corrects both.
+
+In the first pass, a point whose frame is cut twice within the point's
+latency, or any even number of times, is added to the sums of the rail's
+frame then current (frame N+2 after two cuts), which writes the same buffer.
+The points fitted, the pose and the figures of the update that uses that
+frame include the stray point.
+
+In the second pass, a frame cut early enough that the frame after it starts
+in the buffer of a pending or running second pass makes that pass read the
+new frame's rows and settings. The record then gives figures drawn partly
+from the new frame as valid.
+
 Pose record
 ~~~~~~~~~~~
 

@@ -163,17 +163,24 @@ row r:
      - column c, Q10.6
 
 The network writes the word with the outlier bit clear, into the buffer of
-the frame that the row belongs to, even when a `tuser` has cut that frame
-while the point was in the network. The first pass skips such a point. When the first pass
-finds the point to be an outlier, it sets bit 30 of the same word by a
-masked write. The write of a row's word completes at most 32 cycles after
-the row's last beat.
+the frame that the row belongs to, even when one or more `tuser` beats have
+cut that frame while the point was in the network. The first pass skips
+such a point. When the first pass finds the point to be an outlier, it sets
+bit 30 of the same word by a masked write. The write of a row's word
+completes at most 32 cycles after the row's last beat.
 
 Each buffer has a written flag. A core reset and a rail disable clear both
 flags of the rail. The `tuser` beat that starts a frame clears the flag of
 the buffer that the frame writes, and the end of that frame's 512th row sets
 it again, unless the frame is void. The SRAMs are not cleared, so no unit
 reads a word that a set flag does not cover.
+
+A `tuser` beat clears its flag at the second `clk_core` edge after the edge
+at which the beat is accepted. Counting the accepting edge as edge 0, the
+frame start reaches the units in the cycle from edge 1 to edge 2, and the
+flag reads clear from edge 2 on. The rail's frame N+2 writes the buffer of
+frame N, so its `tuser` beat ends a second pass of frame N that is still
+pending or running (Residual unit).
 
 While the rail's frame N is written, the second pass and the window
 generator read buffer (N - 1) mod 2. Both read, and the order of their
@@ -231,11 +238,15 @@ clears:
      - e
      - Q8.8 sum, 26 bits
 
-A point belongs to the frame of its row. When a `tuser` cuts that frame while
-the point is still in the residual unit, the point is added to no sums. The
-cut frame's sums are discarded, and the new frame's sums never include it. An
-outlier among such points still has its outlier bit set in the cut frame's
-buffer, whose written flag stays clear, so no unit reads that bit.
+A point belongs to the frame of its row. The first pass takes a point only
+when the frame number of its row, all 16 bits (the frame number of the point
+record), equals the rail's current frame number. A point whose frame one or
+more `tuser` beats have cut before the point leaves the network is
+therefore skipped. When a `tuser` cuts the frame while the point is still in
+the residual unit, the point is added to no sums. The cut frame's sums are
+discarded, and the new frame's sums never include it. An outlier among such
+points still has its outlier bit set in the cut frame's buffer, whose
+written flag stays clear, so no unit reads that bit.
 
 Second pass. After a pose update, the residual unit reads the buffers of the
 frames that the update used, rail A first, with the estimated offsets of
@@ -250,6 +261,28 @@ above and adds:
 * to the gauge sums Ls (sum of y) and Ln (count), when
   ``|z + 3584| <= B`` (3584 is 14 mm in Q8.8, the gauge point below the
   running surface), whether or not the point is an outlier.
+
+A rail's second pass is pending or running from the start of the pose
+update until the residual unit clears the rail's busy flag (`pass_busy_a` or
+`pass_busy_b` of `rpe_residual`). The flag clears at the end of the first
+cycle in which every read of the pass has returned and none of its points is
+left in the unit. A `tuser` beat that starts a frame in the pass's buffer
+ends the pass when the beat's frame start, in the cycle from edge 1 to edge
+2 (Point buffers), finds the pass pending or running. This holds whether or
+not the rail is enabled. An ended pass behaves as follows:
+
+* A pass that has not begun never begins, and the other rail's pass runs as
+  usual.
+* A running pass issues no read after that cycle, so its last read of the
+  buffer is sampled at edge 2. Words already read go on through the unit,
+  and the busy flag clears once they have left it, so a design-profile load
+  still waits for them.
+* The rail's crown and gauge sums are discarded. The frame record gives the
+  rail's second-pass figures as not valid (RPE interface specification,
+  Frame record), while its first-pass figures, the pose and the pose record
+  stay as they are.
+
+A pass whose busy flag has cleared before that cycle keeps its figures.
 
 Pose filter
 ~~~~~~~~~~~
