@@ -10,6 +10,7 @@ include flow/eco.mk
 include flow/eco1.mk
 include flow/eco2.mk
 -include flow/eco1_bench.mk
+include flow/eco2_bench.mk
 include flow/views.mk
 include flow/compare.mk
 include flow/abstracts.mk
@@ -33,8 +34,8 @@ signoff-function:
 
 # Build to GDS, repair by ECO and run the whole sign-off and the project's own checks
 # Release 1.1 is built first. Its sign-off and the release 1.2 ECO then run side by side on half
-# the threads each, and the port arcs and abstract pins of the two releases' views are compared
-# at the end.
+# the threads each, and the port arcs and abstract pins of the two releases' views are compared.
+# The release 1.3 ECO on release 1.2's database and its sign-off come last, on every thread.
 # Every check runs even when an earlier one fails.
 # SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv.
 SIGNOFF_ARGS ?=
@@ -47,6 +48,7 @@ signoff: eco
 	$(MAKE) test-compare-releases OLD_VIEWS=$(VIEWS_WORK)/$(ECO_VARIANT) FLOW_VARIANT=$(ECO1_VARIANT) || status=1; \
 	$(MAKE) compare-abstracts || status=1; \
 	$(MAKE) test-compare-abstracts || status=1; \
+	$(MAKE) signoff-eco2 || status=1; \
 	exit $$status
 
 # Sign off release 1.1 and run the project's checks on its database
@@ -95,8 +97,8 @@ ci:
 # List the steps longest path first
 # Make starts them in this order, so the flow takes the first job and the longer checks of the
 # placed design start ahead of the short ones when it ends.
-ci-steps: early scan-check check-floorplan check-power-sources signoff-function eco1-function xcheck test-model \
-  test-floorplan-check test-power-sources
+ci-steps: early scan-check check-floorplan check-power-sources signoff-function eco1-function eco2-function xcheck \
+  test-model test-floorplan-check test-power-sources
 
 # Draw the routed layout into runs/layout.png
 # PICTURE_STAGE=3_place PICTURE_LAYERS= draws the placed cells instead.

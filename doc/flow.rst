@@ -62,7 +62,8 @@ they are out of date.
      - ``make eco``, then the whole ``signoff run`` on the variant ``eco`` and the project's own
        checks on its final database (four-state reset, floorplan, feed points, scan shift,
        clock report, hand-off views), and beside them ``make eco1`` and the same for release
-       1.2 (``signoff/rpe_eco1.toml``), and last the port arcs of the two releases' views
+       1.2 (``signoff/rpe_eco1.toml``), then the port arcs of the two releases' views, and
+       last ``make signoff-eco2`` for release 1.3 (see Release 1.3 ECO)
    * - ``make clock-report``, ``make test-clock-report``
      - ``scripts/clock_report.tcl``: skew and insertion delay of both clocks at the slow and
        fast corners, and its test with an SRAM clock delayed
@@ -838,6 +839,69 @@ routed result, so that the new nets and the router's changes are timed before th
 The configuration ``signoff/rpe_eco1.toml`` keeps release 1.1's limits and goals and compares
 the result with release 1.1's final database in its ``[frozen]`` table, with the new
 flip-flops and their clock leaves excepted.
+
+Release 1.3 ECO
+---------------
+
+Release 1.3 takes a first-pass point only when its row's whole frame number is the rail's
+current one, and ends a second pass whose buffer a new frame takes (RPE specification, Point
+buffers and Residual unit). It is made as a second functional ECO on release 1.2's final
+database. Its patches sit in ``eco/release-1.3/``, out of reach of release 1.2's
+``eco/*.patch``, and are applied after release 1.2's to a copy of their own, so that
+``make eco1`` and ``signoff/rpe_eco1.toml`` still build and sign off release 1.2 unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make eco2-sources``
+     - a copy in ``build/eco2/src`` with release 1.2's patches and then release 1.3's applied,
+       and ``build/eco2/design.json`` for sign-off
+   * - ``make eco2-synth``
+     - the copy's RTL synthesised by the release's synthesis settings, in the variant
+       ``eco2_synth``: sign-off's reference for equivalence
+   * - ``make eco2-patch``
+     - ``scripts/eco_rebuild.py``: ``build/eco2/eco2_patch.tcl``, the gates to add and the
+       register and macro pins to rewire
+   * - ``make eco2``
+     - the database ECO below, its slew round, release 1.1's hold round, finish and GDS in the
+       variant ``eco2``. ``ECO2_DEPENDS=`` starts from the patch as it stands
+   * - ``make signoff-eco2``
+     - ``make eco2``, the whole ``signoff run`` of ``signoff/rpe_eco2.toml`` and the project's
+       own checks on its final database, with the port arcs and the abstract compared with
+       release 1.2's views
+   * - ``make eco2-function``
+     - ``signoff run signoff/rpe_eco2.toml --only lock,design,bench``, as CI runs it
+
+Release 1.2's database is not its synthesised netlist: the flow removed dead registers, added
+buffers and scan, and release 1.2 added its own gates. ``eco_rebuild.py`` therefore reads the
+final netlist of release 1.2 (``6_final.v``) and the synthesised netlist of release 1.3, matches
+registers and macros by name, and simulates both with the same random values on every register
+output and input port (4,096 vectors, a quarter of them with the bits of equal index on every
+bus alike, so that wide equality compares come out true as well as false). A register or macro
+input whose values or leaves differ is changed. Its new fan-in is copied from release 1.3's
+netlist down to the first net that release 1.2's database already carries with the same values
+and leaves, and the pin is moved to the copy's output. No net on a port arc (from an input port
+to its first register, or from the last register to an output port) is reused. The released
+gates that no longer drive a register stay in place, since no released cell may be removed.
+
+Sign-off's equivalence check against release 1.3's synthesised netlist decides whether the patch
+is right. Run on release 1.2's own synthesised netlist the script finds no changed endpoint
+(20,665 compared). On release 1.1's synthesised netlist it finds release 1.2's 34 write-cycle
+registers changed.
+
+``flow/scripts/eco2.tcl`` adds and places the gates as ``eco1.tcl`` does, rewires the pins,
+legalizes the new cells alone, splits fanout and upsizes new gates over 0.40 ns on placement
+estimates, and routes every net whose pins changed into ``6_0_patch.odb``. Sign-off's
+parasitics of that database are then read by ``eco2_slew.tcl``, which puts one
+``sg13g2_buf_4`` beside the driver of every signal net over 0.60 ns at the slow corner, taking
+all its loads, and routes again into ``6_0_eco.odb``. Release 1.2's ``eco1_0711`` (an
+``sg13g2_o21ai_1``, which has no larger size, driving four loads) is among them. Hold is
+repaired last by release 1.1's ``eco_hold.tcl`` on sign-off's parasitics of the slew round. The
+ECO steps read ``constraints/rpe_eco2.sdc``, which adds the 0.60 ns transition limit of
+``constraints/slew_eco2.sdc`` to the flow's constraints, and ``signoff/rpe_eco2.toml`` adds the
+same file to both modes.
 
 Run times
 ---------
