@@ -98,7 +98,7 @@ ci:
 # Make starts them in this order, so the flow takes the first job and the longer checks of the
 # placed design start ahead of the short ones when it ends.
 ci-steps: early scan-check check-floorplan check-power-sources signoff-function eco1-function eco2-function xcheck \
-  test-model test-floorplan-check test-power-sources
+  eco2-isolation test-model test-floorplan-check test-power-sources
 
 # Draw the routed layout into runs/layout.png
 # PICTURE_STAGE=3_place PICTURE_LAYERS= draws the placed cells instead.

@@ -356,3 +356,78 @@ each fault was fixed as shown.
      - CI runs `make eco1-sources` ahead of sign-off's lock, design and
        bench checks on `signoff/rpe_eco1.toml`.
      - `make eco1-function` in CI
+
+Release 1.3 ECO
+---------------
+
+Release 1.3 compares a first-pass point's whole frame number and ends a
+second pass whose buffer a new frame takes (RPE specification, Point
+buffers and Residual unit). It is made as a second functional ECO on
+release 1.2's final database (see the implementation flow guide, section
+Release 1.3 ECO). Its plan was reviewed against the requirements, the
+released RTL, model and flow and the sign-off tool's documentation, and
+each fault was fixed as shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Release 1.2's copy applies every `eco/*.patch` in name order. A
+       release 1.3 patch there would be signed off as release 1.2, or
+       applied ahead of the lines that it needs.
+     - serious
+     - The release 1.3 patches sit in `eco/release-1.3/` and are applied
+       after release 1.2's to a copy of their own (`make eco2-sources`).
+     - `make eco2-isolation` in CI (release 1.2's copy holds no whole-frame
+       compare, and the check fails on release 1.3's copy), and `rpe_eco1`'s
+       record check in the release run
+   * - F2
+     - A pose update latches each rail's written flag and buffer at its
+       start. Rail B's pass can start some 4,700 cycles after its frame's
+       end, so a next frame cut within about 50 rows starts writing the
+       buffer that the pass is still to read, and the pass reads the new
+       frame's rows and settings. The model raised a race there.
+     - serious
+     - A `tuser` that clears the written flag of a buffer whose pass is
+       pending or running ends that pass, and its figures are not valid.
+       The specification gives the cycle boundary, the model the outcome,
+       and the RTL follows.
+     - `cut_sweep` ends a pending and a running pass on each rail,
+       bit-exact with the model. It fails on release 1.2's RTL and
+       netlists (runs/release-1.3-bench-1.2.txt) and passes on release
+       1.3's. The pass-end unit testbench sweeps the boundary cycle by
+       cycle, and catches the mutants that end a pass one cycle late
+   * - F3
+     - Release 1.2's worst slew, 0.725 ns, is the rise of `eco1_0711`, an
+       `sg13g2_o21ai_1` with four loads and no larger size. A buffer before
+       one load leaves three on the weak driver, and the resizer either
+       stops on held cells or moves released ones.
+     - moderate
+     - A slew round on sign-off's parasitics puts one buffer beside the
+       driver of every net over 0.60 ns, `eco1_0711` among them, taking
+       all its loads. Hold is repaired after it, last.
+     - sign-off's electrical check of `rpe_eco2` with a 0.60 ns transition
+       limit, and its hold goal
+   * - F4
+     - `make signoff` runs releases 1.1 and 1.2 side by side, and 1.2's ECO
+       empties its result folder. A third parallel job for 1.3 has no
+       database to start from, and one that calls 1.2's ECO target runs two
+       of them in one folder.
+     - moderate
+     - `make signoff` runs `eco`, then releases 1.1 and 1.2 side by side,
+       then `make signoff-eco2`, whose ECO copies release 1.2's final
+       database. No release 1.3 step calls release 1.2's ECO target.
+     - the release run from a clean checkout with `build/` empty
+   * - F5
+     - Sign-off allows twelve bench runs, and `rpe_eco1` has twelve.
+     - minor
+     - Release 1.3's cases go into `cut_sweep`, and `cut_twice` stays a
+       make target.
+     - sign-off's design and bench checks on `rpe_eco2` (`make
+       eco2-function` in CI)

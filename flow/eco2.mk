@@ -25,6 +25,20 @@ eco2-sources:
 	python3 scripts/eco_design.py --design $(ECO2_SRC)/design.json \
 	  --root $(patsubst $(PROJECT_DIR)/%,%,$(ECO2_SRC)) --out $(ECO2_DIR)/design.json
 
+# Show that release 1.2's copy holds no whole-frame compare and release 1.3's does
+# ECO2_OLD_RTL names the copy that must lack it, so that the check can be seen failing on release
+# 1.3's own copy.
+ECO2_OLD_RTL ?= $(ECO1_SRC)/rtl
+ECO2_COMPARE_LINE = point_current = row_frame_number == frame_number
+
+.PHONY: eco2-isolation
+
+eco2-isolation: eco1-sources eco2-sources
+	grep -q "$(ECO2_COMPARE_LINE)" $(ECO2_SRC)/rtl/rpe_rail_memory.sv
+	@if grep -rq "$(ECO2_COMPARE_LINE)\|point_current" $(ECO2_OLD_RTL); then \
+	  echo "eco2-isolation: FAIL, $(ECO2_OLD_RTL) holds release 1.3's whole-frame compare"; exit 1; fi
+	@echo "eco2-isolation: $(ECO2_OLD_RTL) holds no whole-frame compare, and release 1.3's copy does"
+
 # Synthesise release 1.3's RTL with the release's synthesis settings
 # Its netlist is sign-off's reference for equivalence and the source of the ECO's new logic.
 ECO2_SYNTH_VARIANT = eco2_synth

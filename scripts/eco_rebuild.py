@@ -215,7 +215,14 @@ def main():
     compared = 0
     new_registers = set()
     absent = []
-    for point, bit in sorted(new.endpoints().items(), key=str):
+    # Count a clock gate's enable as an endpoint too, which the netlist class takes for a clock
+    # In run eco2-1 the new term of the residual unit's settings gate went unseen, and 148
+    # registers behind it failed sign-off's equivalence check.
+    points = new.endpoints()
+    for name, cell in new.cells.items():
+        if "lgcp" in cell["type"]:
+            points[("cell", name, "GATE")] = cell["connections"]["GATE"][0]
+    for point, bit in sorted(points.items(), key=str):
         if point[0] == "port" and point[1] in args.inserted:
             continue
         if point[0] == "port":

@@ -58,8 +58,10 @@ proc rpe_report_slew {label} {
 
 # Put one buffer beside the driver of each slow net, taking every load
 # The driver then sees one buffer input in place of the net's wire, and the buffer drives the
-# loads. Released 1.2's eco1_0711 (an o21ai_1, which has no larger size) is the first of them.
-set slew_bound 0.60
+# loads. Release 1.2's eco1_0711 (an o21ai_1, which has no larger size) is one of them. The bound
+# is 20 ps under the limit, because released nets stand at up to 0.5994 ns (run eco2-1) and the
+# hold round's routing can move them by coupling.
+set slew_bound 0.58
 set slow [rpe_slow_nets $slew_bound]
 puts "ECO2 slew: [llength $slow] nets over $slew_bound ns at the slow corner"
 rpe_report_slew "before repair"

@@ -1,0 +1,127 @@
+Release 1.3 ECO runs
+====================
+
+Release 1.3 is built by `make eco2` on a copy of release 1.2's final
+database (the variant `eco1`, byte-identical to run eco1-4's). Every run
+below was made at `NUM_CORES=4` with `ECO2_DEPENDS=` and a variant of its
+own, from the patch that `make eco2-patch` wrote for it. Sign-off figures
+are those of `signoff run signoff/rpe_eco2.toml -j 6` on the run's final
+database.
+
+The patch
+---------
+
+`scripts/eco_rebuild.py` compared 20,665 register and macro inputs of
+release 1.2's final netlist with release 1.3's synthesised netlist (and, from
+eco2-3 on, the enables of the 86 clock gates as well). On release 1.2's own
+synthesised netlist it finds no change, and on release 1.1's it finds the 34
+write-cycle registers of release 1.2, so the comparison is seen to pass and
+to fail where it must.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Changed inputs
+     - Count
+   * - `wait_row_a/b`, `wait_column_a/b`, `wait_valid_a/b`, `wait_buffer_a/b`
+       (the first pass's queue, loaded on the whole-frame compare)
+     - 54
+   * - `pass_pending`, `pass_state`, `pass_rail`, `read_finished`,
+       `flight_valid`, `pass_read_row_a` (the second pass's control)
+     - 16
+   * - `pass_rails`, `pass_written` (the pose filter)
+     - 4
+   * - `pass_delay` and the read and enable pins of the four point-buffer
+       SRAMs
+     - 10
+   * - the enable of the residual unit's settings clock gate (from eco2-3)
+     - 1
+
+The 249 new gates come from release 1.3's netlist down to the first net
+that release 1.2's database carries with the same values and leaves (275
+nets reused). No net of a port arc is reused.
+
+eco2try: the flow on a known patch
+----------------------------------
+
+Before release 1.3's RTL existed, the flow was run on the patch that turns
+release 1.2's database back into release 1.1's logic (34 write-cycle
+inputs, 34 gates). It went through the patch, the slew round (5 nets over
+0.60 ns, among them `eco1_0711`'s at 0.7267 ns) and the hold round to GDS in
+about 60 minutes. Each detailed routing took 13 to 14 minutes, whatever the
+number of nets.
+
+eco2-1: equivalence fails on a clock gate's enable
+--------------------------------------------------
+
+The patch of eco2-1 rewired 84 inputs and added 249 gates. Sign-off passed
+every physical check and failed two:
+
+::
+
+    FAIL  equiv        5 of 6 items passed, 520 s
+            fail registers: 148 of 10207 registers' next states differ from the
+            synthesised netlist: u_resid.pass_crown_high[0], ...
+    FAIL  rtl          5 of 6 items passed, 1167 s
+
+The 148 registers are the second pass's settings (`pass_y0` to
+`pass_gauge_band`), which load through the clock gate `u_resid/u_pass_gate`
+when a pass begins. Release 1.3 lets a pass begin only while its
+`pass_rails` bit is set, so the gate's enable changed, but the script took
+the gate's GATE pin for a clock pin and never compared it. From eco2-3 the
+enable of every clock gate is an endpoint. The bench and the gate
+simulation pass either way, because the settings of a pass that never
+begins are not read.
+
+The slew round found 30 nets over 0.60 ns on sign-off's parasitics of the
+patch. The worst were new nets (1.16 ns) and three SRAM data inputs
+(1.03 ns) whose hold delay cells the patch had loaded with new gates 300 um
+away, because the script took the copy of a signal with the fewest loads.
+From eco2-2 the script leaves out nets that a delay cell or a hold buffer
+drives and nets that feed a macro, and takes the copy whose driver is
+nearest the register that the cone serves. After the round, released nets
+still stood at up to 0.5994 ns, so from eco2-2 the round buffers every net
+over 0.58 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, eco2-1)
+     - Release 1.2 (release-1.2)
+     - eco2-1
+   * - Setup, slow corner, func
+     - +0.802 ns
+     - +0.785 ns
+   * - Hold, fast corner, both modes
+     - +0.0321 ns
+     - +0.0475 ns (+0.0501 at the repair)
+   * - Worst slew, slow corner
+     - 0.725 ns
+     - 0.5994 ns (`u_meas/_2345_/C1`, a release 1.1 net)
+   * - Power, clock network power
+     - see release-1.2
+     - 42.45 mW, 13.80 mW
+   * - `clk_core` skew, clock-pin slew
+     - 0.189 ns
+     - 0.180 ns, 126 ps
+   * - Cells added, resized, moved, removed; nets routed again
+     - 342, 0, 0, 0; 775
+     - 297, 0, 0, 0; 1,000
+   * - Port arcs against release 1.2 (`make compare-releases`)
+     - -
+     - every arc within 4.9 ps at every corner (largest: `clk_core`
+       insertion +4.86 ps at slow)
+   * - Abstract against release 1.2 (`make compare-abstracts`)
+     - -
+     - PASS, 262 pins and 446 shapes equal
+
+DRC (0 markers on the main rules), LVS, antennas, IR drop (0.056%), the
+clock checks, crossings, coverage (99.14% of lines, 98.29% of branches),
+sign-off's mutants (93.3%) and the gate simulation (24 items) passed.
+
+eco2-2: stopped
+---------------
+
+eco2-2 had the new choice of reused nets and the 0.58 ns bound, but the
+patch of eco2-1, so it carried the same unseen clock-gate enable. It was
+stopped during its slew round once eco2-1's equivalence result came.
