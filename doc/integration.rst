@@ -605,3 +605,45 @@ insertion in the views changed by 5.6 ps at most.
 The new flip-flops join two scan chains, which then hold 1,387 flip-flops
 (chain 3) and 1,386 (chain 4). A pattern therefore takes 1,387 shift cycles
 of `clk_core`. The other chains and the test protocol are unchanged.
+
+Release 1.3
+-----------
+
+Release 1.3 changes what the measurement records carry in two cases and
+nothing else that the ports show (RPE interface specification, Frame record
+and its erratum of releases 1.0 to 1.2):
+
+* The first pass adds a point only when its row's whole frame number is the
+  rail's current one, so a frame cut two or more times within a point's
+  latency no longer passes its late point to the frame two later.
+* A `tuser` that starts a frame in the buffer of a second pass that is
+  pending or running ends that pass. The frame record then gives that
+  rail's wear and crown points, and the gauge, as not valid. This is the
+  record's only new not-valid case.
+
+It is an ECO on release 1.2's final database, and again on every layer,
+because the block has no spare cells. No release 1.2 cell was moved,
+resized or removed, and no flip-flop was added, so the clock tree and the
+scan chains are those of release 1.2 (chain lengths unchanged). Figures in
+this section are those of run eco2-3 (run records, eco2), the latest whose
+sign-off ran in full. It is not a release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change (sign-off's frozen check)
+     - Count
+   * - Cells added (the new gates, fanout, slew and hold buffers, antenna
+       diodes)
+     - 329
+   * - Released cells resized, moved or removed
+     - 0
+   * - Nets routed again
+     - 1,039
+
+The new wires are kept off the port arcs: no net between a port and its
+first or last register gains a load. `make compare-releases` finds every
+port arc within 4.9 ps of release 1.2's at every corner, and the
+abstract has the same 262 pins and 446 pin shapes, supplies included
+(`make compare-abstracts`), so release 1.3 takes release 1.2's place at the
+top level with release 1.2's views and floorplan.

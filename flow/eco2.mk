@@ -94,6 +94,13 @@ eco2: $(ECO2_DEPENDS)
 	  $(ECO2_RESULTS)/
 	$(ECO2_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco2.tcl RUN_LOG_NAME_STEM=6_0_eco2 \
 	  ECO_SPEF="$(call eco2_spef,$(ECO2_START_PARASITICS))" ECO2_PATCH=$(ECO2_PATCH)
+	$(MAKE) --no-print-directory eco2-repair
+
+# Repair slew and hold on the routed patch, finish and stream the GDS
+# This restarts the ECO from its routed patch (6_0_patch.odb) when only the repair rounds change.
+.PHONY: eco2-repair
+
+eco2-repair:
 	signoff run $(ECO2_CONFIG) --only parasitics -D variant=$(ECO2_VARIANT) -D stage=6_0_patch -j $(NUM_CORES) \
 	  --out $(ECO2_PATCH_PARASITICS)
 	$(ECO2_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco2_slew.tcl RUN_LOG_NAME_STEM=6_0_eco2_slew \

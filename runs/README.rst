@@ -271,6 +271,32 @@ database as sign-off reports it.
      - 0 (incremental)
      - 0 markers on the main rules (sign-off)
      - 1,163,792; database byte-identical to eco1-4
+   * - eco2-1
+     - 6b9b72b, `make eco2 ECO2_DEPENDS= NUM_CORES=4`, then `signoff run
+       signoff/rpe_eco2.toml -j 6`
+     - release 1.3 ECO to GDS, whole sign-off (SIGNOFF FAIL: equiv and rtl,
+       148 registers behind a clock gate; record), views
+     - +0.785 (sign-off, slow)
+     - 0 (sign-off)
+     - +0.0501 at the repair, +0.0475 (sign-off, fast)
+     - 0 (incremental)
+     - 0 markers on the main rules (sign-off)
+     - 1,167,340
+   * - eco2-3
+     - 2a5b580, `make eco2 ECO2_DEPENDS= ECO2_VARIANT=eco2c NUM_CORES=4`,
+       then `signoff run signoff/rpe_eco2.toml -j 6 -D variant=eco2c`
+     - release 1.3 ECO to GDS, whole sign-off (SIGNOFF FAIL: slew at the
+       residual unit's settings-gate enable, 0.987 ns; record), views,
+       release and abstract comparisons, clock report, scan shift
+     - +0.788 (sign-off, slow)
+     - 0 (sign-off)
+     - +0.0500 at the repair, +0.0476 (sign-off, fast)
+     - 0 (incremental)
+     - 0 markers on the main rules (sign-off)
+     - 1,167,605
+
+Runs eco2try (the flow on a known patch), eco2-2 (stopped) and eco2-4 (the
+repair rounds again on eco2-3's patch) are described in eco2.rst.
 
 Cell area is that of the scan-replaced cells without synthesis buffers, as
 the outline derivation counts it. Trial-1's repair was made with a
@@ -338,6 +364,11 @@ Records
      - the `cut_sweep` and `cut_twice` bench runs on both releases' RTL
        and netlists, the record comparison, and the hand-written mutants
        of the new logic
+   * - eco2.rst, release-1.3-bench-1.2.txt
+     - the release 1.3 ECO on release 1.2's database (eco2try, eco2-1 to
+       eco2-4): the patch, the clock-gate enable that eco2-1 missed, the
+       choice of reused nets, the slew round's bound; and release 1.3's
+       cases failing on release 1.2's RTL and netlists
    * - ci-time.rst
      - where the time of `make ci` goes, the scan shift check cut to its
        chains' cells, and the steps' order

@@ -125,3 +125,70 @@ eco2-2: stopped
 eco2-2 had the new choice of reused nets and the 0.58 ns bound, but the
 patch of eco2-1, so it carried the same unseen clock-gate enable. It was
 stopped during its slew round once eco2-1's equivalence result came.
+
+eco2-3: equivalence passes, one new net over the slew limit
+-----------------------------------------------------------
+
+eco2-3 took the patch with the clock-gate enable (85 inputs, 249 gates) and
+the new choice of reused nets. Its slew round buffered 26 nets over 0.58 ns,
+among them `eco1_0711`'s (0.7252 ns). Sign-off passed 29 checks, equivalence
+and the RTL comparison among them, and failed two:
+
+::
+
+    FAIL  electrical   17 of 19 items passed, 184 s
+            fail slew/func/slow_1p08V_125C: 3 pins over; worst
+            u_resid/u_pass_gate/u_cell/GATE 0.9872 ns (at most 0.6),
+            u_resid/eco2_12384/A 0.9843 ns (at most 0.6)
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for rpe_eco2
+
+The slew round had skipped the net into the clock gate's enable for the
+same reason as the script before eco2-3: it took every GATE pin for a clock
+pin. It now skips GATE only on a latch. The record check fails until a run
+is recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - eco2-1
+     - eco2-3
+   * - Setup, slow corner, func
+     - +0.785 ns
+     - +0.788 ns
+   * - Hold, fast corner, both modes
+     - +0.0475 ns
+     - +0.0476 ns (+0.0500 at the repair)
+   * - Worst slew, slow corner
+     - 0.5994 ns
+     - 0.9872 ns at the clock gate's enable, the only net over 0.60 ns
+   * - Power, clock network power
+     - 42.45 mW, 13.80 mW
+     - 42.44 mW, 13.79 mW
+   * - `clk_core` skew, clock-pin slew
+     - 0.180 ns, 126 ps
+     - 0.181 ns, 126 ps
+   * - Cells added, resized, moved, removed; nets routed again
+     - 297, 0, 0, 0; 1,000
+     - 329, 0, 0, 0; 1,039
+   * - Equivalence with release 1.3's netlist and RTL
+     - 148 registers differ
+     - PASS
+   * - Port arcs against release 1.2 (`make compare-releases`)
+     - within 4.9 ps
+     - within 4.9 ps (largest: `scan_out[2]` -4.88 ps at slow)
+   * - Abstract against release 1.2
+     - PASS, 262 pins, 446 shapes
+     - PASS, 262 pins, 446 shapes
+   * - Clock report (`clk_core` register skew at slow), scan shift
+     - not run
+     - 0.189 ns, PASS; every chain shifts its pattern (lengths as in 1.2)
+
+eco2-4: the repair rounds again on eco2-3's patch
+-------------------------------------------------
+
+eco2-4 restarts from eco2-3's routed patch (`make eco2-repair
+ECO2_VARIANT=eco2d`, with eco2-3's `6_0_patch.odb` copied in), with the
+enable net counted. Its slew round buffered 27 nets over 0.58 ns, the
+enable's driver (0.9881 ns) among them.

@@ -34,7 +34,10 @@ proc rpe_slow_nets {bound} {
             if {![$iterm isInputSignal]} {
                 continue
             }
-            if {[[$iterm getMTerm] getName] in {CLK GATE A_CLK}} {
+            # A clock gate's GATE pin is its enable, which is data, while a latch's is its clock
+            set pin_name [[$iterm getMTerm] getName]
+            if {$pin_name in {CLK A_CLK} || ($pin_name eq "GATE" &&
+                ![string match *lgcp* [[[$iterm getInst] getMaster] getName]])} {
                 set worst 0.0
                 break
             }
