@@ -413,7 +413,8 @@ each fault was fixed as shown.
        driver of every net over 0.60 ns, `eco1_0711` among them, taking
        all its loads. Hold is repaired after it, last.
      - sign-off's electrical check of `rpe_eco2` with a 0.60 ns transition
-       limit, and its hold goal
+       limit, and its hold goal (eco2-4: worst slew 0.578 ns at slow, hold
+       +0.0476 ns at fast in both modes)
    * - F4
      - `make signoff` runs releases 1.1 and 1.2 side by side, and 1.2's ECO
        empties its result folder. A third parallel job for 1.3 has no

@@ -625,8 +625,8 @@ It is an ECO on release 1.2's final database, and again on every layer,
 because the block has no spare cells. No release 1.2 cell was moved,
 resized or removed, and no flip-flop was added, so the clock tree and the
 scan chains are those of release 1.2 (chain lengths unchanged). Figures in
-this section are those of run eco2-3 (run records, eco2), the latest whose
-sign-off ran in full. It is not a release run.
+this section are those of run eco2-4 (run records, eco2), signed off and
+recorded. It is not a release run.
 
 .. list-table::
    :header-rows: 1
@@ -639,7 +639,7 @@ sign-off ran in full. It is not a release run.
    * - Released cells resized, moved or removed
      - 0
    * - Nets routed again
-     - 1,039
+     - 1,038
 
 The new wires are kept off the port arcs: no net between a port and its
 first or last register gains a load. `make compare-releases` finds every

@@ -294,9 +294,22 @@ database as sign-off reports it.
      - 0 (incremental)
      - 0 markers on the main rules (sign-off)
      - 1,167,605
+   * - eco2-4
+     - cab5ea3, `make eco2-repair ECO2_VARIANT=eco2d NUM_CORES=4` from
+       eco2-3's routed patch, then `signoff run signoff/rpe_eco2.toml -j 8
+       -D variant=eco2d --record`
+     - repair rounds, GDS, whole sign-off (SIGNOFF PASS at `rpe_eco2`,
+       recorded in runs/signoff.csv), views, release and abstract
+       comparisons, clock report, scan shift
+     - +0.788 (sign-off, slow)
+     - 0 (sign-off)
+     - +0.0500 at the repair, +0.0476 (sign-off, fast)
+     - 0 (incremental)
+     - 0 markers on the main rules (sign-off)
+     - 1,167,603
 
-Runs eco2try (the flow on a known patch), eco2-2 (stopped) and eco2-4 (the
-repair rounds again on eco2-3's patch) are described in eco2.rst.
+Runs eco2try (the flow on a known patch) and eco2-2 (stopped) are described
+in eco2.rst.
 
 Cell area is that of the scan-replaced cells without synthesis buffers, as
 the outline derivation counts it. Trial-1's repair was made with a

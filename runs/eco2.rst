@@ -192,3 +192,55 @@ eco2-4 restarts from eco2-3's routed patch (`make eco2-repair
 ECO2_VARIANT=eco2d`, with eco2-3's `6_0_patch.odb` copied in), with the
 enable net counted. Its slew round buffered 27 nets over 0.58 ns, the
 enable's driver (0.9881 ns) among them.
+The hold round inserted its buffers at the fast corner (+0.0500 ns at the
+repair), and sign-off, run with `--record`, gave SIGNOFF PASS at `rpe_eco2`
+with 30 checks, the record check not applicable while recording:
+
+::
+
+    PASS  electrical   19 of 19 items passed, 164 s
+    PASS  equiv        6 of 6 items passed, 128 s
+    PASS  frozen       6 of 6 items passed, 297 s
+    SIGNOFF PASS rpe_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, eco2-4)
+     - Target
+     - Measured
+   * - Setup, func: slow, typ, fast
+     - slack >= 0
+     - +0.788, +2.759, +3.203 ns
+   * - Hold, fast corner, both modes
+     - at least +0.020 ns
+     - +0.0476 ns (+0.0500 at the repair)
+   * - Worst slew, slow corner
+     - at most 0.60 ns
+     - 0.578 ns (`u_mem_a/u_profile/place21056/A`)
+   * - Power, clock network power
+     - at most 45.0 mW, 15.0 mW
+     - 42.44 mW, 13.79 mW
+   * - `clk_core` register skew at slow, clock-pin slew
+     - at most 0.30 ns, 150 ps
+     - 0.189 ns (clock report, PASS), 126 ps
+   * - Cells added, resized, moved, removed; nets routed again
+     - no released cell moved or removed
+     - 329, 0, 0, 0; 1,038
+   * - Port arcs against release 1.2
+     - within 5 ps
+     - within 4.9 ps (largest `scan_out[2]` -4.88 ps at slow)
+   * - Abstract against release 1.2
+     - equal
+     - PASS, 262 pins and 446 shapes
+   * - IR drop, DRC, LVS, antennas
+     - the limits
+     - 0.056%, 0 markers on the main rules, PASS, PASS
+   * - Coverage, sign-off's mutants
+     - at least 90%
+     - 99.14% of lines, 98.29% of branches; 93.3% of mutants caught
+
+The scan shift check passed on every chain. The view check against the
+block (`make compare-views`, `make test-views`) and the floorplan check were
+not run on eco2-4; `make signoff-eco2` runs them, and the release run has
+not been made.

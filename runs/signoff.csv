@@ -35,3 +35,22 @@ rpe_eco1,setup_slack_ns,0.802044
 rpe_eco1,synth_cells,55528
 rpe_eco1,timed_endpoints,61515
 rpe_eco1,wire_length_um,3.39155e+06
+rpe_eco2,bench_cam_stall_cycles,0
+rpe_eco2,bench_cut_points,1
+rpe_eco2,bench_held_points,6
+rpe_eco2,bench_profiles_per_s,3443
+rpe_eco2,bench_row_latency_cycles,20
+rpe_eco2,bench_window_latency_cycles,639
+rpe_eco2,cell_area_um2,1.1676e+06
+rpe_eco2,core_area_um2,3.2675e+06
+rpe_eco2,die_area_um2,3.34934e+06
+rpe_eco2,excepted_endpoints,19552
+rpe_eco2,exceptions,12
+rpe_eco2,hold_slack_ns,0.047593
+rpe_eco2,max_delays_ns,8
+rpe_eco2,period_ns,8.474
+rpe_eco2,power_mw,42.44
+rpe_eco2,setup_slack_ns,0.78828
+rpe_eco2,synth_cells,55479
+rpe_eco2,timed_endpoints,61515
+rpe_eco2,wire_length_um,3.42328e+06
