@@ -7,10 +7,6 @@ include flow/flow.mk
 include flow/clock.mk
 include flow/power.mk
 include flow/eco.mk
-include flow/eco1.mk
-include flow/eco2.mk
--include flow/eco1_bench.mk
-include flow/eco2_bench.mk
 include flow/views.mk
 include flow/compare.mk
 include flow/abstracts.mk
@@ -18,11 +14,15 @@ include model/model.mk
 
 SIGNOFF_CONFIG = signoff/rpe.toml
 
-.PHONY: ci ci-steps bench xcheck signoff-function signoff drc-extra picture placement-picture
+.PHONY: ci ci-steps bench unit xcheck signoff-function signoff drc-extra picture placement-picture
 
 # Run the testbench outside sign-off
 bench:
 	tests/run_bench.sh
+
+# Run the unit testbenches
+unit:
+	status=0; for script in tests/unit/run_*.sh; do echo "unit: $$script"; $$script || status=1; done; exit $$status
 
 # Check control outputs for X after reset
 xcheck:
@@ -32,26 +32,15 @@ xcheck:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
 
-# Build to GDS, repair by ECO and run the whole sign-off and the project's own checks
-# Release 1.1 is built first. Its sign-off and the release 1.2 ECO then run side by side on half
-# the threads each, and the port arcs and abstract pins of the two releases' views are compared.
-# The release 1.3 ECO on release 1.2's database and its sign-off come last, on every thread.
+# Build to GDS, repair with sign-off's parasitics and run the whole sign-off and the project's own checks
 # Every check runs even when an earlier one fails.
 # SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv.
 SIGNOFF_ARGS ?=
-SIGNOFF_HALF_CORES = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
 
 signoff: eco
-	status=0; \
-	$(MAKE) -k -j2 --no-print-directory signoff-rpe signoff-eco1 NUM_CORES=$(SIGNOFF_HALF_CORES) || status=1; \
-	$(MAKE) compare-releases OLD_VIEWS=$(VIEWS_WORK)/$(ECO_VARIANT) FLOW_VARIANT=$(ECO1_VARIANT) || status=1; \
-	$(MAKE) test-compare-releases OLD_VIEWS=$(VIEWS_WORK)/$(ECO_VARIANT) FLOW_VARIANT=$(ECO1_VARIANT) || status=1; \
-	$(MAKE) compare-abstracts || status=1; \
-	$(MAKE) test-compare-abstracts || status=1; \
-	$(MAKE) signoff-eco2 || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory signoff-rpe
 
-# Sign off release 1.1 and run the project's checks on its database
+# Sign off the repaired database and run the project's checks on it
 signoff-rpe:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D variant=$(ECO_VARIANT) $(SIGNOFF_ARGS) || status=1; \
@@ -72,7 +61,6 @@ signoff-rpe:
 # Run sign-off's DRC with the kit's extra rules on the ECO database
 # The configuration leaves the extra rules out at this size, as a release does, so a copy with them
 # on is written to the build folder. Their decks take over two hours here, hence the patience.
-# DRC_EXTRA_CONFIG=signoff/rpe_eco1.toml DRC_EXTRA_VARIANT=eco1 runs them on release 1.2's database.
 DRC_EXTRA_CONFIG ?= $(SIGNOFF_CONFIG)
 DRC_EXTRA_VARIANT ?= $(ECO_VARIANT)
 DRC_EXTRA_DIR ?= $(FLOW_WORK)/drc_extra/$(DRC_EXTRA_VARIANT)
@@ -97,8 +85,8 @@ ci:
 # List the steps longest path first
 # Make starts them in this order, so the flow takes the first job and the longer checks of the
 # placed design start ahead of the short ones when it ends.
-ci-steps: early scan-check check-floorplan check-power-sources signoff-function eco1-function eco2-function xcheck \
-  eco2-isolation test-model test-floorplan-check test-power-sources
+ci-steps: early scan-check check-floorplan check-power-sources signoff-function xcheck unit test-model \
+  test-floorplan-check test-power-sources
 
 # Draw the routed layout into runs/layout.png
 # PICTURE_STAGE=3_place PICTURE_LAYERS= draws the placed cells instead.

@@ -56,7 +56,8 @@
       "+test=host_backlog +test_mode=1",
       "+test=cut_frame",
       "+test=negative_pivot",
-      "+test=gauge_bands"
+      "+test=gauge_bands",
+      "+test=cut_sweep +cut_points=74 +row_latency=20 +held_points=6"
     ]
   },
   "spec": "doc/specification.rst",

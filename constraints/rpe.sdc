@@ -72,9 +72,9 @@ if {$mode eq "func"} {
     # Functional mode runs the reset synchronisers and clock gates as built.
     set_case_analysis 0 [rpe_ports test_mode]
 } elseif {$mode eq "shift"} {
-    # Scan shift selects every flip-flop's scan input.
-    set_case_analysis 1 [rpe_ports scan_en]
-    # Test mode bypasses the reset synchronisers and opens the clock gates during shift.
+    # scan_en is left free, so that its paths to every scan enable are timed at the shift clock
+    # against its input delay below, as are the functional paths that it selects between shifts.
+    # Test mode bypasses the reset synchronisers and opens the clock gates for the whole test.
     set_case_analysis 1 [rpe_ports test_mode]
 }
 
@@ -118,14 +118,22 @@ set_output_delay {*}$fabric -min 0.0 $fabric_scan_outputs
 set_input_delay {*}$core -max $core_scan_delay $test_inputs
 set_input_delay {*}$core -min 0.0 $test_inputs
 if {$mode eq "flow"} {
-    # In the flow the test controls are free, so their paths reach every flip-flop's scan enable at
-    # the func period. They switch only at the shift clock, and sign-off's shift mode times them
-    # there, so the flow bounds their setup by 60% of the 40 ns shift period in place of the func
-    # relation, which a 10,000-sink enable tree cannot meet.
+    # The flow times the test controls at the func period, which a 10,000-sink enable tree cannot
+    # meet, so it bounds their setup by the 24 ns that the shift mode leaves them (the 40 ns shift
+    # period less the 40% input budget). Sign-off's shift mode times scan_en at the shift clock.
     set shift_control_bound [expr {0.6 * 40.0}]
     set_max_delay $shift_control_bound -from $test_inputs
-    # The controls are static while clk_fabric runs, so they have no hold relation to it.
-    set_false_path -hold -from $test_inputs -to [get_clocks clk_fabric]
+    # scan_en is referenced to both clocks, as in the shift mode, so that the flow repairs its hold
+    # to the flip-flops of each. The relation across the two func clocks is not one that the shift
+    # clock has, so hold is not checked across them.
+    set scan_enable [rpe_ports scan_en]
+    set_input_delay {*}$fabric -max $fabric_scan_delay -add_delay $scan_enable
+    set_input_delay {*}$fabric -min 0.0 -add_delay $scan_enable
+    set_false_path -hold -from [get_clocks clk_core] -through $scan_enable -to [get_clocks clk_fabric]
+    set_false_path -hold -from [get_clocks clk_fabric] -through $scan_enable -to [get_clocks clk_core]
+    # test_mode is static for a whole test and held in both sign-off modes, so it has no hold
+    # relation to clk_fabric.
+    set_false_path -hold -from [rpe_ports test_mode] -to [get_clocks clk_fabric]
 } else {
     set_input_delay {*}$fabric -max $fabric_scan_delay -add_delay $test_inputs
     set_input_delay {*}$fabric -min 0.0 -add_delay $test_inputs
@@ -191,8 +199,10 @@ set_false_path -hold -from [get_clocks clk_core] -to $fabric_sync_first
 
 # Host FIFO words
 set fifo_words [rpe_registers "host FIFO words" {u_host_fifo/*memory*} clk_fabric]
-# A word is written a fabric cycle before the write pointer that announces it, and the pointer
-# takes two core cycles to cross, so the word is stable when the core reads it.
+# A word and the write pointer that announces it change on the same clk_fabric edge. The pointer
+# crosses through a two-stage synchroniser, so the core side loads the word no sooner than the
+# third clk_core edge after that edge, more than two core periods later. The bound of one core
+# period keeps the word settled well before then.
 set_max_delay 8.0 -ignore_clock_latency -from $fifo_words -to [get_clocks clk_core]
 # The read side never samples a word in the cycles around its write.
 set_false_path -hold -from $fifo_words -to [get_clocks clk_core]

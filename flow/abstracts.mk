@@ -1,14 +1,16 @@
 # Abstracts of two releases
 
-# Release 1.2 takes release 1.1's place at the top level, so its pins must match 1.1's exactly
-OLD_ABSTRACT ?= $(VIEWS_WORK)/$(ECO_VARIANT)/rpe.lef
-NEW_ABSTRACT ?= $(VIEWS_WORK)/$(ECO1_VARIANT)/rpe.lef
+# A release that takes an earlier one's place at the top level must match its pins exactly
+# OLD_ABSTRACT is the earlier release's rpe.lef; NEW_ABSTRACT is this build's.
+OLD_ABSTRACT ?=
+NEW_ABSTRACT ?= $(VIEWS_WORK)/$(ECO_VARIANT)/rpe.lef
 ABSTRACTS_DIR ?= $(PROJECT_DIR)/build/compare_abstracts
 COMPARE_ABSTRACTS = python3 $(PROJECT_DIR)/scripts/compare_abstracts.py
 
 .PHONY: compare-abstracts test-compare-abstracts
 
 compare-abstracts:
+	@test -n "$(OLD_ABSTRACT)" || { echo "compare-abstracts: give OLD_ABSTRACT, the earlier release's rpe.lef"; exit 1; }
 	$(COMPARE_ABSTRACTS) --old $(OLD_ABSTRACT) --new $(NEW_ABSTRACT)
 
 # Show that the comparison finds every planted fault on its own line and passes an unchanged abstract
@@ -17,6 +19,7 @@ ABSTRACTS_CASE = $(PROJECT_DIR)/tests/cases/abstract_pins
 ABSTRACTS_TEST = $(ABSTRACTS_DIR)/test
 
 test-compare-abstracts:
+	@test -n "$(OLD_ABSTRACT)" || { echo "compare-abstracts: give OLD_ABSTRACT, the earlier release's rpe.lef"; exit 1; }
 	rm -rf $(ABSTRACTS_TEST) && mkdir -p $(ABSTRACTS_TEST)
 	python3 $(ABSTRACTS_CASE)/make_case.py $(ABSTRACTS_CASE)/rpe.lef $(ABSTRACTS_TEST)
 	@status=0; \

@@ -38,7 +38,9 @@ views: $(VIEWS)
 check-views:
 	$(VIEWS_CHECK) --views $(VIEWS_DIR)
 
-# Copy the constraints without their drivers and loads
+# Copy the constraints without their drivers and loads, and with scan_en free
+# The timing views carry scan_en's setup and hold arcs, so that the top level times it at its shift
+# clock; the functional constraints view still holds it at 0.
 # write_timing_model counts the clock port's driving cell into every arc, and the output load into
 # every output table, which then gave clock-to-output 4 to 71 ps late at the top level's own load.
 # The timing views are written from a copy without set_driving_cell and set_load, and the top level
@@ -49,6 +51,9 @@ $(VIEWS_DIR)/work/constraints/func.sdc: $(wildcard $(PROJECT_DIR)/constraints/*.
 	grep -n "^[[:space:]]*\(set_driving_cell\|set_load\) " $(@D)/*.sdc || true
 	sed -i "/^[[:space:]]*\(set_driving_cell\|set_load\) /d" $(@D)/*.sdc
 	@! grep -n "set_driving_cell\|set_load" $(@D)/*.sdc || { echo "views: a set_driving_cell or set_load is left"; exit 1; }
+	grep -q "^ *set_case_analysis 0 \[rpe_ports scan_en\]$$" $(@D)/rpe.sdc
+	sed -i "/^ *set_case_analysis 0 \[rpe_ports scan_en\]$$/d" $(@D)/rpe.sdc
+	@! grep -n "case_analysis.*scan_en" $(@D)/*.sdc || { echo "views: scan_en is still held"; exit 1; }
 
 # Extract and write one corner's timing view in a session of its own
 $(VIEWS_DIR)/rpe_%.lib: $(VIEWS_ODB) $(VIEWS_SCRIPT) $(VIEWS_DIR)/work/constraints/func.sdc
@@ -77,7 +82,7 @@ VIEWS_BAD = $(VIEWS_DIR)_bad
 VIEWS_BAD_MISSES = "rpe_shift.sdc is missing" "rpe_typ.lib holds 0 bytes" "fast clock-to-output is below slow at 0 of" \
   "rpe_fast.lib has all .* lacks meas_tvalid" "rpe.lef has all .* lacks host_tready" \
   "rpe.lef has no obstruction below TopMetal1 in the keep-out, has Metal3" \
-  "rpe_func.sdc holds scan_en at 0"
+  "rpe_func.sdc holds scan_en at 0" "rpe_slow.lib has setup_rising arcs of scan_en to clk_core and clk_fabric, has them to clk_fabric"
 
 test-views: $(VIEWS)
 	rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
@@ -86,6 +91,9 @@ test-views: $(VIEWS)
 	rm $(VIEWS_BAD)/rpe_shift.sdc
 	sed -i 's/set_case_analysis 0 \[get_ports {scan_en}\]/set_case_analysis 1 [get_ports {scan_en}]/' $(VIEWS_BAD)/rpe_func.sdc
 	grep -q "set_case_analysis 1 \[get_ports {scan_en}\]" $(VIEWS_BAD)/rpe_func.sdc
+	perl -0pi -e 's/(pin\("scan_en"\).*?related_pin : "clk_core";\s*timing_type : )setup_rising/$${1}removed_rising/s' \
+	  $(VIEWS_BAD)/rpe_slow.lib
+	grep -q "removed_rising" $(VIEWS_BAD)/rpe_slow.lib
 	: > $(VIEWS_BAD)/rpe_typ.lib
 	cp $(VIEWS_DIR)/rpe_slow.lib $(VIEWS_BAD)/rpe_fast.lib
 	sed -i 's/pin("meas_tvalid")/pin("meas_tvalid_open")/' $(VIEWS_BAD)/rpe_fast.lib

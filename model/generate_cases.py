@@ -13,7 +13,7 @@ from rpe_model.arith import q8, q16  # noqa: E402
 from rpe_model.engine import CORNERS, PeakCache, RaceError, expected, simulate  # noqa: E402
 from rpe_model.pixels import FrameDescriptor, Spot  # noqa: E402
 from rpe_model.scenario import (FLAG_IDLE, FLAG_NO_LAST, FLAG_SHORT_ROW,  # noqa: E402
-                                FLAG_UNSEARCHED_ROW, CameraFrame, Scenario)
+                                FLAG_UNSEARCHED_ROW, CameraFrame, Scenario, pause_flags)
 from rpe_model.track import (PITCH_SHIFT, PROFILE_ORIGIN_MM, Camera, Pose,  # noqa: E402
                              design_points, gauge_point, reflections, stripe)
 
@@ -69,6 +69,10 @@ class Run:
         self.scenario = Scenario(name)
         self.summary = summary
         self.covers = []
+        self.covers_not = []
+        self.notes = []
+        self.check = None
+        self.corner_check = None
         self.masked_dropped = False
 
     def descriptor(self, rail, pose, seed, wear=(0.5, 0.8), reflection_rows=None,
@@ -514,6 +518,346 @@ def gauge_bands():
 
 RUNS.update({"negative_pivot": negative_pivot, "gauge_bands": gauge_bands})
 
+# Frames of cut_sweep: rows a frame, cuts after the last beat, camera B's lag, and the double cut
+SWEEP_ROWS = 4
+SWEEP_OFFSETS = range(1, 34)
+SWEEP_SKEW = 8
+DOUBLE_CUT = (3, 5)
+SHORT_ROW_CUT = 1
+
+# Camera pause of cut_sweep: row 1 of one frame ends 16 cycles before the write cycle reaches its
+# last count, so that the points of rows 1 to 3 are written after it
+WRITE_CYCLE_LAST = 131071
+PAUSE_ROW = 1
+PAUSE_END = WRITE_CYCLE_LAST - 16
+PAUSE = PAUSE_END - (PAUSE_ROW * 64 + 63)
+
+# Second passes that a tuser ends in cut_sweep: rows of the frame cut after a whole frame, and the
+# next tuser of rails A and B after rail A's end of the whole frame, when rail B's pass waits and
+# rail A's runs at every corner, then when rail A's pass has completed and rail B's runs
+# Rail B's tuser comes first in the first pair, because the end of rail A's pass lets rail B's
+# begin a few cycles later.
+PASS_CUT_ROWS = 8
+PASS_CUT_RUNNING = (2300, 2200)
+PASS_CUT_LATE = (5750, 5758)
+
+# Repeated cuts of cut_sweep: tusers after the last beat of a frame of SWEEP_ROWS rows, all before
+# its last point is written, each followed by a whole frame whose sums an update reads
+# The triple cut comes first, so that a fault in the sums after another cut cannot reach its
+# update through the pose filter.
+REPEATED_CUTS = ((3, 7, 11), (3, 8), (3, 7, 11, 15))
+PASS_GAP = 15000
+
+
+def cut_sweep():
+    first, second = DOUBLE_CUT
+    run = Run("cut_sweep", f"Both cameras deliver frames of {SWEEP_ROWS} rows, and the next "
+                           f"tuser cuts each frame {SWEEP_OFFSETS[0]} to {SWEEP_OFFSETS[-1]} "
+                           f"cycles after its last beat. Then a frame is cut {first} cycles "
+                           f"after its last beat by a frame that the next tuser cuts {second} "
+                           f"cycles later in its first row. The next frame is cut "
+                           f"{_cycles(SHORT_ROW_CUT)} after its last beat by a frame whose "
+                           f"row 0 has 16 beats. The cameras then pause for {PAUSE} cycles "
+                           f"before row {PAUSE_ROW} of a frame, and a whole frame follows. "
+                           f"A frame of {PASS_CUT_ROWS} rows after it is cut so that the next "
+                           f"frame starts on the buffers of both rails' second passes of that "
+                           f"update, and again of the next update. Last, a frame of "
+                           f"{SWEEP_ROWS} rows is cut 3, 2 and 4 times before its last point "
+                           f"is written, each time followed by a whole frame and its update.")
+    run.covers = ["point of a frame's last row whose frame a tuser cuts 1 to 33 cycles after "
+                  "the row's last beat, before, in and after the cycle of the point's write, "
+                  "on both rails",
+                  "double cut: a second tuser inside the row latency, which cuts the frame "
+                  "after the cut in its first row, too short to be searched",
+                  "row latency of every such point record, from the tuser of the frame whose "
+                  "number the record carries",
+                  "cut frame whose point is written after the end of the next frame's row 0, "
+                  "too short to be searched",
+                  f"write cycle held at {WRITE_CYCLE_LAST}: points of rows that end after a "
+                  f"pause of the camera, one of them {WRITE_CYCLE_LAST - PAUSE_END} cycles "
+                  f"before that count and the others after it, on both rails",
+                  "whole frame after void frames, with open windows, and its update",
+                  "tuser on the buffer of a running second pass (rail A) and of a pending one "
+                  "(rail B): both passes end, and the frame record gives their figures as not "
+                  "valid",
+                  "tuser on the buffer of a second pass that has completed (rail A) and of a "
+                  "running one (rail B) of the next update",
+                  "whole frame after a triple, a double and a quadruple cut inside the row "
+                  "latency, whose sums leave out the cut frame's last point although the "
+                  "double and the quadruple cut bring back its buffer parity"]
+    run.setup()
+    pose = Pose(0.2, 0.35, 0.12)
+    short = [run.descriptor(rail, pose, 9200 + rail, wear=WEAR[rail]) for rail in (0, 1)]
+    cuts = []
+    held = []
+
+    # cut each frame of SWEEP_ROWS rows at the next offset after its last beat
+    cycle = FIRST_TUSER
+    for number, offset in enumerate(SWEEP_OFFSETS):
+        last_beat = cycle + SWEEP_ROWS * 64 - 1
+        for rail in (0, 1):
+            run.frame(cycle + SWEEP_SKEW * rail, rail, short[rail], SWEEP_ROWS,
+                      note=f"rail {'AB'[rail]} frame {number}, cut {_cycles(offset)} after "
+                           f"its last beat")
+            cuts.append((rail, number, last_beat + SWEEP_SKEW * rail, (offset,)))
+        cycle = last_beat + offset
+
+    # cut a frame, and the frame after it in its first row, before the first frame's point
+    number = len(SWEEP_OFFSETS)
+    cycle = _double_cut(run, cycle, number, short, cuts)
+    number += 2
+
+    # cut a frame by a frame whose row 0 ends before the first frame's point is written
+    last_beat = cycle + SWEEP_ROWS * 64 - 1
+    for rail in (0, 1):
+        skew = SWEEP_SKEW * rail
+        run.frame(cycle + skew, rail, short[rail], SWEEP_ROWS,
+                  note=f"rail {'AB'[rail]} frame {number}, cut "
+                       f"{_cycles(SHORT_ROW_CUT)} after its last beat")
+        run.frame(last_beat + SHORT_ROW_CUT + skew, rail, short[rail], SWEEP_ROWS,
+                  flags=FLAG_UNSEARCHED_ROW,
+                  note=f"rail {'AB'[rail]} frame {number + 1}, row 0 of 16 beats")
+        cuts.append((rail, number, last_beat + skew, (SHORT_ROW_CUT,)))
+    cycle = last_beat + SHORT_ROW_CUT
+    number += 2
+
+    # pause both cameras before row PAUSE_ROW of a frame after the blanking
+    paused = cycle + 16 + (SWEEP_ROWS - 1) * 64 + BLANKING
+    for rail in (0, 1):
+        run.frame(paused + SWEEP_SKEW * rail, rail, short[rail], SWEEP_ROWS,
+                  flags=pause_flags(PAUSE_ROW, PAUSE),
+                  note=f"rail {'AB'[rail]} frame {number}, paused for {PAUSE} cycles before "
+                       f"row {PAUSE_ROW}")
+        held.append((rail, number, run.scenario.frames[-1]))
+    number += 1
+
+    # end with a whole frame on each rail after the blanking
+    whole = paused + PAUSE + SWEEP_ROWS * 64 + BLANKING
+    pose = pose.moved(0.02, 0.05)
+    for rail in (0, 1):
+        descriptor = run.descriptor(rail, pose, 9210 + rail, wear=WEAR[rail])
+        run.frame(whole + SWEEP_SKEW * rail, rail, descriptor,
+                  note=f"rail {'AB'[rail]} frame {number}")
+    number += 1
+    passes = []
+
+    # cut the next frame early, twice, so that a tuser meets the passes of the update before
+    frame_end = whole + FRAME_CYCLES - 1
+    for late in (PASS_CUT_RUNNING, PASS_CUT_LATE):
+        pose = pose.moved(0.02, 0.05)
+        cycle = _pass_cut(run, frame_end, late, number, short, pose)
+        passes.append((number - 1, frame_end, late))
+        number += 2
+        frame_end = cycle + FRAME_CYCLES - 1
+
+    # cut a frame 3, 2 and 4 times inside the row latency, each time before a whole frame
+    for offsets in REPEATED_CUTS:
+        cycle = frame_end + PASS_GAP
+        pose = pose.moved(0.02, 0.05)
+        whole = _repeated_cut(run, cycle, number, short, cuts, offsets)
+        number += len(offsets)
+        for rail in (0, 1):
+            descriptor = run.descriptor(rail, pose, 9220 + 2 * number + rail, wear=WEAR[rail])
+            run.frame(whole + SWEEP_SKEW * rail, rail, descriptor,
+                      note=f"rail {'AB'[rail]} frame {number}, after {len(offsets)} cuts")
+        number += 1
+        frame_end = whole + FRAME_CYCLES - 1
+    run.scenario.end = frame_end + SWEEP_SKEW + TAIL
+    run.notes = _cut_notes(cuts) + _held_notes(held) + _pass_notes(passes)
+    run.corner_check = _pass_check(passes)
+    run.check = _cut_check(run.scenario.name, cuts,
+                           [(entry[0], entry[1], row) for entry in held
+                            for row in range(PAUSE_ROW, SWEEP_ROWS)])
+    return run
+
+
+def cut_twice():
+    first, second = DOUBLE_CUT
+    run = Run("cut_twice", f"Both cameras deliver a frame of {SWEEP_ROWS} rows that the next "
+                           f"tuser cuts {first} cycles after its last beat, as in cut_sweep. "
+                           f"The next tuser cuts the frame after it {second} cycles later in "
+                           f"its first row and starts a whole frame, whose update ends the run.")
+    run.covers = ["double cut of cut_sweep followed at once by a whole frame, on both rails",
+                  f"point of row {SWEEP_ROWS - 1} of the first cut frame, which leaves the "
+                  f"network after the second tuser and must be added to no sums",
+                  "sums of a frame that writes the same point buffer as a cut frame whose "
+                  "point is still in the network, read by an update",
+                  "row latency of the point records across the double cut"]
+    run.setup()
+    pose = Pose(0.2, 0.35, 0.12)
+    short = [run.descriptor(rail, pose, 9200 + rail, wear=WEAR[rail]) for rail in (0, 1)]
+    cuts = []
+
+    # cut frame 0 twice before its last point is written
+    whole = _double_cut(run, FIRST_TUSER, 0, short, cuts)
+
+    # start a whole frame on each rail at the second tuser
+    pose = pose.moved(0.02, 0.05)
+    for rail in (0, 1):
+        descriptor = run.descriptor(rail, pose, 9210 + rail, wear=WEAR[rail])
+        run.frame(whole + SWEEP_SKEW * rail, rail, descriptor,
+                  note=f"rail {'AB'[rail]} frame 2")
+    run.scenario.end = whole + SWEEP_SKEW + FRAME_CYCLES + TAIL
+
+    # note the fault of releases 1.1 and 1.2
+    # Their RTL tells a cut frame's point by its point buffer alone. Frames 0 and 2 write the same
+    # buffer, so the point of frame 0 is taken into the sums of frame 2.
+    run.notes = _cut_notes(cuts) + [
+        "",
+        "Fault of releases 1.1 and 1.2: this run fails on both. Each rail's first pass adds "
+        f"the point of row {SWEEP_ROWS - 1} of frame 0 to the sums of frame 2, which writes "
+        "the same point buffer, so the pose record and the frame record differ from the "
+        "expected ones. The RPE specification keeps that point out of every sum (sections "
+        "Point buffers and Residual unit). On release 1.1 the two point records of "
+        f"row {SWEEP_ROWS - 1} of frame 0 also fail their row latency. From release 1.3 the "
+        "first pass takes a point only when the whole frame number of its row is the rail's "
+        "current one, and the run passes."]
+    run.check = _cut_check(run.scenario.name, cuts)
+    return run
+
+
+def _double_cut(run, cycle, number, short, cuts):
+    """Frame number of SWEEP_ROWS rows from cycle on, cut by the first tuser of DOUBLE_CUT
+    and followed by a frame of one row that the second cuts. Returns rail A's second tuser."""
+    first, second = DOUBLE_CUT
+    last_beat = cycle + SWEEP_ROWS * 64 - 1
+    for rail in (0, 1):
+        skew = SWEEP_SKEW * rail
+        run.frame(cycle + skew, rail, short[rail], SWEEP_ROWS,
+                  note=f"rail {'AB'[rail]} frame {number}, cut {first} cycles after its last "
+                       f"beat")
+        run.frame(last_beat + first + skew, rail, short[rail], 1,
+                  note=f"rail {'AB'[rail]} frame {number + 1}, cut after {second} beats")
+        cuts.append((rail, number, last_beat + skew, (first, first + second)))
+    return last_beat + first + second
+
+
+def _pass_cut(run, frame_end, late, number, short, pose):
+    """Frame number of PASS_CUT_ROWS rows after the blanking that follows frame_end, rail A's
+    last beat of the whole frame before, and the whole frame that cuts it on each rail late
+    cycles after frame_end. Returns rail A's tuser of that frame."""
+    cycle = frame_end + BLANKING + 1
+    for rail in (0, 1):
+        run.frame(cycle + SWEEP_SKEW * rail, rail, short[rail], PASS_CUT_ROWS,
+                  note=f"rail {'AB'[rail]} frame {number}, cut after {PASS_CUT_ROWS} rows")
+        descriptor = run.descriptor(rail, pose, 9220 + 2 * number + rail, wear=WEAR[rail])
+        run.frame(frame_end + late[rail], rail, descriptor,
+                  note=f"rail {'AB'[rail]} frame {number + 1}, on the buffer of frame "
+                       f"{number - 1}")
+    return frame_end + late[0]
+
+
+def _repeated_cut(run, cycle, number, short, cuts, offsets):
+    """Frame number of SWEEP_ROWS rows from cycle on, cut by a tuser at each offset after its
+    last beat, with frames of one row between them. Returns rail A's last tuser."""
+    last_beat = cycle + SWEEP_ROWS * 64 - 1
+    for rail in (0, 1):
+        skew = SWEEP_SKEW * rail
+        run.frame(cycle + skew, rail, short[rail], SWEEP_ROWS,
+                  note=f"rail {'AB'[rail]} frame {number}, cut {offsets[0]} cycles after its "
+                       f"last beat")
+        for index, offset in enumerate(offsets[1:]):
+            run.frame(last_beat + offsets[index] + skew, rail, short[rail], 1,
+                      note=f"rail {'AB'[rail]} frame {number + index + 1}, cut after "
+                           f"{offset - offsets[index]} beats")
+        cuts.append((rail, number, last_beat + skew, offsets))
+    return last_beat + offsets[-1]
+
+
+def _pass_notes(passes):
+    """Each tuser on the buffer of a whole frame, against that frame's second passes."""
+    notes = ["",
+             f"Second passes ended: the frame after each whole frame below has "
+             f"{PASS_CUT_ROWS} rows, and the next tuser starts a frame on the whole frame's "
+             f"buffer at the cycle given. At every latency corner of the model, rail B's pass "
+             f"waits at its tuser of the first pair and rail A's runs, and at the second pair "
+             f"rail A's has completed and rail B's runs."]
+    for number, end, late in passes:
+        notes.append(f"  frame {number}: rail A's ends at cycle {end}, tusers at {end + late[0]} "
+                     f"on rail A and {end + late[1]} on rail B")
+    return notes
+
+
+def _pass_check(passes):
+    """Check at every corner that each tuser meets the passes that the notes give."""
+    wanted = {PASS_CUT_RUNNING: ["rail A second pass ended by tuser",
+                                 "rail B pending second pass ended by tuser"],
+              PASS_CUT_LATE: [None, "rail B second pass ended by tuser"]}
+
+    def check(blocks):
+        for name, block in blocks.items():
+            for number, end, late in passes:
+                for rail, text in enumerate(wanted[late]):
+                    time = end + late[rail]
+                    found = [line for stamp, line in block.log
+                             if stamp == time and "second pass ended" in line]
+                    if found != ([text] if text else []):
+                        raise RaceError(f"cut_sweep, corner {name}: the tuser at {time} after "
+                                        f"frame {number} gives {found or 'no end of a pass'}, "
+                                        f"not {text or 'no end of a pass'}")
+    return check
+
+
+def _cut_notes(cuts):
+    """Each cut against the model's nominal point latency."""
+    latency = CORNERS["nominal"].point
+    notes = [f"Cuts: the last row of each frame below is row {SWEEP_ROWS - 1}. The model "
+             f"writes a point {latency} cycles after its row's last beat at nominal "
+             f"latencies, which places each tuser before, at or after that write."]
+    for rail, number, end, offsets in sorted(cuts):
+        tusers = " and ".join(f"{end + offset} ({_cycles(offset)} later, "
+                              f"{_against(offset, latency)})" for offset in offsets)
+        notes.append(f"  rail {'AB'[rail]} frame {number}: row {SWEEP_ROWS - 1} ends at "
+                     f"cycle {end}, tuser{'s' if len(offsets) > 1 else ''} at {tusers}")
+    return notes
+
+
+def _held_notes(held):
+    """Row ends of each paused frame against the last count of the write cycle."""
+    latency = CORNERS["nominal"].point
+    notes = ["",
+             f"Write cycle held: the camera pauses for {PAUSE} cycles before row {PAUSE_ROW} "
+             f"of each frame below. The model writes a point {latency} cycles after its row's "
+             f"last beat at nominal latencies, so the write cycle of rows {PAUSE_ROW} to "
+             f"{SWEEP_ROWS - 1} holds at {WRITE_CYCLE_LAST}."]
+    for rail, number, frame in held:
+        ends = [end - frame.cycle for end in frame.row_ends()[PAUSE_ROW:]]
+        notes.append(f"  rail {'AB'[rail]} frame {number}: rows {PAUSE_ROW} to "
+                     f"{SWEEP_ROWS - 1} end at cycles {', '.join(map(str, ends))} after its "
+                     f"tuser")
+    return notes
+
+
+def _cut_check(name, cuts, rows=()):
+    """Check that the last row of every cut frame, and every other row named, gives a point
+    record."""
+    def check(outcome):
+        points = set()
+        for kind in (records.POINT_A, records.POINT_B):
+            for beats, _ in outcome[kind]:
+                points.add(((beats[0] >> 59) & 1, beats[0] & 0xFFFF, (beats[0] >> 50) & 0x1FF))
+        wanted = [(rail, number, SWEEP_ROWS - 1) for rail, number, _, _ in cuts] + list(rows)
+        for rail, number, row in wanted:
+            if (rail, number, row) not in points:
+                raise ValueError(f"{name}: rail {'AB'[rail]} frame {number} has no point "
+                                 f"record of row {row}")
+    return check
+
+
+def _cycles(count):
+    return f"{count} cycle" if count == 1 else f"{count} cycles"
+
+
+def _against(offset, latency):
+    if offset < latency:
+        return "before the write"
+    if offset == latency:
+        return "in the cycle of the write"
+    return "after the write"
+
+
+RUNS.update({"cut_sweep": cut_sweep, "cut_twice": cut_twice})
+
 
 # case files
 def validate(run):
@@ -523,7 +867,10 @@ def validate(run):
                         key=lambda frame: frame.cycle)
         for earlier, later in zip(frames, frames[1:]):
             gap = later.cycle - earlier.row_ends()[-1] - 1
-            if gap < 0 or (gap < BLANKING and earlier.rows == 512):
+            # A frame of one row may be cut in that row before it can be searched
+            cut_in_row = earlier.rows == 1 and earlier.flags == 0 \
+                and 0 < later.cycle - earlier.cycle < 32
+            if (gap < 0 and not cut_in_row) or (gap < BLANKING and earlier.rows == 512):
                 raise ValueError(f"{run.scenario.name}: rail {'AB'[rail]} blanking of {gap} "
                                  f"cycles before cycle {later.cycle}")
     if run.scenario.end <= max(frame.row_ends()[-1] for frame in run.scenario.frames):
@@ -559,6 +906,8 @@ def check_corners(run, cache, candidates):
                         break
                 raise RaceError(f"{run.scenario.name}: corner {name} differs in {kind} records "
                                 f"({len(outcome[kind])} against {len(reference[kind])})")
+    if run.corner_check is not None:
+        run.corner_check(blocks)
     return blocks["nominal"], reference
 
 
@@ -615,6 +964,13 @@ def figures(run, block, outcome):
     scenario = run.scenario
     lines = [GENERATED, "", f"Run {scenario.name}: {run.summary}", "", "Covers:"]
     lines.extend(f"  {item}" for item in run.covers)
+    if run.covers_not:
+        lines.append("")
+        lines.append("Does not cover:")
+        lines.extend(f"  {item}" for item in run.covers_not)
+    if run.notes:
+        lines.append("")
+        lines.extend(run.notes)
     lines.append("")
     lines.append(f"Length {scenario.end} core cycles, " + ", ".join(
         f"{len(outcome[kind])} {kind} records" for kind in records.KINDS) + ".")
@@ -676,6 +1032,8 @@ def main():
         cache = PeakCache(run.scenario.descriptors)
         print(f"run {name}: simulating {len(CORNERS)} latency corners", flush=True)
         block, outcome = check_corners(run, cache, arguments.candidates)
+        if run.check is not None:
+            run.check(outcome)
         write_case(run, block, outcome, os.path.join(arguments.output, name))
         print(f"run {name}: " + ", ".join(f"{len(outcome[kind])} {kind}"
                                           for kind in records.KINDS)

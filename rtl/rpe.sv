@@ -121,7 +121,7 @@ module rpe #(
   logic [31:0]           profile_data_a;
   logic                  load_write_a;
   logic                  current_buffer_a;
-  logic                  point_buffer_a;
+  logic                  point_current_a;
   logic [1:0]            written_a;
   logic                  point_record_valid_a;
   logic [63:0]           point_record_data_a;
@@ -219,7 +219,7 @@ module rpe #(
   logic [31:0]           profile_data_b;
   logic                  load_write_b;
   logic                  current_buffer_b;
-  logic                  point_buffer_b;
+  logic                  point_current_b;
   logic [1:0]            written_b;
   logic                  point_record_valid_b;
   logic [63:0]           point_record_data_b;
@@ -402,7 +402,8 @@ module rpe #(
     .load_write        (load_write_a),
     .load_index        (load_index),
     .load_data         (load_data),
-    .point_buffer      (point_buffer_a),
+    .point_buffer      (),
+    .point_current     (point_current_a),
     .current_buffer    (current_buffer_a),
     .written           (written_a),
     .record_valid      (point_record_valid_a),
@@ -495,7 +496,8 @@ module rpe #(
     .load_write        (load_write_b),
     .load_index        (load_index),
     .load_data         (load_data),
-    .point_buffer      (point_buffer_b),
+    .point_buffer      (),
+    .point_current     (point_current_b),
     .current_buffer    (current_buffer_b),
     .written           (written_b),
     .record_valid      (point_record_valid_b),
@@ -510,14 +512,14 @@ module rpe #(
     .point_valid_a          (point_valid_a),
     .point_row_a            (point_row_a),
     .point_word_a           (point_word_a),
-    .point_buffer_a         (point_buffer_a),
+    .point_current_a        (point_current_a),
     .ev_frame_start_a       (ev_frame_start_a),
     .current_buffer_a       (current_buffer_a),
     .enable_a               (enable_a),
     .point_valid_b          (point_valid_b),
     .point_row_b            (point_row_b),
     .point_word_b           (point_word_b),
-    .point_buffer_b         (point_buffer_b),
+    .point_current_b        (point_current_b),
     .ev_frame_start_b       (ev_frame_start_b),
     .current_buffer_b       (current_buffer_b),
     .enable_b               (enable_b),
@@ -684,6 +686,8 @@ module rpe #(
     .pass_buffer_a      (pass_buffer_a),
     .pass_buffer_b      (pass_buffer_b),
     .pass_done          (pass_done),
+    .pass_busy_a        (pass_busy_a),
+    .pass_busy_b        (pass_busy_b),
     .crown_sum_a        (crown_sum_a),
     .crown_count_a      (crown_count_a),
     .gauge_sum_a        (gauge_sum_a),

@@ -60,6 +60,8 @@ module rpe_pose_filter (
   output logic         pass_buffer_a,
   output logic         pass_buffer_b,
   input  logic         pass_done,
+  input  logic         pass_busy_a,
+  input  logic         pass_busy_b,
   input  logic [24:0]  crown_sum_a,
   input  logic [9:0]   crown_count_a,
   input  logic [24:0]  gauge_sum_a,
@@ -156,11 +158,18 @@ module rpe_pose_filter (
   logic [10:0] points;
   logic        count_failed;
   logic [1:0]  pass_written;
+  logic [1:0]  pass_cut;
   logic [7:0]  open_limit;
   logic [7:0]  miss_count;
   logic        division_flag;
 
   assign points = {1'b0, armed[0] ? count_a : 10'd0} + {1'b0, armed[1] ? count_b : 10'd0};
+
+  // Find a tuser that starts a frame in a pass's buffer
+  // The rail's enable is left out, so that a frame that enables the rail again ends a pass that
+  // a disable left running.
+  assign pass_cut = {ev_frame_start_b && current_buffer_b != pass_buffer_b,
+                     ev_frame_start_a && current_buffer_a != pass_buffer_a};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -184,6 +193,8 @@ module rpe_pose_filter (
       pass_written <= {written_b[current_buffer_b], written_a[current_buffer_a]};
       open_limit <= open_count;
       update_number <= update_number + 16'd1;
+    end else begin
+      pass_written <= pass_written & ~pass_cut;
     end
   end
 
@@ -518,7 +529,7 @@ module rpe_pose_filter (
         end else begin
           miss_count <= '0;
         end
-        pass_rails <= present & pass_written;
+        pass_rails <= present & pass_written & ~pass_cut;
         awaiting_pass <= ((present & pass_written) != '0);
         measurement_requested <= ((present & pass_written) == '0);
       end else if (pass_done && awaiting_pass) begin
@@ -526,6 +537,13 @@ module rpe_pose_filter (
         measurement_requested <= 1'b1;
       end else if (start_measurement) begin
         measurement_requested <= 1'b0;
+      end
+
+      // End a pending or running pass whose buffer a new frame takes
+      // The residual unit stops the pass when its bit falls, and the record gives its figures
+      // as not valid. In the cycle of pass_start the pass is not yet busy but already pending.
+      if (!update_end) begin
+        pass_rails <= pass_rails & ~(pass_cut & ({pass_busy_b, pass_busy_a} | {2{pass_start}}));
       end
     end
   end

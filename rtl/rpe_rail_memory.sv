@@ -46,6 +46,7 @@ module rpe_rail_memory #(
 
   output logic        current_buffer,
   output logic        point_buffer,
+  output logic        point_current,
   output logic [1:0]  written,
   output logic        record_valid,
   output logic [63:0] record_data
@@ -61,6 +62,8 @@ module rpe_rail_memory #(
 
   // Frame of the row in the network
   logic [15:0] row_frame_number;
+  logic [16:0] row_cycle_base;
+  logic [16:0] row_write_cycle;
 
   // Waiting outlier write
   logic        outlier_pending;
@@ -127,6 +130,26 @@ module rpe_rail_memory #(
   end
 
   assign point_buffer = row_frame_number[0];
+
+  // Compare the whole frame number for the first pass
+  // Two tuser beats within a point's latency bring the buffer parity back to the row's own.
+  assign point_current = row_frame_number == frame_number;
+
+  // Count the write cycle from the tuser of the row's frame
+  // A tuser that cuts the frame restarts write_cycle before the point of its last row is written.
+  // This count takes write_cycle's value at the row end and goes on from there, so the record's
+  // write cycle and frame number name the same frame. Without a cut both counts are equal.
+  assign row_cycle_base = (ev_row_end && !ev_short_row) ? write_cycle : row_write_cycle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_write_cycle <= CYCLE_LAST;
+    end else if (row_cycle_base != CYCLE_LAST) begin
+      row_write_cycle <= row_cycle_base + 17'd1;
+    end else begin
+      row_write_cycle <= row_cycle_base;
+    end
+  end
 
   // Track the written flags
   always_ff @(posedge clk or negedge rst_n) begin
@@ -259,7 +282,7 @@ module rpe_rail_memory #(
       if (point_valid) begin
         record_row    <= point_row;
         record_column <= point_word[15:0];
-        record_cycle  <= write_cycle;
+        record_cycle  <= row_write_cycle;
         record_frame  <= row_frame_number;
       end
     end

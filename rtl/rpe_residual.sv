@@ -13,7 +13,7 @@ module rpe_residual (
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        ev_frame_start_a,
   input  logic        current_buffer_a,
-  input  logic        point_buffer_a,
+  input  logic        point_current_a,
   input  logic        enable_a,
   input  logic        point_valid_b,
   input  logic [8:0]  point_row_b,
@@ -22,7 +22,7 @@ module rpe_residual (
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        ev_frame_start_b,
   input  logic        current_buffer_b,
-  input  logic        point_buffer_b,
+  input  logic        point_current_b,
   input  logic        enable_b,
 
   input  logic [15:0] applied_y0_a,
@@ -235,6 +235,7 @@ module rpe_residual (
   logic [8:0]  held_row;
   logic [15:0] held_column;
   logic        rail_pass_end;
+  logic        pass_cut;
 
   // Second-pass settings
   logic [15:0] pass_y0;
@@ -385,7 +386,7 @@ module rpe_residual (
       wait_column_b <= '0;
       wait_buffer_b <= 1'b0;
     end else begin
-      if (point_valid_a && point_word_a[31] && enable_a && point_buffer_a == current_buffer_a) begin
+      if (point_valid_a && point_word_a[31] && enable_a && point_current_a) begin
         wait_valid_a  <= 1'b1;
         wait_row_a    <= point_row_a;
         wait_column_a <= point_word_a[15:0];
@@ -393,7 +394,7 @@ module rpe_residual (
       end else if (issue_a) begin
         wait_valid_a <= 1'b0;
       end
-      if (point_valid_b && point_word_b[31] && enable_b && point_buffer_b == current_buffer_b) begin
+      if (point_valid_b && point_word_b[31] && enable_b && point_current_b) begin
         wait_valid_b  <= 1'b1;
         wait_row_b    <= point_row_b;
         wait_column_b <= point_word_b[15:0];
@@ -1104,11 +1105,15 @@ module rpe_residual (
   // Run the second pass of each rail in turn
   // Reads run ahead of the points, one a cycle. A valid word that comes back while
   // another one waits is dropped, and the reads go back to its row.
+  // A tuser that starts a frame in a pass's buffer clears that rail's pass_rails bit. A pending
+  // pass is then discarded, and a running one stops reading and drains into sums that the frame
+  // record ignores.
   assign running       = pass_state == PASS_RUN;
+  assign pass_cut      = running && !pass_rails[pass_rail];
   assign begin_rail    = !pass_pending[0];
-  assign begin_enable  = begin_rail ? enable_b : enable_a;
+  assign begin_enable  = (begin_rail ? enable_b : enable_a) && pass_rails[begin_rail];
   assign pass_latch    = pass_state == PASS_BEGIN && !clear_pending[2] && pass_pending != 2'b00 && begin_enable;
-  assign read_request  = running && !read_finished && !held_valid;
+  assign read_request  = running && !read_finished && !held_valid && !pass_cut;
   assign read_grant    = read_request && (pass_rail ? pass_grant_b : pass_grant_a);
   assign read_valid    = flight_valid[1] && (pass_rail ? pass_data_valid_b : pass_data_valid_a);
   assign read_data     = pass_rail ? pass_data_b : pass_data_a;
@@ -1141,9 +1146,9 @@ module rpe_residual (
     end else begin
       pass_done <= 1'b0;
 
-      // Discard the pass of a rail disabled before its turn
+      // Discard the pass of a rail disabled or cut before its turn
       for (int rail = 0; rail < 2; rail++) begin
-        if (!(running && pass_rail == rail[0]) && !(rail == 0 ? enable_a : enable_b)) begin
+        if (!(running && pass_rail == rail[0]) && (!(rail == 0 ? enable_a : enable_b) || !pass_rails[rail])) begin
           pass_pending[rail] <= 1'b0;
         end
       end
@@ -1174,6 +1179,9 @@ module rpe_residual (
           read_finished <= 1'b1;
         end
       end
+      if (pass_cut) begin
+        read_finished <= 1'b1;
+      end
 
       // Hold a valid word until its slot
       if (read_valid && read_data[31] && !held_valid) begin
@@ -1201,7 +1209,9 @@ module rpe_residual (
   assign pass_read_row_b    = read_row;
 
   // Latch the settings of the rail's last frame as its pass begins
-  // Before the rail's next frame starts they are still the applied ones.
+  // Before the rail's next frame starts they are still the applied ones. The parity names the
+  // frame here, since the rail is in the pass's frame or the next one. The frame after that
+  // clears pass_rails, so no pass begins.
   assign pass_use_applied = (begin_rail ? current_buffer_b : current_buffer_a) == pass_buffer[begin_rail];
 
   rpe_clock_gate u_pass_gate (

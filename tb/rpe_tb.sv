@@ -324,6 +324,7 @@ module rpe_tb;
     workload = (test_name == "workload");
     dir = case_dir();
     $display("bench: run %s, clk_core period %0d ps, clk_fabric period %0d ps, test_mode %0d", test_name, period_ps, 2 * FABRIC_HALF_PS, test_mode);
+    if (test_name != "") $display("bench: case folder %s", dir);
 
     if (test_name == "") fail(ERR_SETUP, "no +test=NAME plusarg");
     else if (period_ps < 2000) fail(ERR_SETUP, $sformatf("clk_core period of %0d ps is too short", period_ps));

@@ -12,7 +12,8 @@ PHYSICAL_CELL = re.compile(r"^\s*(sg13g2_(?:fill|decap)_\d+)\s", re.MULTILINE)
 # Corners from the fastest to the slowest
 CORNER_ORDER = ["fast", "typ", "slow"]
 # Test controls by mode
-MODE_CONTROLS = {"func": 0, "shift": 1}
+# Case values of the test controls by mode; None is a control left free and timed
+MODE_CONTROLS = {"func": {"scan_en": 0, "test_mode": 0}, "shift": {"scan_en": None, "test_mode": 1}}
 OPEN_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 
 misses = []
@@ -141,13 +142,17 @@ def liberty_pins(text, design):
     for name, direction in re.findall(r"\bpin\s*\(\s*\"?([^\")]+)\"?\s*\)\s*\{\s*direction\s*:\s*(\w+)", text):
         pins[name] = direction
     delays = {}
+    checks = set()
+    check = re.compile(r"related_pin\s*:\s*\"?([^\";]+)\"?\s*;\s*timing_type\s*:\s*(setup_rising|hold_rising)\s*;")
     chunks = re.split(r"\bpin\s*\(\s*\"?([^\")]+)\"?\s*\)", text)
     arc = re.compile(r"related_pin\s*:\s*\"?([^\";]+)\"?\s*;\s*timing_type\s*:\s*rising_edge\s*;\s*"
                      r"cell_rise\s*\(\w*\)\s*\{\s*index_1\s*\([^)]*\)\s*;\s*values\s*\(\s*\"\s*([^\",]+)")
     for name, body in zip(chunks[1::2], chunks[2::2]):
         for clock, value in arc.findall(body):
             delays.setdefault((name, clock), float(value))
-    return pins, delays
+        for clock, kind in check.findall(body):
+            checks.add((name, clock, kind))
+    return pins, delays, checks
 
 
 def compare_ports(view, found, ports, supplies):
@@ -242,12 +247,18 @@ def main():
         view = f"{design}_{corner}.lib"
         if not present(path(view)):
             continue
-        pins, arcs = liberty_pins(read_text(path(view)), design)
+        pins, arcs, checks = liberty_pins(read_text(path(view)), design)
         report(pins is not None, f"{view} holds cell {design}")
         if pins is None:
             continue
         compare_ports(view, pins, ports, supplies)
         report(bool(arcs), f"{view} has {len(arcs)} clock-to-output arcs")
+        # The views leave scan_en free, so that the top level can time it at the shift clock
+        for kind in ("setup_rising", "hold_rising"):
+            clocks = sorted(clock for pin, clock, found in checks if pin == "scan_en" and found == kind)
+            report(clocks == ["clk_core", "clk_fabric"],
+                   f"{view} has {kind} arcs of scan_en to clk_core and clk_fabric"
+                   + (f", has them to {', '.join(clocks) or 'no clock'}" if clocks != ["clk_core", "clk_fabric"] else ""))
         if arcs:
             delays[corner] = arcs
 
@@ -315,9 +326,11 @@ def main():
                + (f", not {listed(unknown)}" if unknown else ""))
         for control in ("scan_en", "test_mode"):
             held = re.findall(rf"^set_case_analysis\s+(\S+)\s+\[get_ports\s+\{{?{control}\}}?\]", text, re.MULTILINE)
-            expected = MODE_CONTROLS.get(mode)
-            report(held == [str(expected)], f"{view} holds {control} at {expected}"
-                   + (f", holds it at {', '.join(held) or 'nothing'}" if held != [str(expected)] else ""))
+            expected = MODE_CONTROLS.get(mode, {}).get(control)
+            wanted = [] if expected is None else [str(expected)]
+            what = "leaves it free" if expected is None else f"holds {control} at {expected}"
+            report(held == wanted, f"{view} " + (f"leaves {control} free" if expected is None else what)
+                   + (f", holds it at {', '.join(held) or 'nothing'}" if held != wanted else ""))
 
     # Layout
     print("Layout")

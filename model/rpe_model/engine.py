@@ -14,6 +14,11 @@ from .window import last_good_columns, window
 TRIGGER_WAIT = 192
 IDLE_DISABLE = 1500
 
+# Cycles either side of a second pass's modelled end in which a tuser on its buffer is refused
+# The RTL clears the pass's busy flag near that end, so the model cannot tell there whether the
+# tuser finds the pass busy and ends it.
+PASS_END_BAND = 64
+
 
 class RaceError(Exception):
     """The scenario puts two events so close that the outcome depends on latencies."""
@@ -105,7 +110,9 @@ class RailState:
     pass_pending: bool = False
     pass_buffer: int = None
     pass_discarded: bool = False
+    pass_end: int = None
     reading: tuple = None
+    last_read: tuple = None
     idle_check: int = None
 
 
@@ -370,15 +377,10 @@ class Block:
                            self.now)
         rail.current = frame
         rail.accumulators.clear()
+        self.end_pass_of_buffer(rail_index, buffer)
         if not frame.enabled:
             return
 
-        if rail.reading is not None and rail.reading[0] == buffer and rail.reading[2] > self.now:
-            raise RaceError(f"rail {'AB'[rail_index]} tuser at {self.now} clears a buffer "
-                            f"that its second pass reads")
-        if rail.pass_pending and rail.pass_buffer == buffer:
-            raise RaceError(f"rail {'AB'[rail_index]} tuser at {self.now} before the second "
-                            f"pass of its buffer")
         rail.written[buffer] = False
         if rail.armed:
             raise RaceError(f"rail {'AB'[rail_index]} starts a frame while armed")
@@ -390,6 +392,32 @@ class Block:
                 raise RaceError(f"rail {'AB'[rail_index]} tuser at {self.now} before its "
                                 f"first-row windows")
             self.write_first_windows(rail_index, number)
+
+    def end_pass_of_buffer(self, rail_index, buffer):
+        """End a pending or running second pass whose buffer a tuser's flag clear takes."""
+        rail = self.rails[rail_index]
+        name = 'AB'[rail_index]
+        last = rail.last_read
+        if last is not None and last[0] == buffer and self.now - last[1] < PASS_END_BAND:
+            raise RaceError(f"rail {name} tuser at {self.now} within {PASS_END_BAND} cycles "
+                            f"after the end of the second pass of its buffer")
+        if not rail.pass_pending or rail.pass_buffer != buffer:
+            return
+        update = self.current_update
+        if rail.reading is not None:
+            if rail.reading[2] - self.now <= PASS_END_BAND:
+                raise RaceError(f"rail {name} tuser at {self.now} within {PASS_END_BAND} "
+                                f"cycles before the end of the second pass of its buffer")
+            update.passes[rail_index] = None
+            rail.reading = None
+            rail.pass_end = self.now + self.timing.pass_start
+            self.at(rail.pass_end, 7, self.on_pass_end, update, rail_index, rail.pass_end)
+            self.note(self.now, f"rail {name} second pass ended by tuser")
+            return
+        rail.pass_discarded = True
+        rail.pass_pending = False
+        self.note(self.now, f"rail {name} pending second pass ended by tuser")
+        self.release_load_wait()
 
     def pending_first_windows(self, rail_index):
         update = self.current_update
@@ -610,10 +638,15 @@ class Block:
             self.note(self.now, f"rail {'AB'[rail_index]} second pass for {duration} cycles")
         elif frame is not None:
             self.note(self.now, f"rail {'AB'[rail_index]} second pass skipped")
-        self.at(self.now + duration, 7, self.on_pass_end, update, rail_index)
+        rail.pass_end = self.now + duration
+        self.at(rail.pass_end, 7, self.on_pass_end, update, rail_index, rail.pass_end)
 
-    def on_pass_end(self, update, rail_index):
+    def on_pass_end(self, update, rail_index, end):
         rail = self.rails[rail_index]
+        if rail.pass_end != end:
+            return
+        if rail.reading is not None:
+            rail.last_read = (rail.reading[0], self.now)
         rail.reading = None
         rail.pass_pending = False
         self.release_load_wait()

@@ -6,6 +6,12 @@ FLAG_SHORT_ROW = 1
 FLAG_NO_LAST = 2
 FLAG_IDLE = 4
 FLAG_UNSEARCHED_ROW = 8
+FLAG_PAUSE = 16
+
+# The pause before the special row is given in bits 30:17 of the flags, in units of 16 cycles
+PAUSE_SHIFT = 17
+PAUSE_UNIT = 16
+PAUSE_MAX = 0x3FFF * PAUSE_UNIT
 
 EVENT_FRAME = 1
 EVENT_PACKET = 2
@@ -13,6 +19,13 @@ EVENT_CORE_RESET = 3
 EVENT_FABRIC_RESET = 4
 EVENT_STOP = 5
 EVENT_END = 9
+
+
+def pause_flags(row, cycles):
+    """Flags of a frame whose camera holds tvalid low for cycles before row."""
+    if not 0 < row < 512 or cycles % PAUSE_UNIT or not 0 < cycles <= PAUSE_MAX:
+        raise ValueError(f"no pause of {cycles} cycles before row {row}")
+    return FLAG_PAUSE | (row << 8) | (cycles // PAUSE_UNIT << PAUSE_SHIFT)
 
 
 @dataclass
@@ -34,17 +47,29 @@ class CameraFrame:
             return 32
         return 64
 
+    def pause(self):
+        """Cycles of tvalid low before the special row."""
+        if not self.flags & FLAG_PAUSE:
+            return 0
+        if self.special_row() == 0:
+            raise ValueError(f"frame at cycle {self.cycle}: a pause before row 0 would move "
+                             f"its tuser")
+        return PAUSE_UNIT * ((self.flags >> PAUSE_SHIFT) & 0x3FFF)
+
     def row_ends(self):
         """Cycle of the last beat of every delivered row."""
         ends = []
         beat = 0
+        pause = self.pause()
         for row in range(self.rows):
             beat += self.row_beats(row)
             last = beat - 1
+            end = self.cycle + last
             if self.flags & FLAG_IDLE:
-                ends.append(self.cycle + last + last // 7)
-            else:
-                ends.append(self.cycle + last)
+                end += last // 7
+            if pause and row >= self.special_row():
+                end += pause
+            ends.append(end)
         return ends
 
     def schedule_flags(self):

@@ -39,6 +39,7 @@ module rpe_rail_memory_tb;
   logic [31:0] load_data = '0;
   logic        current_buffer;
   logic        point_buffer;
+  logic        point_current;
   logic [1:0]  written;
   logic        record_valid;
   logic [63:0] record_data;
@@ -60,6 +61,8 @@ module rpe_rail_memory_tb;
   int          frame_number = -1;
   int          row_frame = 0;
   longint      tuser_edge = 0;
+  longint      row_tuser_edge = 0;
+  bit          row_seen = 0;
   bit          ref_pending = 0;
   int          ref_pending_row = 0;
   int          ref_pending_buffer = 0;
@@ -83,7 +86,10 @@ module rpe_rail_memory_tb;
   int          late_points = 0;
   int          records_seen = 0;
   int          records_expected = 0;
+  int          records_held = 0;
   longint      record_expected_data [$];
+
+  localparam longint CYCLE_LAST = 131071;
 
   task automatic fail(input string message);
     errors++;
@@ -133,14 +139,21 @@ module rpe_rail_memory_tb;
       end
 
       // Writes land after the reads of this edge
+      // The write cycle counts from the tuser of the point's own frame and holds at its last count.
       if (point_valid) begin
+        longint write_cycle;
         if (row_frame != frame_number) late_points++;
         shadow[buffer][point_row] = point_word;
         known[buffer][point_row] = 1'b1;
         if (point_word[31] && trace) begin
+          write_cycle = edge_count - row_tuser_edge;
+          if (write_cycle >= CYCLE_LAST) begin
+            write_cycle = CYCLE_LAST;
+            records_held++;
+          end
           records_expected++;
           record_expected_data.push_back({4'd3, 1'b1, point_row, point_word[15:0],
-                                          17'(edge_count - tuser_edge), 1'b0, 16'(row_frame)});
+                                          17'(write_cycle), 1'b0, 16'(row_frame)});
         end
       end
       for (int b = 0; b < 2; b++) begin
@@ -163,6 +176,8 @@ module rpe_rail_memory_tb;
       // Frame events seen by the memory at this edge
       if (ev_row_end && !ev_short_row) begin
         row_frame = frame_number < 0 ? 0 : frame_number;
+        row_tuser_edge = tuser_edge;
+        row_seen = 1'b1;
       end
       if (!enable) begin
         ref_written = 2'b00;
@@ -224,6 +239,7 @@ module rpe_rail_memory_tb;
       if (written !== ref_written) fail($sformatf("written %b, expected %b", written, ref_written));
       if (frame_number >= 0 && current_buffer !== 1'(frame_number % 2)) fail("current buffer");
       if (point_buffer !== 1'(row_frame % 2)) fail("point buffer");
+      if (frame_number >= 0 && point_current !== (16'(row_frame) == 16'(frame_number))) fail("point current");
     end
   end
 
@@ -231,10 +247,11 @@ module rpe_rail_memory_tb;
   int point_percent = 20;
   int outlier_gap = 0;
 
+  // Write no point before the first searched row end, as the point network never does
   task automatic random_cycle();
     ev_row_end    <= ($urandom_range(99) < 4);
     ev_short_row  <= ($urandom_range(99) < 30);
-    point_valid   <= ($urandom_range(99) < point_percent);
+    point_valid   <= row_seen && ($urandom_range(99) < point_percent);
     point_row     <= 9'($urandom);
     point_word    <= {1'($urandom), 1'b0, 14'd0, 16'($urandom)};
     outlier_write <= 1'b0;
@@ -329,6 +346,30 @@ module rpe_rail_memory_tb;
       end
     end
 
+    // End rows shortly before and after the write cycle's last count
+    $display("long frame");
+    quiet();
+    ev_frame_start <= 1'b1;
+    @(posedge clk);
+    quiet();
+    repeat (131030) @(posedge clk);
+    for (int row = 0; row < 4; row++) begin
+      ev_row_end <= 1'b1;
+      @(posedge clk);
+      quiet();
+      repeat (19) @(posedge clk);
+      point_valid <= 1'b1;
+      point_row   <= 9'(row);
+      point_word  <= {1'b1, 15'd0, 16'(row + 1)};
+      @(posedge clk);
+      quiet();
+      repeat (row == 0 ? 5 : 30) @(posedge clk);
+    end
+    ev_frame_end <= 1'b1;
+    @(posedge clk);
+    quiet();
+    repeat (4) @(posedge clk);
+
     // A frame cut short keeps its buffer flag clear
     $display("void frame and disable");
     ev_frame_start <= 1'b1;
@@ -340,13 +381,14 @@ module rpe_rail_memory_tb;
     repeat (5) @(posedge clk);
     repeat (5) @(posedge clk);
 
-    $display("window waits %0d, pass waits %0d, delayed outlier writes %0d, records %0d, points of an ended frame %0d",
-             window_waits, pass_waits, outlier_delays, records_seen, late_points);
+    $display("window waits %0d, pass waits %0d, delayed outlier writes %0d, records %0d, points of an ended frame %0d, held write cycles %0d",
+             window_waits, pass_waits, outlier_delays, records_seen, late_points, records_held);
     if (window_waits == 0 || pass_waits == 0 || outlier_delays == 0) fail("a conflict was never exercised");
     if (late_points == 0) fail("no point of an ended frame");
+    if (records_held == 0) fail("no write cycle held at its last count");
     if (records_seen != records_expected || records_seen == 0) fail("record count");
     if (window_queue.size() != 0 || pass_queue.size() != 0 || profile_queue.size() != 0) fail("reads left over");
-    $display("%0d checks", checks);
+    $display("%0d checks, %0d errors", checks, errors);
     if (errors == 0) begin
       $display("1 passed, 0 failed");
     end else begin

@@ -73,7 +73,7 @@ module rpe_residual_tb;
   logic        window_data_valid [2];
   logic [31:0] window_data [2];
   logic        current_buffer [2];
-  logic        point_buffer [2];
+  logic        point_current [2];
   logic [1:0]  written [2];
   logic        outlier_write [2];
   logic [8:0]  outlier_row [2];
@@ -141,7 +141,8 @@ module rpe_residual_tb;
       .load_index        (load_index),
       .load_data         (load_data),
       .current_buffer    (current_buffer[rail]),
-      .point_buffer      (point_buffer[rail]),
+      .point_buffer      (),
+      .point_current     (point_current[rail]),
       .written           (written[rail]),
       .record_valid      (record_valid[rail]),
       .record_data       (record_data[rail])
@@ -157,14 +158,14 @@ module rpe_residual_tb;
     .point_word_a           (point_word[0]),
     .ev_frame_start_a       (ev_frame_start[0]),
     .current_buffer_a       (current_buffer[0]),
-    .point_buffer_a         (point_buffer[0]),
+    .point_current_a        (point_current[0]),
     .enable_a               (enable[0]),
     .point_valid_b          (point_valid[1]),
     .point_row_b            (point_row[1]),
     .point_word_b           (point_word[1]),
     .ev_frame_start_b       (ev_frame_start[1]),
     .current_buffer_b       (current_buffer[1]),
-    .point_buffer_b         (point_buffer[1]),
+    .point_current_b        (point_current[1]),
     .enable_b               (enable[1]),
     .applied_y0_a           (applied[0].y0),
     .applied_dy_a           (applied[0].dy),

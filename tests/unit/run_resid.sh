@@ -27,6 +27,9 @@ rtl=${RTL_DIR:-$root/rtl}
 memory="$rtl/rpe_sram_512x32.sv $rtl/rpe_sram_256x64.sv $rtl/rpe_rail_memory.sv"
 plusargs=()
 run rpe_rail_memory_tb $memory
+pose="$rtl/rpe_pose_pkg.sv $rtl/rpe_pose_mac.sv $rtl/rpe_pose_divider.sv $rtl/rpe_pose_program.sv"
+pose="$pose $rtl/rpe_pose_registers.sv $rtl/rpe_pose_filter.sv"
+run rpe_pass_end_tb $memory "$rtl/rpe_clock_gate.sv" "$rtl/rpe_residual.sv" $pose
 plusargs=("+dump=$work/rpe_residual_points.txt" "$@")
 run rpe_residual_tb $memory "$rtl/rpe_clock_gate.sv" "$rtl/rpe_residual.sv"
 echo "== rpe_residual_model_check"
