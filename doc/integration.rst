@@ -325,7 +325,9 @@ host stream. Before you load a rail's design profile, disable the rail with
 a rail settings packet. A load without a disable applied or pending is
 dropped and counted. A load waits, with `host_tready` low, until the
 disable is applied and the rail's last second pass has ended. This takes
-at most one frame.
+at most one frame. Send exactly one inertial sample between the starts of
+two pose updates, for example after each pose record, because every update
+adds the latest sample's rate changes.
 
 The measurement receiver should keep `meas_tready` high. Records wait in a
 small queue while it is low, and a record that finds no room is dropped and

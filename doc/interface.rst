@@ -163,7 +163,7 @@ payload word. A dropped packet is counted, and the decoder discards words up
 to and including the next word with `tlast`. The word after a `tlast` is
 always taken as a header. Settings and samples are applied only from a
 complete packet. A profile load that is cut short keeps the points that it
-has written.
+has written. The word that carries an early `tlast` is not written.
 
 Rail settings
 ~~~~~~~~~~~~~
@@ -214,7 +214,7 @@ Rail settings
    * - 4
      - 31:16
      - columns per mm K, for the window shift
-     - Q8.8
+     - signed Q8.8
    * - 5
      - 15:0, 31:16
      - crown region C_lo, C_hi
@@ -291,10 +291,16 @@ When settings take effect
 
 A packet counts from the cycle in which the decoder takes its last word.
 Rail settings take effect at the first `tuser` beat of their rail after
-that. A rail settings packet with the enable bit clear takes effect at once
-when its rail is between frames (its last frame has completed or been
-voided) or has delivered no beat for 1,500 cycles. Pose settings and
-inertial samples are used by the first pose update that starts after them.
+that. A rail settings packet replaces one of the same rail that is still
+pending. A rail settings packet with the enable bit clear takes effect at
+once when its rail is between frames (the 512th row of its last frame has
+ended, whether that frame is complete or void) or has delivered no beat for
+1,500 cycles. A frame that completes while a disable of its rail is pending
+arms and takes part in the update. The disable then takes effect and
+discards the rail's second pass, so that rail's wear and the gauge are
+given as not valid. Pose settings and inertial samples are used by every
+pose update that starts after them, until the next packet of their kind
+replaces them.
 A profile load is accepted only while a disable of its rail is applied or
 pending, and is otherwise dropped and counted. An accepted load waits, with
 the host FIFO filling and `host_tready` falling, until the disable is
@@ -330,7 +336,8 @@ update.
      - status, see below
    * - 0
      - 31:16
-     - records dropped since the last frame record was queued (saturating)
+     - records dropped since the previous frame record moved into the FIFO,
+       up to and including the cycle in which this one moves in (saturating)
    * - 0
      - 15:0
      - host packets dropped since a core reset (saturating)

@@ -198,6 +198,7 @@ m (0 to 8), outlier gate E and the pose offsets (oy, oz) of the pass:
 
 #. Camera coordinates:
    ``u = sat16(y0 + r*dy)`` and ``w = sat16(z0 + rnd(c*dz / 2^6))``.
+   Each formula saturates once, where ``sat16`` is written.
 #. Rail coordinates: ``y = sat16(u - oy)`` and ``z = sat16(w - oz)``.
 #. Profile index: ``t = y - P0`` (17 bits, signed). The point is out of range
    when t < 0 or ``t >> m`` > 511. Otherwise ``i = t >> m`` and
@@ -308,7 +309,8 @@ Trigger. An enabled rail arms when one of its frames completes. The update
 starts when every enabled rail has armed, or 192 cycles after the first
 rail armed, whichever comes first. A rail that has not armed by then is
 absent for this update, and its frame in progress never arms (a void frame
-never arms either). Starting clears every arm. A rail's accumulators are
+never arms either). A rail whose frame's last beat comes at most 193 cycles
+after that of the first rail to arm is present. Starting clears every arm. A rail's accumulators are
 read at the start, and an absent rail counts as zero.
 
 Solve. With n = nA + nB, the update fails when n is below the pose
@@ -392,7 +394,7 @@ computes, with each result valid only when its count is at least 1:
 * vertical wear of rail k: ``Wv = sat16(rnd(-Vs / Vn))``, Q8.8,
 * gauge point of rail k: ``Y14 = sat16(rnd(Ls / Ln))``, Q8.8,
 * lateral wear of rail k: ``Wl = sat16(Y14d - Y14)``, Q8.8, with Y14d the
-  rail's design gauge point,
+  rail's design gauge point as applied when the update starts,
 * gauge: ``sat32(Gb - (Y14A + Y14B) * 2^8)``, Q16.16, valid when both gauge
   points are valid,
 * cant: ``add(Vr, 2*x2)`` with 2*x2 as ``add(x2, x2)``, Q16.16, where x2 is
@@ -421,7 +423,7 @@ rail's frame took part in, and before the next frame starts. For a frame
 that completes without arming, because its rail was absent from the update,
 they are written again right after the frame completes, with the values then
 in force. Every update computes the shift and the offsets of both rails,
-with K from each rail's applied settings. The window of row r+2 is written between 19 and 31 cycles
+with K from each rail's settings as applied when the update starts. The window of row r+2 is written between 19 and 31 cycles
 after the last beat of row r, so that row r is still gated with its own
 window and row r+1, which has at least 32 beats, is not yet gated. A void frame leaves every window of the rail's next frame open.
 
@@ -649,7 +651,7 @@ Latency budget
    * - Row's last beat to its point in the point buffer
      - at most 32 (front end 6, network 12, divider 10, write 2, margin 2)
    * - Wait for the later rail's last beat
-     - at most 192
+     - at most 193
    * - Later rail's last point through the residual unit
      - at most 64
    * - Solve, update and predict
@@ -657,7 +659,7 @@ Latency budget
    * - First-row windows of both rails
      - at most 64
    * - A rail's last beat to the next frame's first-row window
-     - at most 1,352, against the bound of 1,500 less 8 cycles of lead
+     - at most 1,353, against the bound of 1,500 less 8 cycles of lead
 
 Both bounds come from the sensor, so pipelining cannot absorb them.
 
