@@ -186,7 +186,7 @@ Constraints
      - cameras 3.4 ns, host 7.2 ns, measurement 4.2 ns
    * - ``shift``
      - 40 ns, 40 ns
-     - 1, 1 by case analysis
+     - free and timed, 1 by case analysis
      - 40% of the period
    * - flow
      - 8.474 ns, 16.0 ns

@@ -233,9 +233,14 @@ clock tree included.
      - `clk_fabric`
      - 16 ns in shift (40% of the period)
      - 0
-   * - `scan_en`, `test_mode`
+   * - `scan_en`
      - both
      - 16 ns in shift, held at 0 in functional mode
+     - 0
+   * - `test_mode`
+     - both
+     - static for a whole test, held at 1 in shift and at 0 in functional
+       mode
      - 0
    * - `rst_core_n`, `rst_fabric_n`
      - none
@@ -410,9 +415,11 @@ view is missing or empty, when a timing view or the abstract lacks a port of
 the netlist or has one more, or when the directions differ. It fails when a
 faster corner's clock-to-output is not below a slower one's or its wire
 capacitance is above it, when an obstruction or pin below TopMetal1 enters
-the keep-out or Metal1 to Metal5 are not obstructed elsewhere, and when a
-mode's constraints do not hold `scan_en` and `test_mode` at that mode's
-values. `make test-views` plants faults in a copy of the views and passes
+the keep-out or Metal1 to Metal5 are not obstructed elsewhere. It also
+fails when a mode's constraints do not hold `test_mode` at that mode's value
+or `scan_en` at 0 in functional mode, when the shift constraints hold
+`scan_en`, and when a timing view lacks the setup and hold arcs of `scan_en`
+to both clocks. `make test-views` plants faults in a copy of the views and passes
 only if the check rejects each of them.
 
 Timing views
@@ -431,8 +438,9 @@ derates apply to the block as to any cell. Setup, hold and the clock
 tree's delay are single values, taken at a sharp input edge, and do not
 change with the transition of your driver.
 
-The timing views are written in functional mode, with `scan_en` and
-`test_mode` held at 0, so these two pins have no arcs. Scan shift has no
+The timing views are written in functional mode with `test_mode` held at 0
+and `scan_en` free, so `scan_en` has setup and hold arcs to both clocks and
+`test_mode` has none. Scan shift has no
 timing view, and its constraints are given in `rpe_shift.sdc`. `VDD` and
 `VSS` appear as input pins without timing and can be left unconnected in
 timing analysis.

@@ -734,7 +734,7 @@ own domain, so that assertion and release are both synchronous there and the
 running side never sees its state change between clock edges.
 
 `func` is the functional mode. `shift` is scan shift at 25 MHz, with
-`scan_en` and `test_mode` held at 1. In `test_mode` the reset synchronizers
+`test_mode` held at 1 and `scan_en` timed from its port within its budget. In `test_mode` the reset synchronizers
 are bypassed, and every clock gate is open while `scan_en` is high. Full
 scan uses 8 chains: chains 0 to 6 on `clk_core` and chain 7 on `clk_fabric`,
 so that no chain crosses a domain. No chain ends on a synchronizer's first
