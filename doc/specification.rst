@@ -207,7 +207,9 @@ m (0 to 8), outlier gate E and the pose offsets (oy, oz) of the pass:
    ``zd = sat16(h + rnd(d*f / 2^m))``.
 #. Residual: ``e = sat16(z - zd)``.
 #. Slope: ``g = sat16(d * 2^(8-m))``, in Q8.8 mm per mm.
-#. The point is an outlier when it is out of range or ``|e| > E``.
+#. The point is an outlier when it is out of range, or when the outlier gate
+   applies and ``|e| > E``. The gate applies in the second pass, and in the
+   first pass unless the frame reacquires the offsets (below).
 
 First pass. Each valid point of an enabled rail is taken straight from the
 centroid divider in the frame that writes it, with the predicted offsets
@@ -247,6 +249,21 @@ the residual unit, the point is added to no sums. The cut frame's sums are
 discarded, and the new frame's sums never include it. An outlier among such
 points still has its outlier bit set in the cut frame's buffer, whose
 written flag stays clear, so no unit reads that bit.
+
+Reacquisition. A frame reacquires the offsets when the miss count is at
+least 1 and at least the open count (Pose filter) in the cycle in which its
+`tuser` beat's frame start reaches the units (Point buffers). The decision
+is latched there with the predicted offsets and holds for every point of the
+frame. The miss count is the one left by the last pose update to end, and
+the open count the one taken by the last pose update to start (Settings).
+The first pass of a reacquiring frame does not apply the outlier gate, so
+every in-range point is added to the accumulators, and only an out-of-range
+point has its outlier bit set. The update of the frame pair can then measure
+offsets that lie more than E from the prediction. An update clears the miss
+count, so the next frame is gated again. The count must be at least 1 so
+that an open count of 0, which keeps every window open, does not also turn
+the gate off, and the first frames after a core reset are gated against the
+zero offsets.
 
 Second pass. After a pose update, the residual unit reads the buffers of the
 frames that the update used, rail A first, with the estimated offsets of
@@ -384,7 +401,9 @@ and K the rail's columns per mm (Q8.8). Here s*x2 is x2 or its saturated
 negation.
 
 Misses. A frame pair with no axis updated increments the miss count
-(saturating at 255), and any update clears it.
+(saturating at 255), and any update clears it. The miss count opens the
+windows (Window generator) and lets the next frames reacquire the offsets
+(Residual unit).
 
 Measurement. After the second passes of an update have ended, the program
 computes, with each result valid only when its count is at least 1:

@@ -84,6 +84,7 @@ class FrameState:
     settings: config.RailSettings
     offsets: tuple
     start: int
+    reacquire: bool = False
     rows: int = 0
     void: bool = False
     no_arm: bool = False
@@ -374,7 +375,7 @@ class Block:
         buffer = number % 2
         settings = rail.applied
         frame = FrameState(number, camera, bool(settings.enable), settings, rail.predicted,
-                           self.now)
+                           self.now, self.reacquires())
         rail.current = frame
         rail.accumulators.clear()
         self.end_pass_of_buffer(rail_index, buffer)
@@ -442,6 +443,10 @@ class Block:
         return window(row, columns, columns is not None, self.misses, self.open_count,
                       rail.shift)
 
+    def reacquires(self):
+        """Whether a frame starting now takes every in-range point whatever E."""
+        return self.misses >= max(self.open_count, 1)
+
     def on_row_end(self, camera, row, end):
         frame_spec = self.scenario.frames[camera]
         rail_index = frame_spec.rail
@@ -491,7 +496,9 @@ class Block:
         # first pass
         # The point is taken at its row end whatever its latency, so a tuser that cuts the frame
         # later discards it with the cut frame's sums and leaves its outlier bit in that buffer.
-        result = residual(row, column, settings, frame.offsets, self.profiles[rail_index])
+        # A frame that reacquires the offsets takes every in-range point whatever E.
+        result = residual(row, column, settings, frame.offsets, self.profiles[rail_index],
+                          gated=not frame.reacquire)
         if result.outlier:
             buffer[row] |= 1 << 30
         else:

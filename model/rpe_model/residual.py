@@ -17,10 +17,11 @@ class Residual:
     in_range: bool
 
 
-def residual(row, column, settings, offsets, profile):
+def residual(row, column, settings, offsets, profile, gated=True):
     """Rail coordinates, residual and slope of one point.
 
-    offsets is (oy, oz) in Q8.8 and profile a list of 512 (height, step) pairs.
+    offsets is (oy, oz) in Q8.8 and profile a list of 512 (height, step) pairs. With gated
+    false the outlier gate E is not applied, so only an out-of-range point is an outlier.
     """
     oy, oz = offsets
     u = sat16(settings.row_origin + row * settings.row_pitch)
@@ -41,7 +42,7 @@ def residual(row, column, settings, offsets, profile):
     design = sat16(height + round_shift(step * fraction, shift))
     e = sat16(z - design)
     g = sat16(step * (1 << (8 - shift)))
-    return Residual(y, z, e, g, abs(e) > settings.outlier_gate, True)
+    return Residual(y, z, e, g, gated and abs(e) > settings.outlier_gate, True)
 
 
 class Accumulators:

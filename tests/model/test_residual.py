@@ -39,6 +39,14 @@ def test_outlier_gate_is_exclusive():
     assert outside.e == 769 and outside.outlier
 
 
+def test_ungated_point_is_an_outlier_only_out_of_range():
+    far = residual(200, 25600, SETTINGS, (51, -26), profile_with(218, -166 - 5000 + 17, -30),
+                   gated=False)
+    assert far.e == 5000 and not far.outlier
+    below = residual(0, 25600, SETTINGS, (4000, 0), profile_with(0, 0, 0), gated=False)
+    assert below.outlier and not below.in_range
+
+
 def test_out_of_range_points_are_outliers():
     below = residual(0, 25600, SETTINGS, (4000, 0), profile_with(0, 0, 0))
     above = residual(511, 25600, SETTINGS, (-3000, 0), profile_with(0, 0, 0))
