@@ -271,6 +271,8 @@ module rpe #(
   // Pose update
   logic                  update_done;
   logic                  windows_forced_open;
+  logic                  reacquire_a;
+  logic                  reacquire_b;
   logic [1:0]            present;
   logic [15:0]           update_number;
   logic [11:0]           update_status;
@@ -571,6 +573,8 @@ module rpe #(
     .offset_z_pred_b        (offset_z_pred_b),
     .offset_y_est_b         (offset_y_est_b),
     .offset_z_est_b         (offset_z_est_b),
+    .reacquire_a            (reacquire_a),
+    .reacquire_b            (reacquire_b),
     .count_a                (count_a),
     .sum_g2_a               (sum_g2_a),
     .sum_g_a                (sum_g_a),
@@ -677,6 +681,8 @@ module rpe #(
     .shift_a            (shift_a),
     .shift_b            (shift_b),
     .windows_forced_open(windows_forced_open),
+    .reacquire_a        (reacquire_a),
+    .reacquire_b        (reacquire_b),
     .update_done        (update_done),
     .present            (present),
     .update_number      (update_number),

@@ -51,6 +51,8 @@ module rpe_pose_filter (
   output logic [15:0]  shift_a,
   output logic [15:0]  shift_b,
   output logic         windows_forced_open,
+  output logic         reacquire_a,
+  output logic         reacquire_b,
   output logic         update_done,
   output logic [1:0]   present,
   output logic [15:0]  update_number,
@@ -550,6 +552,24 @@ module rpe_pose_filter (
 
   assign start_measurement = measurement_requested && !program_running;
   assign windows_forced_open = (miss_count >= open_limit);
+
+  // Latch reacquisition at each rail's frame start
+  // A miss count of zero never reacquires, so that the reset state and an open count of 0 keep
+  // the outlier gate.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reacquire_a <= 1'b0;
+      reacquire_b <= 1'b0;
+    end else begin
+      if (ev_frame_start_a) begin
+        reacquire_a <= windows_forced_open && miss_count != '0;
+      end
+      if (ev_frame_start_b) begin
+        reacquire_b <= windows_forced_open && miss_count != '0;
+      end
+    end
+  end
+
   assign update_status = {1'b0, division_flag, 5'b0, present, axes_updated};
 
   // Frame record after the measurement

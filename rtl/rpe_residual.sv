@@ -75,6 +75,8 @@ module rpe_residual (
   input  logic [15:0] offset_z_pred_b,
   input  logic [15:0] offset_y_est_b,
   input  logic [15:0] offset_z_est_b,
+  input  logic        reacquire_a,
+  input  logic        reacquire_b,
 
   output logic [9:0]  count_a,
   output logic [41:0] sum_g2_a,
@@ -320,6 +322,7 @@ module rpe_residual (
   logic signed [16:0] e_difference;
   logic signed [16:0] residual_wide;
   logic signed [16:0] gate_wide;
+  logic               gate_applies;
   logic               outlier_now;
 
   // Sums
@@ -778,7 +781,9 @@ module rpe_residual (
     residual_next  = sat16(34'(e_difference));
     residual_wide  = 17'(signed'(residual));
     gate_wide      = {1'b0, gate_sel};
-    outlier_now    = !in_range1 || residual_wide > gate_wide || ~residual_wide >= gate_wide;
+    gate_applies   = second1 || !(rail1 ? reacquire_b : reacquire_a);
+    outlier_now    = !in_range1
+                     || gate_applies && (residual_wide > gate_wide || ~residual_wide >= gate_wide);
   end
 
   // Form rail coordinates

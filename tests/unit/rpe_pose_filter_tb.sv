@@ -57,6 +57,7 @@ module rpe_pose_filter_tb;
   logic [15:0]  offset_z_est [2];
   logic [15:0]  shift [2];
   logic         windows_forced_open;
+  logic         reacquire [2];
   logic         update_done;
   logic [1:0]   present;
   logic [15:0]  update_number;
@@ -120,6 +121,8 @@ module rpe_pose_filter_tb;
     .shift_a            (shift[0]),
     .shift_b            (shift[1]),
     .windows_forced_open(windows_forced_open),
+    .reacquire_a        (reacquire[0]),
+    .reacquire_b        (reacquire[1]),
     .update_done        (update_done),
     .present            (present),
     .update_number      (update_number),
@@ -247,6 +250,8 @@ module rpe_pose_filter_tb;
     logic        forced_expected;
     logic [63:0] record_expected [4];
     longint      done_cycle;
+    logic        reacquire_expected;
+    int          reacquired;
     file = $fopen(path, "r");
     if (file == 0) begin
       failed++;
@@ -254,6 +259,8 @@ module rpe_pose_filter_tb;
       return;
     end
     index = 0;
+    reacquire_expected = 1'b0;
+    reacquired = 0;
     while (!$feof(file)) begin
       int fields;
       bit rail_disabled [2];
@@ -299,6 +306,12 @@ module rpe_pose_filter_tb;
         pulse_start(1);
       join
       repeat ($urandom_range(20, 100)) @(posedge clk);
+
+      // Check reacquisition, latched at the frame start from the update before
+      check(reacquire[0] == reacquire_expected && reacquire[1] == reacquire_expected,
+            $sformatf("update %0d reacquire %b%b, expected %b", index, reacquire[1], reacquire[0],
+                      reacquire_expected));
+      if (reacquire_expected) reacquired++;
       if (present_in[0] && present_in[1]) begin
         fork
           pulse_end(0, 1'b0);
@@ -354,13 +367,18 @@ module rpe_pose_filter_tb;
               $sformatf("update %0d frame record beat %0d %h, expected %h", index, beat,
                         frame_record_data[64*beat +: 64], record_expected[beat]));
       end
+      // Hold reacquisition until the next frame start
+      check(reacquire[0] == reacquire_expected && reacquire[1] == reacquire_expected,
+            $sformatf("update %0d reacquire held", index));
+      reacquire_expected = forced_expected && status_expected[2:0] == 3'b000;
       @(posedge clk);
       index++;
     end
     $fclose(file);
-    $display("- %0d updates replayed, longest %0d cycles from start to update_done", index,
-             longest_update);
+    $display("- %0d updates replayed, longest %0d cycles from start to update_done, %0d reacquiring",
+             index, longest_update, reacquired);
     check(index > 0, "vectors read");
+    check(reacquired > 0, "a frame reacquires");
     check(longest_update <= 1000, "update within 1,000 cycles");
   endtask
 

@@ -23,11 +23,11 @@ def main(path):
             continue
         values = list(map(int, fields[1:]))
         rail, second, row, column = values[0:4]
-        y0, dy, z0, dz, origin, shift, gate, oy, oz = values[4:13]
-        seen_y, seen_z, seen_e, seen_g, seen_outlier, seen_in_range = values[13:19]
+        y0, dy, z0, dz, origin, shift, gate, oy, oz, gated = values[4:14]
+        seen_y, seen_z, seen_e, seen_g, seen_outlier, seen_in_range = values[14:20]
         settings = RailSettings(row_origin=y0, row_pitch=dy, column_origin=z0, column_pitch=dz,
                                 profile_origin=origin, pitch_shift=min(shift, 8), outlier_gate=gate)
-        result = residual(row, column, settings, (oy, oz), profiles[rail])
+        result = residual(row, column, settings, (oy, oz), profiles[rail], gated=bool(gated))
         seen = (seen_y, seen_z, int(seen_outlier), int(seen_in_range))
         expected = (result.y, result.z, int(result.outlier), int(result.in_range))
         if result.in_range:

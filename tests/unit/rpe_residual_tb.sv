@@ -34,6 +34,7 @@ module rpe_residual_tb;
     settings_t settings;
     logic [15:0] oy;
     logic [15:0] oz;
+    bit     gated;
     result_t result;
     result_t seen;
   } point_t;
@@ -64,6 +65,7 @@ module rpe_residual_tb;
   logic [15:0] offset_z_pred [2];
   logic [15:0] offset_y_est [2];
   logic [15:0] offset_z_est [2];
+  logic        reacquire [2];
   logic        pass_start;
   logic [1:0]  pass_rails;
   logic        pass_buffer [2];
@@ -215,6 +217,8 @@ module rpe_residual_tb;
     .offset_z_pred_b        (offset_z_pred[1]),
     .offset_y_est_b         (offset_y_est[1]),
     .offset_z_est_b         (offset_z_est[1]),
+    .reacquire_a            (reacquire[0]),
+    .reacquire_b            (reacquire[1]),
     .count_a                (count[0]),
     .sum_g2_a               (sum_g2[0]),
     .sum_g_a                (sum_g[0]),
@@ -309,7 +313,7 @@ module rpe_residual_tb;
   logic [15:0] profile_step [2][512];
 
   function automatic result_t residual(input int rail, input int row, input int column, input settings_t s,
-                                       input logic [15:0] oy, input logic [15:0] oz);
+                                       input logic [15:0] oy, input logic [15:0] oz, input bit gated);
     result_t r;
     longint  u;
     longint  w;
@@ -337,7 +341,7 @@ module rpe_residual_tb;
     r.e = sat16(r.z - design_height);
     r.g = sat16(s16(profile_step[rail][index]) * (longint'(1) << (8 - m)));
     r.in_range = 1;
-    r.outlier = (r.e < 0 ? -r.e : r.e) > longint'(s.gate);
+    r.outlier = gated && (r.e < 0 ? -r.e : r.e) > longint'(s.gate);
     return r;
   endfunction
 
@@ -346,6 +350,7 @@ module rpe_residual_tb;
   settings_t   frame_settings [2][2];
   logic [15:0] frame_oy [2];
   logic [15:0] frame_oz [2];
+  bit          frame_reacquire [2];
   int          frame_count [2];
   longint      expect_n [2];
   longint      expect_g2 [2];
@@ -358,6 +363,8 @@ module rpe_residual_tb;
   int          points_done = 0;
   int          outliers_seen = 0;
   int          out_of_range_seen = 0;
+  int          ungated_seen = 0;
+  int          ungated_out_of_range = 0;
   int          window_conflicts = 0;
   int          second_points = 0;
   int          issue_gap_least = 1000;
@@ -421,13 +428,15 @@ module rpe_residual_tb;
           s = frame_settings[point.rail][pass_buffer[point.rail]];
           point.oy = offset_y_est[point.rail];
           point.oz = offset_z_est[point.rail];
+          point.gated = 1'b1;
         end else begin
           s = applied[point.rail];
           point.oy = frame_oy[point.rail];
           point.oz = frame_oz[point.rail];
+          point.gated = !frame_reacquire[point.rail];
         end
         point.settings = s;
-        point.result = residual(point.rail, point.row, point.column, s, point.oy, point.oz);
+        point.result = residual(point.rail, point.row, point.column, s, point.oy, point.oz, point.gated);
         if (!point.second) begin
           if (arrival[point.rail].size() == 0) begin
             fail("issue of a point that never arrived");
@@ -439,6 +448,9 @@ module rpe_residual_tb;
         shift_seen[s.shift > 8 ? 8 : s.shift]++;
         if (!point.result.in_range) out_of_range_seen++;
         if (point.result.outlier) outliers_seen++;
+        if (!point.gated && !point.result.in_range) ungated_out_of_range++;
+        if (!point.gated && point.result.in_range
+            && (point.result.e < 0 ? -point.result.e : point.result.e) > longint'(s.gate)) ungated_seen++;
         in_flight.push_back(point);
         if (edge_count - last_issue < issue_gap_least) issue_gap_least = int'(edge_count - last_issue);
         last_issue = edge_count;
@@ -453,10 +465,11 @@ module rpe_residual_tb;
           point = in_flight.pop_front();
           points_done++;
           if (dump != 0) begin
-            $fdisplay(dump, "point %0d %0d %0d %0d  %0d %0d %0d %0d %0d %0d %0d  %0d %0d  %0d %0d %0d %0d %0d %0d",
+            $fdisplay(dump, "point %0d %0d %0d %0d  %0d %0d %0d %0d %0d %0d %0d  %0d %0d %0d  %0d %0d %0d %0d %0d %0d",
                       point.rail, point.second, point.row, point.column,
                       s16(point.settings.y0), s16(point.settings.dy), s16(point.settings.z0), s16(point.settings.dz),
                       s16(point.settings.origin), point.settings.shift, point.settings.gate, s16(point.oy), s16(point.oz),
+                      point.gated,
                       point.seen.y, point.seen.z, point.seen.e, point.seen.g, point.seen.outlier, point.seen.in_range);
           end
           if (!point.second) begin
@@ -541,6 +554,9 @@ module rpe_residual_tb;
     ev_frame_start[rail] <= 1'b0;
     frame_oy[rail] = offset_y_pred[rail];
     frame_oz[rail] = offset_z_pred[rail];
+    // Reacquire in about a third of the frames, as the pose filter's latch gives it from this edge
+    frame_reacquire[rail] = $urandom_range(2) == 0;
+    reacquire[rail] <= frame_reacquire[rail];
     @(posedge clk);
     // New settings are in force from cycle 2
     previous[rail] = applied[rail];
@@ -571,7 +587,7 @@ module rpe_residual_tb;
       point_word[rail]  <= word;
       if (word[31] && enable[rail]) begin
         result_t r;
-        r = residual(rail, row, column, s, frame_oy[rail], frame_oz[rail]);
+        r = residual(rail, row, column, s, frame_oy[rail], frame_oz[rail], !frame_reacquire[rail]);
         if (r.outlier) begin
           word[30] = 1'b1;
         end else begin
@@ -633,7 +649,7 @@ module rpe_residual_tb;
       if (words[rail][buffer][row][31]) begin
         result_t r;
         longint gauge;
-        r = residual(rail, row, int'(words[rail][buffer][row][15:0]), s, offset_y_est[rail], offset_z_est[rail]);
+        r = residual(rail, row, int'(words[rail][buffer][row][15:0]), s, offset_y_est[rail], offset_z_est[rail], 1'b1);
         if (!r.outlier && r.y >= s16(s.crown_low) && r.y <= s16(s.crown_high)) begin
           vs += r.e;
           vn++;
@@ -789,6 +805,8 @@ module rpe_residual_tb;
       offset_z_pred[rail] = '0;
       offset_y_est[rail] = '0;
       offset_z_est[rail] = '0;
+      reacquire[rail] = 1'b0;
+      frame_reacquire[rail] = 1'b0;
       pass_buffer[rail] = 1'b0;
       frame_count[rail] = 0;
     end
@@ -863,12 +881,15 @@ module rpe_residual_tb;
 
     $display("%0d points, %0d second-pass points, %0d outliers, %0d out of range", points_done, second_points,
              outliers_seen, out_of_range_seen);
+    $display("reacquiring frames: %0d in-range points beyond the gate taken, %0d out of range", ungated_seen,
+             ungated_out_of_range);
     $display("pitch shifts seen: %p", shift_seen);
     $display("worst first-pass latency %0d cycles (wait %0d), least issue gap %0d, window conflicts %0d",
              latency_worst, wait_worst, issue_gap_least, window_conflicts);
     if (issue_gap_least < 8) fail("issue gap below 8 cycles");
     if (shift_seen[0] == 0 || shift_seen[8] == 0) fail("pitch shifts 0 and 8 not both seen");
     if (out_of_range_seen == 0 || outliers_seen == 0) fail("no outlier or out-of-range point");
+    if (ungated_seen == 0 || ungated_out_of_range == 0) fail("no reacquiring frame took a point beyond the gate or met one out of range");
     if (window_conflicts == 0) fail("no window read delayed a pass read");
     if (in_flight.size() != 0) fail("points left in flight");
     $display("%0d checks", checks);
