@@ -253,12 +253,13 @@ written flag stays clear, so no unit reads that bit.
 Reacquisition. A frame reacquires the offsets when the miss count is at
 least 1 and at least the open count (Pose filter) in the cycle in which its
 `tuser` beat's frame start reaches the units (Point buffers). The decision
-is latched there with the predicted offsets and holds for every point of the
-frame. The miss count is the one left by the last pose update to end, and
-the open count the one taken by the last pose update to start (Settings).
-The first pass of a reacquiring frame does not apply the outlier gate, so
-every in-range point is added to the accumulators, and only an out-of-range
-point has its outlier bit set. The update of the frame pair can then measure
+is latched there, like the predicted offsets, in `reacquire_a` or
+`reacquire_b` of `rpe_pose_filter`, and holds for every point of the frame.
+The miss count is the one left by the last pose update to end, and the open
+count the one taken by the last pose update to start (Settings). The first
+pass of a reacquiring frame does not apply the outlier gate, so every
+in-range point is added to the accumulators, and only an out-of-range point
+has its outlier bit set. The update of the frame pair can then measure
 offsets that lie more than E from the prediction. An update clears the miss
 count, so the next frame is gated again. The count must be at least 1 so
 that an open count of 0, which keeps every window open, does not also turn
