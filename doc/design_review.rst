@@ -69,8 +69,10 @@ First review
      - serious
      - Below the minimum point count or pivot, only the predict step runs,
        and the frame is flagged. The zero-divisor result is defined. After
-       the set number of misses every window opens.
-     - bench run `hidden_stripe`
+       the set number of misses every window opens, and the first pass
+       takes every in-range point whatever the outlier gate, so that the
+       offsets are regained after a step of more than E.
+     - bench run `hidden_stripe`; model test of the reacquisition
    * - R6
      - Both rails' point records are due in the same cycle, so a fixed
        record offset reads 33 or 34 cycles against the bound of 32.

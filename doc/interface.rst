@@ -247,7 +247,8 @@ Pose settings
      - u10
    * - 0
      - 23:16
-     - open count, misses after which every window opens
+     - open count, misses after which every window opens and the first pass
+       takes every in-range point (at least one miss)
      - u8
    * - 1
      - 31:0
