@@ -35,6 +35,8 @@ module rpe_async_fifo_tb;
   logic        sender_on = 1'b1;
   int          reader_ready_percent = 100;
   int          accepted_in_window = 0;
+  int          send_budget = -1;
+  realtime     last_core_edge = 0.0;
 
   always #8.0 clk_fabric = ~clk_fabric;
   always #4.237 clk_core = ~clk_core;
@@ -83,7 +85,8 @@ module rpe_async_fifo_tb;
   );
 
   // Offer a numbered word every cycle; tlast is a function of the number
-  assign host_tvalid = sender_on;
+  // A budget of -1 leaves the sender unlimited.
+  assign host_tvalid = sender_on && (send_budget != 0);
   assign host_tdata  = next_word;
   assign host_tlast  = next_word[0] ^ next_word[3];
 
@@ -96,7 +99,23 @@ module rpe_async_fifo_tb;
         first_after_pending = 1'b0;
       end
       next_word <= next_word + 32'd1;
+      if (send_budget > 0) begin
+        send_budget--;
+      end
     end
+  end
+
+  // Flag a word taken while either domain is in reset
+  always @(posedge clk_fabric) begin
+    if (host_tvalid && host_tready && !(core_rst_n && fabric_rst_n)) begin
+      $display("ERROR word %0d accepted at %0.3f ns with the %0s domain in reset", next_word, $realtime,
+               core_rst_n ? string'("fabric") : string'("core"));
+      errors++;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    last_core_edge = $realtime;
   end
 
   // Check order and content on the core side
@@ -170,7 +189,6 @@ module rpe_async_fifo_tb;
   endtask
 
   task automatic core_reset(input real offset_ns, input int cycles);
-    int edges;
     wait_core(1);
     #(offset_ns);
     rst_core_n  = 1'b0;
@@ -179,16 +197,8 @@ module rpe_async_fifo_tb;
       $display("ERROR core side of the FIFO not cleared at once");
       errors++;
     end
-    // host_tready falls two fabric edges later
-    edges = 0;
-    while (host_tready) begin
-      @(posedge clk_fabric);
-      #0.1;
-      edges++;
-      if (edges > 4) break;
-    end
-    if (edges != 2) begin
-      $display("ERROR host_tready fell %0d fabric edges after the core reset", edges);
+    if (host_tready !== 1'b0) begin
+      $display("ERROR host_tready did not fall at once with the core reset");
       errors++;
     end
     wait_core(cycles);
@@ -196,6 +206,130 @@ module rpe_async_fifo_tb;
     first_after_pending = 1'b1;
     #1.7;
     rst_core_n = 1'b1;
+  endtask
+
+  // Pulse the core reset with the host idle, then start a packet at once
+  task automatic idle_core_reset(input real offset_ns, input int cycles);
+    string name;
+    name = $sformatf("idle core reset %0d cycles at %0.1f ns", cycles, offset_ns);
+    sender_on = 1'b0;
+    wait_fabric(6);
+    if (host_tready !== 1'b1) begin
+      $display("ERROR %s: host_tready low before the reset", name);
+      errors++;
+    end
+    #(offset_ns);
+    rst_core_n          = 1'b0;
+    first_after_seen    = 1'b0;
+    first_after_pending = 1'b1;
+    sender_on           = 1'b1;
+    #0.1;
+    if (host_tready !== 1'b0) begin
+      $display("ERROR %s: host_tready still high 0.1 ns after rst_core_n fell", name);
+      errors++;
+    end
+    #(8.474 * cycles - 0.1);
+    rst_core_n = 1'b1;
+    check_first_after_release(name);
+
+    // Drain what was sent
+    sender_on = 1'b0;
+    wait_fabric(20);
+    if (last_received != next_word - 32'd1) begin
+      $display("ERROR %s: last word %0d received, %0d sent", name, last_received, next_word - 32'd1);
+      errors++;
+    end
+  endtask
+
+  // Read 8 words, then pulse the core reset between a fabric edge and the
+  // next core edge, so that the synchronized core reset holds no fabric edge
+  task automatic short_core_reset(input real width_ns);
+    string   name;
+    int      read_before;
+    realtime fabric_edge;
+    realtime core_edge;
+    realtime gap;
+    bit      found;
+    name = $sformatf("short core reset %0.1f ns", width_ns);
+
+    // Empty both sides with a fabric reset
+    sender_on    = 1'b0;
+    send_budget  = -1;
+    wait_fabric(2);
+    #1.3;
+    rst_fabric_n = 1'b0;
+    wait_fabric(3);
+    #2.1;
+    rst_fabric_n = 1'b1;
+    wait_fabric(8);
+    if (host_tready !== 1'b1) begin
+      $display("ERROR %s: host_tready low after the fabric reset", name);
+      errors++;
+    end
+
+    // Send one 8-word packet and let the core side read it
+    read_before         = received;
+    first_after_seen    = 1'b0;
+    first_after_pending = 1'b1;
+    send_budget         = 8;
+    sender_on           = 1'b1;
+    wait_fabric(30);
+    sender_on   = 1'b0;
+    send_budget = -1;
+    if (received != read_before + 8) begin
+      $display("ERROR %s: %0d of 8 words read before the reset", name, received - read_before);
+      errors++;
+    end
+    read_before = received;
+
+    // Find a fabric edge with the next core edge width + 0.7 ns after it
+    found = 1'b0;
+    for (int edge_count = 0; edge_count < 500 && !found; edge_count++) begin
+      @(posedge clk_fabric);
+      fabric_edge = $realtime;
+      core_edge   = last_core_edge + 8.474;
+      gap         = core_edge - fabric_edge;
+      found       = (gap > width_ns + 0.6) && (gap < width_ns + 0.8);
+    end
+    if (!found) begin
+      $display("ERROR %s: no fabric edge at the wanted phase", name);
+      errors++;
+      return;
+    end
+
+    // Start 0.2 ns after the fabric edge and end 0.5 ns before the core edge
+    #0.2;
+    rst_core_n = 1'b0;
+    #0.1;
+    if (host_tready !== 1'b0) begin
+      $display("ERROR %s: host_tready still high 0.1 ns after rst_core_n fell", name);
+      errors++;
+    end
+    #(core_edge - 0.5 - $realtime);
+    rst_core_n = 1'b1;
+    @(posedge core_rst_n);
+    $display("  %s: core edge %0.2f ns after the fabric edge, synchronized reset released %0.2f ns after it",
+             name, gap, $realtime - fabric_edge);
+    if ($realtime - fabric_edge >= 16.0) begin
+      $display("ERROR %s: the synchronized core reset holds a fabric edge", name);
+      errors++;
+    end
+
+    // Nothing may be read again
+    wait_fabric(400);
+    if (received != read_before) begin
+      $display("ERROR %s: %0d words read again after the reset", name, received - read_before);
+      errors++;
+    end
+
+    // The next word sent must be the next one read
+    first_after_seen    = 1'b0;
+    first_after_pending = 1'b1;
+    send_budget         = 1;
+    sender_on           = 1'b1;
+    check_first_after_release(name);
+    sender_on   = 1'b0;
+    send_budget = -1;
   endtask
 
   initial begin
@@ -252,6 +386,16 @@ module rpe_async_fifo_tb;
       $display("ERROR last word %0d received, %0d sent", last_received, next_word - 32'd1);
       errors++;
     end
+
+    // Core reset with the host idle, at several phases and lengths
+    for (int round = 0; round < 8; round++) begin
+      idle_core_reset(0.9 + 1.9 * round, (round % 2 == 0) ? 1 : 5);
+    end
+
+    // Core reset too short for a fabric edge
+    short_core_reset(1.7);
+    short_core_reset(2.6);
+    short_core_reset(3.6);
 
     // Scan mode hands the pin reset through
     test_mode = 1'b1;
