@@ -3,7 +3,7 @@
 module rpe_async_fifo #(
   parameter int WIDTH = 33
 ) (
-  // Each reset is also sampled as data by the other domain's synchronizer
+  // The write reset is also sampled as data by the read side's synchronizer
   /* verilator lint_off SYNCASYNCNET */
   input  logic             write_clk,
   input  logic             write_rst_n,
@@ -28,7 +28,7 @@ module rpe_async_fifo #(
 
   localparam int DEPTH = 16;
 
-  logic             read_reset_in_write;
+  logic             write_side_reset_in_n;
   logic             write_reset_in_read;
 
   logic [4:0]       write_pointer;
@@ -46,16 +46,20 @@ module rpe_async_fifo #(
   logic [DEPTH-1:0] word_clock;
   logic [WIDTH-1:0] storage [DEPTH];
 
-  // Bring each domain's reset into the other domain
-  rpe_sync #(
-    .WIDTH(1)
-  ) u_read_reset_sync (
-    .clk     (write_clk),
-    .rst_n   (write_rst_n),
-    .data_in (read_rst_n),
-    .data_out(read_reset_in_write)
+  // Clear the write side at once on either reset
+  // The host port must close as soon as the read side is cleared, and a read
+  // reset can end before the next write clock edge. The release is on the
+  // write clock. In test mode only the write reset pin acts.
+  assign write_side_reset_in_n = test_mode ? write_rst_n : (write_rst_n & read_rst_n);
+
+  rpe_reset_sync u_write_side_reset (
+    .clk      (write_clk),
+    .rst_in_n (write_side_reset_in_n),
+    .test_mode(test_mode),
+    .rst_out_n(write_side_rst_n)
   );
 
+  // Bring the write reset into the read domain
   rpe_sync #(
     .WIDTH(1)
   ) u_write_reset_sync (
@@ -65,9 +69,8 @@ module rpe_async_fifo #(
     .data_out(write_reset_in_read)
   );
 
-  // Reset each side from both domains; in test mode only its own reset pin acts
-  assign write_side_rst_n = test_mode ? write_rst_n : (write_rst_n & read_reset_in_write);
-  assign read_side_rst_n  = test_mode ? read_rst_n : (read_rst_n & write_reset_in_read);
+  // Reset the read side on its own edges; in test mode only its own reset pin acts
+  assign read_side_rst_n = test_mode ? read_rst_n : (read_rst_n & write_reset_in_read);
 
   // Advance the write pointer
   assign write_pointer_next = write_pointer + 5'd1;

@@ -211,6 +211,7 @@ module rpe_async_fifo_tb;
   // Pulse the core reset with the host idle, then start a packet at once
   task automatic idle_core_reset(input real offset_ns, input int cycles);
     string name;
+    int    edges;
     name = $sformatf("idle core reset %0d cycles at %0.1f ns", cycles, offset_ns);
     sender_on = 1'b0;
     wait_fabric(6);
@@ -230,6 +231,19 @@ module rpe_async_fifo_tb;
     end
     #(8.474 * cycles - 0.1);
     rst_core_n = 1'b1;
+
+    // host_tready rises at the third fabric edge after the core side's release
+    @(posedge core_rst_n);
+    edges = 0;
+    while (!host_tready && edges < 8) begin
+      @(posedge clk_fabric);
+      #0.1;
+      edges++;
+    end
+    if (edges != 3) begin
+      $display("ERROR %s: host_tready rose %0d fabric edges after the core side's release", name, edges);
+      errors++;
+    end
     check_first_after_release(name);
 
     // Drain what was sent
