@@ -186,6 +186,18 @@ module rpe_async_fifo_tb;
     first_after_pending = 1'b1;
     #3.3;
     rst_fabric_n = 1'b1;
+
+    // host_tready rises at the fifth fabric edge after the release
+    edges = 0;
+    while (!host_tready && edges < 8) begin
+      @(posedge clk_fabric);
+      #0.1;
+      edges++;
+    end
+    if (edges != 5) begin
+      $display("ERROR host_tready rose %0d fabric edges after the fabric reset's release", edges);
+      errors++;
+    end
   endtask
 
   task automatic core_reset(input real offset_ns, input int cycles);
