@@ -27,12 +27,15 @@ First review
        header. A fabric reset alone makes the core count 27 words in a
        16-word FIFO.
      - serious
-     - Both FIFO sides are reset by either reset, synchronized into each
-       domain. `host_tready` stays low until both domains are out of reset.
-       The decoder drops bad packets and restarts at the next header.
+     - Either reset clears both FIFO sides. A core reset clears the fabric
+       side and `host_tready` at once, and a fabric reset reaches the core
+       side through a synchronizer. `host_tready` stays low until both
+       domains are out of reset. The decoder drops bad packets and restarts
+       at the next header.
      - bench runs `core_reset` and `fabric_reset`: each reset alone in
        mid-packet, then a packet in the first cycle that `host_tready` is
-       high
+       high. The host FIFO unit testbench: a core reset with the host idle,
+       and a core reset pulse that ends before the next `clk_fabric` edge
    * - R2
      - After a core reset, frame 0's windows come from a buffer that was
        never written, so `meas_tvalid` goes to X in a four-state simulation.
@@ -183,11 +186,16 @@ Second review
      - A reset of one domain changes the other side of the FIFO between
        clock edges while that side keeps running.
      - serious
-     - The other domain's reset reaches each FIFO side through a
-       synchronizer of that side's domain, so both assertion and release
-       are synchronous there.
-     - bench run `fabric_reset` (reset while a settings packet is read),
-       and the crossing check of sign-off
+     - A fabric reset reaches the core side through a synchronizer of the
+       core domain, so both its assertion and release are synchronous
+       there. A core reset clears the fabric side at once, as it does the
+       camera ports, because the host port must close with the core side
+       and a short core reset can end before any `clk_fabric` edge. The
+       fabric side is released on `clk_fabric` through its own reset
+       synchronizer.
+     - bench runs `fabric_reset` (reset while a settings packet is read)
+       and `core_reset`, the host FIFO unit testbench, and the crossing
+       check of sign-off
    * - S5
      - A frame that loses one row ends only at the next `tuser`, and its
        pose update runs during the next frame.

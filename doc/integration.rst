@@ -167,7 +167,9 @@ the `clk_fabric` registers between 1.265 and 1.386 ns and between 0.542 and 0.60
 
 Both resets are active low. Each may be asserted at any time and is
 released inside the block through its own synchronizer, so you may also
-release it at any time. A reset of one domain alone behaves as below.
+release it at any time. `host_tready` is low from the assertion of either
+reset until both domains are out of reset. A reset of one domain alone
+behaves as below.
 
 .. list-table::
    :header-rows: 1
@@ -178,19 +180,23 @@ release it at any time. A reset of one domain alone behaves as below.
    * - `rst_core_n` low
      - Every core register is cleared, settings included. `cam_a_tready`,
        `cam_b_tready` and `meas_tvalid` fall at once, which can cut a
-       record short. The fabric side of the host FIFO is cleared two
-       fabric cycles later, and `host_tready` falls with it.
+       record short. The host receiver and the fabric side of the host
+       FIFO are cleared at once too, and `host_tready` falls with them,
+       however short the reset.
      - `cam_a_tready` and `cam_b_tready` rise at the third `clk_core`
        edge after `rst_core_n` rises, and the first beat accepted is
-       handled like any other. The settings were cleared and must be sent
+       handled like any other. `host_tready` rises at the third
+       `clk_fabric` edge after the second `clk_core` edge after
+       `rst_core_n` rises. The settings were cleared and must be sent
        again.
    * - `rst_fabric_n` low
      - The host receiver and the fabric side of the host FIFO are cleared,
        and `host_tready` falls at once. The core side of the FIFO is
        cleared two core cycles later. Processing goes on with the
        settings already applied.
-     - `host_tready` rises once both domains are out of reset, and the
-       first word accepted is taken as a packet header.
+     - `host_tready` rises at the fifth `clk_fabric` edge after
+       `rst_fabric_n` rises, and the first word accepted is taken as a
+       packet header.
 
 A packet that a reset cuts is lost, and its remaining words are normally
 dropped as a malformed packet. Find the next measurement record by the kind

@@ -75,7 +75,8 @@ with `tvalid` and `tready` both high.
      - out
      - 1
      - `clk_fabric`
-     - low while either domain is in reset or the host FIFO is full
+     - low from the assertion of either reset until both domains are out of
+       reset, and while the host FIFO is full
    * - `meas_tdata`
      - out
      - 64
@@ -508,18 +509,22 @@ Resets
      - Every core register is cleared: settings, pose, arms, point-buffer
        flags, accumulators, the formatter and the core side of the host
        FIFO. `cam_a_tready`, `cam_b_tready` and `meas_tvalid` fall at once,
-       cutting a record short. The fabric side of the host FIFO is cleared
-       two fabric cycles later, and `host_tready` falls with it.
+       cutting a record short. The host receiver and the fabric side of the
+       host FIFO are cleared at once as well, and `host_tready` falls with
+       them, also for a reset that ends before the next `clk_fabric` edge.
    * - `rst_fabric_n` low alone
      - The host receiver and the fabric side of the host FIFO are cleared
        and `host_tready` falls at once. The core side of the FIFO is cleared
        two core cycles later. Processing goes on with the settings already
        applied.
    * - Either reset released
-     - `host_tready` rises once both domains are out of reset, and the first
-       word accepted is taken as a header. `cam_a_tready` and `cam_b_tready`
-       rise at the third `clk_core` edge after `rst_core_n` rises, and the
-       first beat accepted is handled like any other.
+     - `host_tready` rises once both domains are out of reset, at the later
+       of the fifth `clk_fabric` edge after `rst_fabric_n` rises and the
+       third `clk_fabric` edge after the second `clk_core` edge after
+       `rst_core_n` rises. The first word accepted is taken as a header.
+       `cam_a_tready` and `cam_b_tready` rise at the third `clk_core` edge
+       after `rst_core_n` rises, and the first beat accepted is handled like
+       any other.
 
 A packet that a reset cuts is lost. Its remaining words, if the host sends
 them, are parsed from the next header position and are normally dropped as a

@@ -48,7 +48,7 @@ reason = "asynchronous reset pins, asserted at once and released through rpe_res
 scheme = "reset"
 from = ["u_reset_core.u_sync.data_out", "u_reset_fabric.u_sync.data_out"]
 modes = ["func"]
-reason = "each domain's released reset is sampled by the other domain's rpe_sync, so that either reset clears both host FIFO sides"
+reason = "the fabric domain's released reset is sampled by the host FIFO read side's rpe_sync, and the core domain's clears the write side's rpe_reset_sync at once, which releases it on clk_fabric, so that either reset clears both host FIFO sides"
 
 [[crossing]]
 scheme = "synchroniser"
