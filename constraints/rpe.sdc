@@ -197,6 +197,14 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to $fabric_
 # The synchroniser takes the place of a hold relation between the clocks.
 set_false_path -hold -from [get_clocks clk_core] -to $fabric_sync_first
 
+# Host FIFO write-side reset
+set write_side_reset [rpe_registers "host FIFO write-side reset synchroniser" {u_host_fifo*write_side_reset*} clk_fabric]
+# A core reset clears both stages at once, and they release the write side on clk_fabric, so the
+# arrival has no relation to clk_fabric. The bound keeps it within one core period, as for the
+# reset pins.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to $write_side_reset
+set_false_path -hold -from [get_clocks clk_core] -to $write_side_reset
+
 # Host FIFO words
 set fifo_words [rpe_registers "host FIFO words" {u_host_fifo/*memory*} clk_fabric]
 # A word and the write pointer that announces it change on the same clk_fabric edge. The pointer
