@@ -858,6 +858,137 @@ def _against(offset, latency):
 
 RUNS.update({"cut_sweep": cut_sweep, "cut_twice": cut_twice})
 
+# Frames of cut_trace and cut_gate: rows of the cut frame, the cut after its last beat, camera B's
+# lag and the rows of the frame that cuts it
+CUT_ROWS = (20, 160)
+CUT_OFFSET = 1
+CUT_SKEW = 8
+AFTER_CUT_ROWS = 4
+DECOY_OFFSET = -90
+
+
+def _cut_pair(run, cycle, number, descriptors, rows, trace_notes):
+    """Frame number of rows rows on each rail from cycle on, cut CUT_OFFSET cycles after its
+    last beat by a frame of AFTER_CUT_ROWS rows. Returns the cut's cycle on rail A."""
+    last_beat = cycle + rows * 64 - 1
+    for rail in (0, 1):
+        skew = CUT_SKEW * rail
+        run.frame(cycle + skew, rail, descriptors[rail], rows,
+                  note=f"rail {'AB'[rail]} frame {number}, {trace_notes[rail][0]}, cut "
+                       f"{_cycles(CUT_OFFSET)} after the last beat of row {rows - 1}")
+        run.frame(last_beat + CUT_OFFSET + skew, rail, descriptors[rail], AFTER_CUT_ROWS,
+                  note=f"rail {'AB'[rail]} frame {number + 1}, {trace_notes[rail][1]}")
+    return last_beat + CUT_OFFSET
+
+
+def cut_trace():
+    rows = CUT_ROWS[0]
+    run = Run("cut_trace", f"Both cameras deliver a frame of {rows} rows with the stripe in "
+                           f"every row, and the next tuser cuts it {_cycles(CUT_OFFSET)} after "
+                           f"the last beat of row {rows - 1}, before that row's point is "
+                           f"written. Settings sent during the cut frame apply at that tuser: "
+                           f"rail A's turn its trace off, rail B's turn it on.")
+    run.covers = ["point record of the last row of a cut frame whose trace is on, when the "
+                  "tuser that cuts it turns the trace off (rail A)",
+                  "no point record of the last row of a cut frame whose trace is off, when "
+                  "the tuser that cuts it turns the trace on (rail B)",
+                  "trace setting of the frame after the cut, from its own tuser"]
+    run.setup(trace=(1, 0))
+    pose = Pose(0.2, 0.35, 0.12)
+    descriptors = [run.descriptor(rail, pose, 9300 + rail, wear=WEAR[rail]) for rail in (0, 1)]
+    for rail in (0, 1):
+        if not all(spot.width for spot in run.scenario.descriptors[descriptors[rail]].stripe[:rows]):
+            raise ValueError(f"cut_trace: rail {'AB'[rail]} has a row without the stripe")
+
+    # turn the traces over during the cut frames
+    run.packet(FIRST_TUSER + 300, config.rail_packet(0, rail_settings(0, trace=0)),
+               "rail A trace off from its next frame", pinned=True)
+    run.packet(FIRST_TUSER + 300, config.rail_packet(1, rail_settings(1, trace=1)),
+               "rail B trace on from its next frame", pinned=True)
+    cut = _cut_pair(run, FIRST_TUSER, 0, descriptors, rows,
+                    (("trace on", "trace off"), ("trace off", "trace on")))
+    run.scenario.end = cut + CUT_SKEW + AFTER_CUT_ROWS * 64 + 700
+    run.check = _trace_check(rows)
+    return run
+
+
+def _trace_check(rows):
+    """Check that the cut frames' last row gives a point record on rail A alone."""
+    def check(outcome):
+        last = {(rail, (beats[0] >> 50) & 0x1FF) for kind in (records.POINT_A, records.POINT_B)
+                for beats, _ in outcome[kind] for rail in [(beats[0] >> 59) & 1]
+                if beats[0] & 0xFFFF == 0}
+        if (0, rows - 1) not in last or (1, rows - 1) in last:
+            raise ValueError(f"cut_trace: the point records of row {rows - 1} of frame 0 are "
+                             f"{sorted(last)}")
+    return check
+
+
+def cut_gate():
+    rows = CUT_ROWS[1]
+    gate, wide = 4, 120
+    run = Run("cut_gate", f"A whole frame pair gives windows and a successful update. The next "
+                          f"frames hold a brighter decoy {abs(DECOY_OFFSET)} pixels from the "
+                          f"stripe in every row, which the gate half-width of {gate} pixels "
+                          f"keeps out, and are cut {_cycles(CUT_OFFSET)} after the last beat "
+                          f"of row {rows - 1} by frames whose settings widen the gate to "
+                          f"{wide} pixels.")
+    run.covers = [f"last row of a cut frame gated with the gate half-width of its own frame "
+                  f"({gate} pixels), when the tuser that cuts it before the row is gated "
+                  f"applies {wide} pixels, on both rails",
+                  "decoy brighter than the stripe and ranked first, outside the window's gate"]
+    run.setup(pose=pose_settings(open_count=2),
+              trace=(1, 1))
+    for rail in (0, 1):
+        run.packet(16, config.rail_packet(rail, rail_settings(rail, gate=gate)),
+                   f"rail {'AB'[rail]} gate half-width {gate} pixels")
+    pose = Pose(0.2, 0.35, 0.12)
+    run.pair(FIRST_TUSER, pose, 0, 9400)
+
+    # decoy beside the stripe in the frames that are cut
+    cycle = FIRST_TUSER + PERIOD
+    descriptors = []
+    for rail in (0, 1):
+        descriptor = run.descriptor(rail, pose, 9410 + rail, wear=WEAR[rail])
+        spots = run.scenario.descriptors[descriptor]
+        spots.reflection = reflections(spots.stripe, range(rows), DECOY_OFFSET)
+        if not all(spot.width for spot in spots.reflection[:rows]):
+            raise ValueError(f"cut_gate: rail {'AB'[rail]} has a row without the decoy")
+        descriptors.append(descriptor)
+        run.packet(cycle + 2000, config.rail_packet(rail, rail_settings(rail, gate=wide)),
+                   f"rail {'AB'[rail]} gate half-width {wide} pixels from its next frame",
+                   pinned=True)
+    cut = _cut_pair(run, cycle, 1, descriptors, rows,
+                    ((f"gate {gate}", f"gate {wide}"),) * 2)
+    run.scenario.end = cut + CUT_SKEW + AFTER_CUT_ROWS * 64 + 700
+    run.check = _gate_check(run, descriptors, rows)
+    return run
+
+
+def _gate_check(run, descriptors, rows):
+    """Check that every point record of the cut frames lies on the stripe, not the decoy."""
+    def check(outcome):
+        for kind in (records.POINT_A, records.POINT_B):
+            for beats, _ in outcome[kind]:
+                rail, row = (beats[0] >> 59) & 1, (beats[0] >> 50) & 0x1FF
+                if beats[0] & 0xFFFF != 1:
+                    continue
+                column = (beats[0] >> 34) & 0xFFFF
+                stripe_column = run.scenario.descriptors[descriptors[rail]].stripe[row].column
+                if abs(column - stripe_column) > 64 * 2:
+                    raise ValueError(f"cut_gate: rail {'AB'[rail]} row {row} of frame 1 at "
+                                     f"column {column}, not on the stripe at {stripe_column}")
+        found = {((beats[0] >> 59) & 1) for kind in (records.POINT_A, records.POINT_B)
+                 for beats, _ in outcome[kind]
+                 if beats[0] & 0xFFFF == 1 and (beats[0] >> 50) & 0x1FF == rows - 1}
+        if found != {0, 1}:
+            raise ValueError(f"cut_gate: row {rows - 1} of frame 1 has point records on "
+                             f"rails {sorted(found)}")
+    return check
+
+
+RUNS.update({"cut_trace": cut_trace, "cut_gate": cut_gate})
+
 
 # case files
 def validate(run):
