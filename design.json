@@ -59,7 +59,9 @@
       "+test=gauge_bands",
       "+test=cut_sweep +cut_points=74 +row_latency=20 +held_points=6",
       "+test=cut_trace",
-      "+test=cut_gate"
+      "+test=cut_gate",
+      "+test=reset_edge +host_reset_check",
+      "+test=reset_pulse +host_reset_check"
     ]
   },
   "spec": "doc/specification.rst",

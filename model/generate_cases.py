@@ -12,8 +12,9 @@ from rpe_model import config, records  # noqa: E402
 from rpe_model.arith import q8, q16  # noqa: E402
 from rpe_model.engine import CORNERS, PeakCache, RaceError, expected, simulate  # noqa: E402
 from rpe_model.pixels import FrameDescriptor, Spot  # noqa: E402
-from rpe_model.scenario import (FLAG_IDLE, FLAG_NO_LAST, FLAG_SHORT_ROW,  # noqa: E402
-                                FLAG_UNSEARCHED_ROW, CameraFrame, Scenario, pause_flags)
+from rpe_model.scenario import (BENCH_CORE_PERIOD_PS, FLAG_IDLE, FLAG_NO_LAST,  # noqa: E402
+                                FLAG_SHORT_ROW, FLAG_UNSEARCHED_ROW, CameraFrame, CorePulse,
+                                Scenario, core_edge_ps, fabric_edge_at_or_after_ps, pause_flags)
 from rpe_model.track import (PITCH_SHIFT, PROFILE_ORIGIN_MM, Camera, Pose,  # noqa: E402
                              design_points, gauge_point, reflections, stripe)
 
@@ -988,6 +989,129 @@ def _gate_check(run, descriptors, rows):
 
 
 RUNS.update({"cut_trace": cut_trace, "cut_gate": cut_gate})
+
+# Core reset pulses of reset_edge: the fall between two clk_core edges and 1.5 to 3.5 ns before
+# the next one, 4 ns after the clk_fabric edge at which the host starts a packet
+EDGE_DELAY_PS = 4000
+EDGE_PHASE_PS = (5500, 7500)
+EDGE_LONG_CYCLES = 40
+
+# Core reset pulse of reset_pulse: low for 2.3 ns from 0.2 ns after a clk_fabric edge, ending at
+# least 0.5 ns before the next clk_core edge, so that the synchronized core reset is released at
+# the second clk_core edge after it and holds no clk_fabric edge
+PULSE_WIDTH_PS = 2300
+PULSE_DELAY_PS = 200
+PULSE_PHASE_PS = (3000, 4000)
+SHORT_FRAME_ROWS = 16
+
+
+def _aligned_pulse(target, width, note):
+    """Pulse of reset_edge from the first cycle at or after target whose first clk_fabric edge
+    meets the phase, so that a packet of that cycle starts at the pulse's own edge."""
+    cycle = target
+    while True:
+        pulse = CorePulse(cycle, width, EDGE_DELAY_PS, *EDGE_PHASE_PS, note)
+        if pulse.fabric_edge() == fabric_edge_at_or_after_ps(core_edge_ps(cycle)):
+            return pulse
+        cycle += 1
+
+
+def _settings_after_reset(run, cycle, note):
+    """Settings of both rails with trace on, pose settings and a sample, pinned at cycle."""
+    for rail in (0, 1):
+        run.packet(cycle, config.rail_packet(rail, rail_settings(rail)),
+                   f"rail {'AB'[rail]} settings{note if rail == 0 else ''}", pinned=True)
+    run.packet(cycle, config.pose_packet(pose_settings()), "pose settings", pinned=True)
+    run.packet(cycle, config.sample_packet(SAMPLE), "inertial sample", pinned=True)
+
+
+def reset_edge():
+    run = Run("reset_edge", f"A core reset of one clk_core cycle falls between the edges "
+                            f"{EDGE_DELAY_PS / 1000:.1f} ns after the clk_fabric edge at which the "
+                            f"host starts a settings packet, so that the packet's header is "
+                            f"offered at the first clk_fabric edge of the reset. A core reset "
+                            f"of {EDGE_LONG_CYCLES} cycles does the same later. Each reset is "
+                            f"followed by frames on both rails with tracing.")
+    run.covers = ["host_tready low at the first clk_fabric edge after rst_core_n falls and "
+                  "until both domains are out of reset, for a reset of one clk_core cycle and "
+                  f"of {EDGE_LONG_CYCLES} cycles",
+                  "packet offered from the first clk_fabric edge of a core reset, held by "
+                  "host_tready and taken whole after the release",
+                  "settings cleared by each core reset and sent again",
+                  "dropped-packet count of the frame record after the reset"]
+    run.setup()
+
+    # one-cycle reset as the host starts the settings
+    first = _aligned_pulse(2800, BENCH_CORE_PERIOD_PS, "core reset of one cycle")
+    run.scenario.add_core_pulse(first)
+    _settings_after_reset(run, first.cycle, ", header at the first clk_fabric edge of the reset")
+    pose = Pose(0.2, 0.35, 0.12)
+    short = first.cycle + 400
+    run.pair(short, pose, 0, 9500, rows=(SHORT_FRAME_ROWS, SHORT_FRAME_ROWS))
+
+    # longer reset as the host starts the settings again
+    second = _aligned_pulse(short + SHORT_FRAME_ROWS * 64 + 300,
+                            EDGE_LONG_CYCLES * BENCH_CORE_PERIOD_PS,
+                            f"core reset of {EDGE_LONG_CYCLES} cycles")
+    run.scenario.add_core_pulse(second)
+    _settings_after_reset(run, second.cycle, ", header at the first clk_fabric edge of the reset")
+    whole = second.cycle + EDGE_LONG_CYCLES + 600
+    run.pair(whole, pose.moved(0.02, 0.05), 0, 9510)
+    run.scenario.end = whole + FRAME_CYCLES + TAIL
+    run.notes = _pulse_notes(run.scenario.pulses)
+    return run
+
+
+def reset_pulse():
+    run = Run("reset_pulse", f"A fabric reset empties the host FIFO, the host sends one rail A "
+                             f"settings packet with enable and trace set, and the decoder takes "
+                             f"it. rst_core_n is then low for {PULSE_WIDTH_PS / 1000:.1f} ns "
+                             f"between two clk_fabric edges. Both cameras send a frame 400 "
+                             f"cycles later, which gives no record, and a frame pair after new "
+                             f"settings gives the usual records.")
+    run.covers = ["core reset pulse that holds no clk_fabric edge and whose synchronized core "
+                  "reset is released before the next one: host FIFO cleared on both sides, no "
+                  "word read again",
+                  "both rails disabled after any core reset, so a frame gives no record",
+                  "host_tready low at the clk_fabric edges after the pulse",
+                  "settings sent after the pulse and the records of the next frame pair"]
+    run.setup()
+
+    # empty the host FIFO, then send one settings packet
+    run.scenario.fabric_resets.append((2600, 30))
+    run.packet(2700, config.rail_packet(0, rail_settings(0)),
+               "rail A settings, enable and trace set", pinned=True)
+    pulse = CorePulse(2800, PULSE_WIDTH_PS, PULSE_DELAY_PS, *PULSE_PHASE_PS,
+                      "core reset pulse between clk_fabric edges")
+    run.scenario.add_core_pulse(pulse)
+    pose = Pose(0.2, 0.35, 0.12)
+    start = pulse.cycle + 400
+    run.pair(start, pose, 0, 9600)
+
+    # settings and a frame pair after the disabled frames
+    again = start + FRAME_CYCLES + 300
+    _settings_after_reset(run, again, "")
+    run.pair(start + PERIOD, pose.moved(0.02, 0.05), 1, 9610)
+    run.scenario.end = start + PERIOD + FRAME_CYCLES + TAIL
+    run.notes = _pulse_notes(run.scenario.pulses)
+    return run
+
+
+def _pulse_notes(pulses):
+    """Each core reset pulse with the clock edges around it in the testbench."""
+    notes = ["Core reset pulses, in ps of the testbench at a clk_core period of "
+             f"{BENCH_CORE_PERIOD_PS} ps:"]
+    for pulse in pulses:
+        edge = pulse.fabric_edge()
+        fall = edge + pulse.delay
+        core = core_edge_ps(pulse.core_window()[0] + pulse.core_window()[1])
+        notes.append(f"  cycle {pulse.cycle}: clk_fabric edge at {edge}, rst_core_n low from "
+                     f"{fall} to {fall + pulse.width}, next clk_core edge after the release at "
+                     f"{core}")
+    return notes
+
+
+RUNS.update({"reset_edge": reset_edge, "reset_pulse": reset_pulse})
 
 
 # case files

@@ -16,6 +16,8 @@ module rpe_tb_monitor (
   input  logic [1:0]                cam_tready,
   input  logic [1:0]                cam_tlast,
   input  logic [1:0]                cam_tuser,
+  input  logic                      test_mode,
+  input  logic                      host_tvalid,
   input  logic                      host_tready,
   input  logic [63:0]               meas_tdata,
   input  logic                      meas_tvalid,
@@ -69,9 +71,20 @@ module rpe_tb_monitor (
   int row_end [2][FRAME_RING][512];
 
   // Reset tracking
+  // A reset can fall and rise between two edges of a clock, so each block counts the falls that
+  // it has seen and treats a new one as a reset at its next edge.
   int core_high_edges = 0;
   int core_low_fabric_edges = 0;
+  int fabric_high_edges = 0;
+  int core_high_fabric_edges = 0;
   longint last_reset_cycle = -1;
+  int core_falls = 0;
+  int fabric_falls = 0;
+  int core_falls_beats = 0;
+  int core_falls_records = 0;
+  int core_falls_host = 0;
+  int fabric_falls_host = 0;
+  bit host_reset_check = 1'b0;
 
   // Record assembly
   logic [63:0] beats [8];
@@ -245,6 +258,7 @@ module rpe_tb_monitor (
     if (!$value$plusargs("row_latency=%d", row_latency_wanted)) row_latency_wanted = -1;
     if (!$value$plusargs("held_points=%d", held_points_wanted)) held_points_wanted = -1;
     if (!$value$plusargs("latency_offset=%d", latency_offset)) latency_offset = 0;
+    host_reset_check = $test$plusargs("host_reset_check");
     if (latency_offset != 0) $display("monitor: every window latency is read %0d cycles off (+latency_offset)", latency_offset);
     load_expected();
   end
@@ -527,16 +541,21 @@ module rpe_tb_monitor (
   always @(posedge clk_core) begin
     bit out_of_reset;
     bit stalled;
+    bit in_reset;
+    bit pulsed;
     int slot;
 
     // Count the core as out of reset once its two-stage reset synchronizer and the tready register have released
-    out_of_reset = rst_core_n && core_high_edges >= 3;
+    pulsed = core_falls != core_falls_beats;
+    core_falls_beats = core_falls;
+    in_reset = !rst_core_n || pulsed;
+    out_of_reset = rst_core_n && !pulsed && core_high_edges >= 3;
     stalled = 1'b0;
-    if (cycle >= 0 && !rst_core_n) begin
+    if (cycle >= 0 && in_reset) begin
       last_reset_cycle = cycle;
       dropped_post = 0;
-      if (cam_tready !== 2'b00) fail(ERR_RESET, $sformatf("cam_tready is %b while rst_core_n is low", cam_tready));
-      if (meas_tvalid !== 1'b0) fail(ERR_RESET, "meas_tvalid is high while rst_core_n is low");
+      if (!rst_core_n && cam_tready !== 2'b00) fail(ERR_RESET, $sformatf("cam_tready is %b while rst_core_n is low", cam_tready));
+      if (!rst_core_n && meas_tvalid !== 1'b0) fail(ERR_RESET, "meas_tvalid is high while rst_core_n is low");
     end
 
     for (int k = 0; k < 2; k++) begin
@@ -548,7 +567,7 @@ module rpe_tb_monitor (
           fail(ERR_CAMERA, $sformatf("cam_%s_tready is low out of reset", k != 0 ? "b" : "a"));
       end
 
-      if (!rst_core_n) begin
+      if (in_reset) begin
         frames_started[k] = 0;
         frames_complete[k] = 0;
         in_frame[k] = 1'b0;
@@ -596,12 +615,18 @@ module rpe_tb_monitor (
       end
     end
     if (stalled) stall_cycles++;
-    core_high_edges = rst_core_n ? core_high_edges + 1 : 0;
+    // Count an edge after a pulse that rose before it as the first edge after the release
+    if (!rst_core_n) core_high_edges = 0;
+    else if (pulsed) core_high_edges = 1;
+    else core_high_edges++;
   end
 
   // Collect measurement records by tlast
   always @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    bit pulsed;
+    pulsed = core_falls != core_falls_records;
+    core_falls_records = core_falls;
+    if (!rst_core_n || pulsed) begin
       if (beat_count > 0 && cycle >= 0) begin
         cut_records++;
         $display("monitor: cycle %0d: core reset cut a record after %0d beats (kind %0d)", cycle, beat_count, beats[0][63:60]);
@@ -637,16 +662,48 @@ module rpe_tb_monitor (
     meas_tvalid && record_first |-> meas_tdata[63:60] inside {4'd1, 4'd2, 4'd3})
   else fail(ERR_PROTOCOL, $sformatf("first beat of a record has kind %0d", meas_tdata[63:60]));
 
+  // Count the falls of each reset, which a pulse between edges would hide from the clocks
+  always @(negedge rst_core_n) core_falls++;
+  always @(negedge rst_fabric_n) fabric_falls++;
+
   // Reset response of host_tready
+  // The fabric side counts as out of reset from the third clk_fabric edge after a release, as the
+  // core side does on clk_core (two synchronizer stages and the tready register). In test_mode
+  // the synchronizers are bypassed, so only the reset itself is checked there.
   always @(posedge clk_fabric) begin
-    if (cycle >= 0) begin
-      if (!rst_fabric_n && host_tready !== 1'b0)
-        fail(ERR_RESET, "host_tready is high while rst_fabric_n is low");
+    bit core_hit;
+    bit fabric_hit;
+    string taken;
+    string core_when;
+    string fabric_when;
+    core_hit = !rst_core_n || core_falls != core_falls_host;
+    fabric_hit = !rst_fabric_n || fabric_falls != fabric_falls_host;
+    core_falls_host = core_falls;
+    fabric_falls_host = fabric_falls;
+    taken = "";
+    if (host_tvalid) taken = ", so the word offered there is taken";
+    core_when = "while rst_core_n is low";
+    if (rst_core_n) core_when = "after rst_core_n fell";
+    fabric_when = "while rst_fabric_n is low";
+    if (rst_fabric_n) fabric_when = "after rst_fabric_n fell";
+    if (cycle >= 0 && host_tready !== 1'b0) begin
+      if (fabric_hit)
+        fail(ERR_RESET, $sformatf("host_tready is high at a clk_fabric edge %s%s", fabric_when, taken));
+      else if (!test_mode && fabric_high_edges < 2)
+        fail(ERR_RESET, $sformatf("host_tready is high at clk_fabric edge %0d after rst_fabric_n rose%s", fabric_high_edges + 1, taken));
+      else if (host_reset_check && core_hit)
+        fail(ERR_RESET, $sformatf("host_tready is high at a clk_fabric edge %s%s", core_when, taken));
+      else if (host_reset_check && !test_mode && core_high_fabric_edges < 2)
+        fail(ERR_RESET, $sformatf("host_tready is high at clk_fabric edge %0d after rst_core_n rose%s", core_high_fabric_edges + 1, taken));
       // Allow two fabric edges for the core reset to reach the fabric side
-      if (!rst_core_n && core_low_fabric_edges >= 2 && host_tready !== 1'b0)
+      else if (!host_reset_check && !rst_core_n && core_low_fabric_edges >= 2)
         fail(ERR_RESET, "host_tready is high two fabric cycles into a core reset");
     end
     core_low_fabric_edges = rst_core_n ? 0 : core_low_fabric_edges + 1;
+    if (fabric_hit) fabric_high_edges = 0;
+    else if (fabric_high_edges < 2) fabric_high_edges++;
+    if (core_hit) core_high_fabric_edges = 0;
+    else if (core_high_fabric_edges < 2) core_high_fabric_edges++;
   end
 
   // Note the last cycle of backpressure
