@@ -340,8 +340,7 @@ class Block:
         self.note(self.now, f"rail {'AB'[rail_index]} settings applied {how} "
                             f"(enable {rail.applied.enable})")
         if not rail.applied.enable:
-            if rail.armed:
-                raise RaceError(f"rail {'AB'[rail_index]} disabled while armed at {self.now}")
+            # A rail that armed before its disable stays armed and is present in the update.
             rail.written = [False, False]
             if rail.current is not None:
                 rail.current.enabled = False
@@ -508,6 +507,10 @@ class Block:
         rail.entries[row % 2] = (number, row, self.window_value(rail_index, row, columns))
 
     def complete_frame(self, rail_index, frame):
+        self.end_frame(rail_index, frame)
+        self.try_disable(rail_index)
+
+    def end_frame(self, rail_index, frame):
         rail = self.rails[rail_index]
         rail.current = None
         frame.complete = True
@@ -524,9 +527,6 @@ class Block:
         outliers = sum(1 for word in words if word >> 30 == 3)
         self.note(self.now, f"rail {'AB'[rail_index]} frame {frame.number} complete, {valid} "
                             f"points, {outliers} outliers")
-        if rail.pending is not None and not rail.pending.enable:
-            raise RaceError(f"rail {'AB'[rail_index]} frame ends at {self.now} with a "
-                            f"disable pending")
         if frame.no_arm:
             self.note(self.now, f"rail {'AB'[rail_index]} frame {frame.number} complete, "
                                 f"never arms")

@@ -4,7 +4,7 @@ import pytest
 
 from rpe_model import config, records
 from rpe_model.arith import q8, q16
-from rpe_model.engine import PeakCache, RaceError, expected, simulate
+from rpe_model.engine import PeakCache, expected, simulate
 from rpe_model.pixels import FrameDescriptor, Spot
 from rpe_model.scenario import CameraFrame, Scenario
 from rpe_model.track import Camera, Pose, design_points, stripe
@@ -29,15 +29,16 @@ POSE_SETTINGS = config.PoseSettings(minimum_points=64, open_count=3, minimum_piv
                                     rate_noise=q16(0.005), gauge_base=q16(1506.8))
 
 
-def scenario(rails=(0, 1), trace=0):
+def scenario(rails=(0, 1), trace=0, camera=CAMERA):
     result = Scenario("test")
     for rail in (0, 1):
-        spots = stripe(CAMERA, Pose(0.1, 0.2, 0.05), rail, 77 + rail)
+        spots = stripe(camera, Pose(0.1, 0.2, 0.05), rail, 77 + rail)
         result.descriptors.append(FrameDescriptor(77 + rail, 0x0F, spots, [Spot()] * 512))
     for rail in rails:
         result.add_packet(16, config.profile_packet(rail, PROFILE))
     for rail in rails:
-        result.add_packet(16, config.rail_packet(rail, rail_settings(trace=trace)))
+        result.add_packet(16, config.rail_packet(rail, rail_settings(trace=trace,
+                                                                     row_pitch=camera.row_pitch)))
     result.add_packet(16, config.pose_packet(POSE_SETTINGS))
     return result
 
@@ -87,13 +88,30 @@ def test_disable_of_a_stopped_camera_waits_for_1500_idle_cycles(cache):
     assert events(block, "rail A settings applied at once") == [last_beat + 1500]
 
 
-def test_disable_pending_at_a_frame_end_is_refused(cache):
-    run = scenario(rails=(0,))
-    frame(run, 2600)
-    run.add_packet(20000, config.rail_packet(0, rail_settings(enable=0)))
-    run.end = 40000
-    with pytest.raises(RaceError):
-        simulate(run, cache=cache)
+def test_disable_pending_at_a_frame_end_applies_there_after_the_frame():
+    # Take a row pitch of 0.1 mm, so that row 511 has a point that is in flight at the disable
+    camera = Camera(CAMERA.row_origin, 26, CAMERA.column_origin, CAMERA.column_pitch)
+    outcomes = []
+    for disable in (False, True):
+        run = scenario(trace=1, camera=camera)
+        frame(run, 2600, rail=0)
+        frame(run, 2600, rail=1)
+        if disable:
+            run.add_packet(20000, config.rail_packet(1, rail_settings(enable=0, trace=0,
+                                                                      row_pitch=26)))
+        run.end = 40000
+        block, delivered = simulate(run)
+        made = expected(delivered)
+        outcomes.append((block, made))
+    block, made = outcomes[1]
+    assert events(block, "rail B settings applied at once") == [2600 + FRAME_END]
+    assert block.updates[0].present == [True, True]
+    assert block.rails[1].written == [False, False]
+    assert made[records.POINT_B] == outcomes[0][1][records.POINT_B]
+    assert any((record[0][0] >> 50) & 511 == 511 for record in made[records.POINT_B])
+    assert made[records.POSE] == outcomes[0][1][records.POSE]
+    assert block.updates[0].result.counts == outcomes[0][0].updates[0].result.counts
+    assert block.updates[0].passes[1] is None
 
 
 @pytest.mark.parametrize("skew, present", [(191, [True, True]), (193, [True, False])])
