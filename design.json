@@ -61,7 +61,9 @@
       "+test=cut_trace",
       "+test=cut_gate",
       "+test=reset_edge +host_reset_check",
-      "+test=reset_pulse +host_reset_check"
+      "+test=reset_pulse +host_reset_check",
+      "+test=offset_step",
+      "+test=disable_in_flight"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1113,6 +1113,121 @@ def _pulse_notes(pulses):
 
 RUNS.update({"reset_edge": reset_edge, "reset_pulse": reset_pulse})
 
+# Vertical step of offset_step: outlier gate, pose settings, frame pairs before and after the step
+STEP_GATE = 1.5
+STEP_MM = 5.0
+STEP_PAIRS = (2, 6)
+
+
+def offset_step():
+    before, after = STEP_PAIRS
+    run = Run("offset_step", f"Stripes on the design profile with an outlier gate of "
+                             f"{STEP_GATE} mm, a minimum of 8 points and an open count of 2. "
+                             f"{before} frame pairs update every axis, then the stripe is "
+                             f"{STEP_MM:.0f} mm higher on both rails for {after} frame pairs, a "
+                             f"step of the head's vertical offset beyond the gate.")
+    run.covers = [f"vertical step of {STEP_MM:.0f} mm beyond the outlier gate: every point an "
+                  "outlier and no axis updated until the miss count reaches the open count",
+                  "frames that reacquire the offsets: the first pass takes every in-range point "
+                  "whatever the gate, and the update regains the vertical offset",
+                  "tracking after the reacquisition"]
+    for rail in (0, 1):
+        run.packet(16, config.profile_packet(rail, DESIGN), f"rail {'AB'[rail]} design-profile load")
+        run.packet(16, config.rail_packet(rail, rail_settings(rail, trace=0,
+                                                              outlier_gate=q8(STEP_GATE))),
+                   f"rail {'AB'[rail]} settings, outlier gate {STEP_GATE} mm")
+    run.packet(16, config.pose_packet(pose_settings(minimum_points=8, open_count=2)),
+               "pose settings, minimum points 8, open count 2")
+    cycle = FIRST_TUSER
+    for number in range(before + after):
+        pose = Pose(vertical=STEP_MM if number >= before else 0.0)
+        for rail in (0, 1):
+            descriptor = run.descriptor(rail, pose, 9700 + 10 * number + rail, wear=(0.0, 0.0))
+            run.frame(cycle, rail, descriptor, note=f"rail {'AB'[rail]} frame {number}"
+                      + (f", {STEP_MM:.0f} mm higher" if number >= before else ""))
+        cycle += PERIOD
+    run.scenario.end = cycle - BLANKING + TAIL
+    run.check = _step_check(before)
+    return run
+
+
+def _step_check(before):
+    """Check that the step makes misses and that a later update regains every axis."""
+    def check(outcome):
+        axes = [(beats[0] >> 32) & 7 for beats, _ in outcome[records.POSE]]
+        if len(axes) != sum(STEP_PAIRS) or axes[before] != 0 or axes[-1] != 7:
+            raise ValueError(f"offset_step: axes updated {axes}")
+    return check
+
+
+# Frames of disable_in_flight: a row pitch of 0.1 mm, so that every row lies on the profile, and
+# the cycle after each frame's tuser at which rail B's disable is sent
+FLIGHT_ROW_PITCH = 26
+FLIGHT_DISABLE = 20000
+
+
+def disable_in_flight():
+    run = Run("disable_in_flight", "Both rails traced, every row on the profile. In the middle "
+                                   "of each of rail B's frames the host sends a disable of "
+                                   "rail B, which waits for the frame's end and applies there "
+                                   "while the point of row 511 is in the network, first with "
+                                   "the trace bit clear, then, after a re-enable, set.")
+    run.covers = ["disable pending at a frame's end, applied there with row 511's point in "
+                  "the network: the complete frame arms and takes part in the update",
+                  "row 511's point record by the frame's own trace setting, whatever the "
+                  "disable's trace bit",
+                  "row 511's point in the first-pass sums of its frame",
+                  "second pass of the disabled rail discarded, and the rail re-enabled at its "
+                  "next tuser"]
+    cameras = [Camera(camera.row_origin, FLIGHT_ROW_PITCH, camera.column_origin,
+                      camera.column_pitch) for camera in CAMERAS]
+    for rail in (0, 1):
+        run.packet(16, config.profile_packet(rail, DESIGN), f"rail {'AB'[rail]} design-profile load")
+        run.packet(16, config.rail_packet(rail, rail_settings(rail, camera=cameras[rail])),
+                   f"rail {'AB'[rail]} settings, row pitch 0.1 mm")
+    run.packet(16, config.pose_packet(pose_settings()), "pose settings")
+    run.packet(16, config.sample_packet(SAMPLE), "inertial sample")
+    pose = Pose(0.2, 0.35, 0.12)
+    cycle = FIRST_TUSER
+    for number, trace in enumerate((0, 1)):
+        for rail in (0, 1):
+            spots = stripe(cameras[rail], pose, rail, 9800 + 10 * number + rail)
+            if not all(spot.width for spot in spots):
+                raise ValueError(f"disable_in_flight: rail {'AB'[rail]} has a row off the "
+                                 f"profile")
+            run.scenario.descriptors.append(FrameDescriptor(9800 + 10 * number + rail, 0x0F,
+                                                            spots))
+            run.frame(cycle, rail, len(run.scenario.descriptors) - 1,
+                      note=f"rail {'AB'[rail]} frame {number}")
+        run.packet(cycle + FLIGHT_DISABLE,
+                   config.rail_packet(1, rail_settings(1, enable=0, trace=trace,
+                                                       camera=cameras[1])),
+                   f"rail B disable with the trace bit {'set' if trace else 'clear'}, applied "
+                   f"at its frame's end", pinned=True)
+        run.packet(cycle + FRAME_CYCLES + 600,
+                   config.rail_packet(1, rail_settings(1, camera=cameras[1])),
+                   "rail B re-enable from its next frame", pinned=True)
+        cycle += PERIOD
+        pose = pose.moved(0.02, 0.05)
+    run.scenario.end = cycle - BLANKING + TAIL
+    run.check = _flight_check()
+    return run
+
+
+def _flight_check():
+    """Check that row 511 of every frame gives a point record on both rails."""
+    def check(outcome):
+        for kind in (records.POINT_A, records.POINT_B):
+            frames = {beats[0] & 0xFFFF for beats, _ in outcome[kind]
+                      if (beats[0] >> 50) & 0x1FF == 511}
+            if frames != {0, 1}:
+                raise ValueError(f"disable_in_flight: {kind} records of row 511 in frames "
+                                 f"{sorted(frames)}")
+    return check
+
+
+RUNS.update({"offset_step": offset_step, "disable_in_flight": disable_in_flight})
+
 
 # case files
 def validate(run):
