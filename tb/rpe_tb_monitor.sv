@@ -695,6 +695,9 @@ module rpe_tb_monitor (
         fail(ERR_RESET, $sformatf("host_tready is high at a clk_fabric edge %s%s", core_when, taken));
       else if (host_reset_check && !test_mode && core_high_fabric_edges < 2)
         fail(ERR_RESET, $sformatf("host_tready is high at clk_fabric edge %0d after rst_core_n rose%s", core_high_fabric_edges + 1, taken));
+      else if (host_reset_check && !test_mode && core_high_edges < 3)
+        fail(ERR_RESET, $sformatf("host_tready is high at a clk_fabric edge before the core domain is out of reset (%0d clk_core edges after rst_core_n rose)%s",
+                                  core_high_edges, taken));
       // Allow two fabric edges for the core reset to reach the fabric side
       else if (!host_reset_check && !rst_core_n && core_low_fabric_edges >= 2)
         fail(ERR_RESET, "host_tready is high two fabric cycles into a core reset");
