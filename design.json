@@ -57,7 +57,13 @@
       "+test=cut_frame",
       "+test=negative_pivot",
       "+test=gauge_bands",
-      "+test=cut_sweep +cut_points=74 +row_latency=20 +held_points=6"
+      "+test=cut_sweep +cut_points=74 +row_latency=20 +held_points=6",
+      "+test=cut_trace",
+      "+test=cut_gate",
+      "+test=reset_edge +host_reset_check",
+      "+test=reset_pulse +host_reset_check",
+      "+test=offset_step",
+      "+test=disable_in_flight"
     ]
   },
   "spec": "doc/specification.rst",

@@ -12,8 +12,9 @@ from rpe_model import config, records  # noqa: E402
 from rpe_model.arith import q8, q16  # noqa: E402
 from rpe_model.engine import CORNERS, PeakCache, RaceError, expected, simulate  # noqa: E402
 from rpe_model.pixels import FrameDescriptor, Spot  # noqa: E402
-from rpe_model.scenario import (FLAG_IDLE, FLAG_NO_LAST, FLAG_SHORT_ROW,  # noqa: E402
-                                FLAG_UNSEARCHED_ROW, CameraFrame, Scenario, pause_flags)
+from rpe_model.scenario import (BENCH_CORE_PERIOD_PS, FLAG_IDLE, FLAG_NO_LAST,  # noqa: E402
+                                FLAG_SHORT_ROW, FLAG_UNSEARCHED_ROW, CameraFrame, CorePulse,
+                                Scenario, core_edge_ps, fabric_edge_at_or_after_ps, pause_flags)
 from rpe_model.track import (PITCH_SHIFT, PROFILE_ORIGIN_MM, Camera, Pose,  # noqa: E402
                              design_points, gauge_point, reflections, stripe)
 
@@ -857,6 +858,375 @@ def _against(offset, latency):
 
 
 RUNS.update({"cut_sweep": cut_sweep, "cut_twice": cut_twice})
+
+# Frames of cut_trace and cut_gate: rows of the cut frame, the cut after its last beat, camera B's
+# lag and the rows of the frame that cuts it
+CUT_ROWS = (20, 160)
+CUT_OFFSET = 1
+CUT_SKEW = 8
+AFTER_CUT_ROWS = 4
+DECOY_OFFSET = -90
+
+
+def _cut_pair(run, cycle, number, descriptors, rows, trace_notes):
+    """Frame number of rows rows on each rail from cycle on, cut CUT_OFFSET cycles after its
+    last beat by a frame of AFTER_CUT_ROWS rows. Returns the cut's cycle on rail A."""
+    last_beat = cycle + rows * 64 - 1
+    for rail in (0, 1):
+        skew = CUT_SKEW * rail
+        run.frame(cycle + skew, rail, descriptors[rail], rows,
+                  note=f"rail {'AB'[rail]} frame {number}, {trace_notes[rail][0]}, cut "
+                       f"{_cycles(CUT_OFFSET)} after the last beat of row {rows - 1}")
+        run.frame(last_beat + CUT_OFFSET + skew, rail, descriptors[rail], AFTER_CUT_ROWS,
+                  note=f"rail {'AB'[rail]} frame {number + 1}, {trace_notes[rail][1]}")
+    return last_beat + CUT_OFFSET
+
+
+def cut_trace():
+    rows = CUT_ROWS[0]
+    run = Run("cut_trace", f"Both cameras deliver a frame of {rows} rows with the stripe in "
+                           f"every row, and the next tuser cuts it {_cycles(CUT_OFFSET)} after "
+                           f"the last beat of row {rows - 1}, before that row's point is "
+                           f"written. Settings sent during the cut frame apply at that tuser: "
+                           f"rail A's turn its trace off, rail B's turn it on.")
+    run.covers = ["point record of the last row of a cut frame whose trace is on, when the "
+                  "tuser that cuts it turns the trace off (rail A)",
+                  "no point record of the last row of a cut frame whose trace is off, when "
+                  "the tuser that cuts it turns the trace on (rail B)",
+                  "trace setting of the frame after the cut, from its own tuser"]
+    run.setup(trace=(1, 0))
+    pose = Pose(0.2, 0.35, 0.12)
+    descriptors = [run.descriptor(rail, pose, 9300 + rail, wear=WEAR[rail]) for rail in (0, 1)]
+    for rail in (0, 1):
+        if not all(spot.width for spot in run.scenario.descriptors[descriptors[rail]].stripe[:rows]):
+            raise ValueError(f"cut_trace: rail {'AB'[rail]} has a row without the stripe")
+
+    # turn the traces over during the cut frames
+    run.packet(FIRST_TUSER + 300, config.rail_packet(0, rail_settings(0, trace=0)),
+               "rail A trace off from its next frame", pinned=True)
+    run.packet(FIRST_TUSER + 300, config.rail_packet(1, rail_settings(1, trace=1)),
+               "rail B trace on from its next frame", pinned=True)
+    cut = _cut_pair(run, FIRST_TUSER, 0, descriptors, rows,
+                    (("trace on", "trace off"), ("trace off", "trace on")))
+    run.scenario.end = cut + CUT_SKEW + AFTER_CUT_ROWS * 64 + 700
+    run.check = _trace_check(rows)
+    return run
+
+
+def _trace_check(rows):
+    """Check that the cut frames' last row gives a point record on rail A alone."""
+    def check(outcome):
+        last = {(rail, (beats[0] >> 50) & 0x1FF) for kind in (records.POINT_A, records.POINT_B)
+                for beats, _ in outcome[kind] for rail in [(beats[0] >> 59) & 1]
+                if beats[0] & 0xFFFF == 0}
+        if (0, rows - 1) not in last or (1, rows - 1) in last:
+            raise ValueError(f"cut_trace: the point records of row {rows - 1} of frame 0 are "
+                             f"{sorted(last)}")
+    return check
+
+
+def cut_gate():
+    rows = CUT_ROWS[1]
+    gate, wide = 4, 120
+    run = Run("cut_gate", f"A whole frame pair gives windows and a successful update. The next "
+                          f"frames hold a brighter decoy {abs(DECOY_OFFSET)} pixels from the "
+                          f"stripe in every row, which the gate half-width of {gate} pixels "
+                          f"keeps out, and are cut {_cycles(CUT_OFFSET)} after the last beat "
+                          f"of row {rows - 1} by frames whose settings widen the gate to "
+                          f"{wide} pixels.")
+    run.covers = [f"last row of a cut frame gated with the gate half-width of its own frame "
+                  f"({gate} pixels), when the tuser that cuts it before the row is gated "
+                  f"applies {wide} pixels, on both rails",
+                  "decoy brighter than the stripe and ranked first, outside the window's gate"]
+    run.setup(pose=pose_settings(open_count=2),
+              trace=(1, 1))
+    for rail in (0, 1):
+        run.packet(16, config.rail_packet(rail, rail_settings(rail, gate=gate)),
+                   f"rail {'AB'[rail]} gate half-width {gate} pixels")
+    pose = Pose(0.2, 0.35, 0.12)
+    run.pair(FIRST_TUSER, pose, 0, 9400)
+
+    # decoy beside the stripe in the frames that are cut
+    cycle = FIRST_TUSER + PERIOD
+    descriptors = []
+    for rail in (0, 1):
+        descriptor = run.descriptor(rail, pose, 9410 + rail, wear=WEAR[rail])
+        spots = run.scenario.descriptors[descriptor]
+        spots.reflection = reflections(spots.stripe, range(rows), DECOY_OFFSET)
+        if not all(spot.width for spot in spots.reflection[:rows]):
+            raise ValueError(f"cut_gate: rail {'AB'[rail]} has a row without the decoy")
+        descriptors.append(descriptor)
+        run.packet(cycle + 2000, config.rail_packet(rail, rail_settings(rail, gate=wide)),
+                   f"rail {'AB'[rail]} gate half-width {wide} pixels from its next frame",
+                   pinned=True)
+    cut = _cut_pair(run, cycle, 1, descriptors, rows,
+                    ((f"gate {gate}", f"gate {wide}"),) * 2)
+    run.scenario.end = cut + CUT_SKEW + AFTER_CUT_ROWS * 64 + 700
+    run.check = _gate_check(run, descriptors, rows)
+    return run
+
+
+def _gate_check(run, descriptors, rows):
+    """Check that every point record of the cut frames lies on the stripe, not the decoy."""
+    def check(outcome):
+        for kind in (records.POINT_A, records.POINT_B):
+            for beats, _ in outcome[kind]:
+                rail, row = (beats[0] >> 59) & 1, (beats[0] >> 50) & 0x1FF
+                if beats[0] & 0xFFFF != 1:
+                    continue
+                column = (beats[0] >> 34) & 0xFFFF
+                stripe_column = run.scenario.descriptors[descriptors[rail]].stripe[row].column
+                if abs(column - stripe_column) > 64 * 2:
+                    raise ValueError(f"cut_gate: rail {'AB'[rail]} row {row} of frame 1 at "
+                                     f"column {column}, not on the stripe at {stripe_column}")
+        found = {((beats[0] >> 59) & 1) for kind in (records.POINT_A, records.POINT_B)
+                 for beats, _ in outcome[kind]
+                 if beats[0] & 0xFFFF == 1 and (beats[0] >> 50) & 0x1FF == rows - 1}
+        if found != {0, 1}:
+            raise ValueError(f"cut_gate: row {rows - 1} of frame 1 has point records on "
+                             f"rails {sorted(found)}")
+    return check
+
+
+RUNS.update({"cut_trace": cut_trace, "cut_gate": cut_gate})
+
+# Core reset pulses of reset_edge: the fall between two clk_core edges and 1.5 to 3.5 ns before
+# the next one, 4 ns after the clk_fabric edge at which the host starts a packet
+EDGE_DELAY_PS = 4000
+EDGE_PHASE_PS = (5500, 7500)
+EDGE_LONG_CYCLES = 40
+
+# Core reset pulse of reset_pulse: low for 2.3 ns from 0.2 ns after a clk_fabric edge, ending at
+# least 0.5 ns before the next clk_core edge, so that the synchronized core reset is released at
+# the second clk_core edge after it and holds no clk_fabric edge
+PULSE_WIDTH_PS = 2300
+PULSE_DELAY_PS = 200
+PULSE_PHASE_PS = (3000, 4000)
+SHORT_FRAME_ROWS = 16
+
+
+def _aligned_pulse(target, width, note):
+    """Pulse of reset_edge from the first cycle at or after target whose first clk_fabric edge
+    meets the phase, so that a packet of that cycle starts at the pulse's own edge."""
+    cycle = target
+    while True:
+        pulse = CorePulse(cycle, width, EDGE_DELAY_PS, *EDGE_PHASE_PS, note)
+        if pulse.fabric_edge() == fabric_edge_at_or_after_ps(core_edge_ps(cycle)):
+            return pulse
+        cycle += 1
+
+
+def _settings_after_reset(run, cycle, note):
+    """Settings of both rails with trace on, pose settings and a sample, pinned at cycle."""
+    for rail in (0, 1):
+        run.packet(cycle, config.rail_packet(rail, rail_settings(rail)),
+                   f"rail {'AB'[rail]} settings{note if rail == 0 else ''}", pinned=True)
+    run.packet(cycle, config.pose_packet(pose_settings()), "pose settings", pinned=True)
+    run.packet(cycle, config.sample_packet(SAMPLE), "inertial sample", pinned=True)
+
+
+def reset_edge():
+    run = Run("reset_edge", f"A core reset of one clk_core cycle falls between the edges "
+                            f"{EDGE_DELAY_PS / 1000:.1f} ns after the clk_fabric edge at which the "
+                            f"host starts a settings packet, so that the packet's header is "
+                            f"offered at the first clk_fabric edge of the reset. A core reset "
+                            f"of {EDGE_LONG_CYCLES} cycles does the same later. Each reset is "
+                            f"followed by frames on both rails with tracing.")
+    run.covers = ["host_tready low at the first clk_fabric edge after rst_core_n falls and "
+                  "until both domains are out of reset, for a reset of one clk_core cycle and "
+                  f"of {EDGE_LONG_CYCLES} cycles",
+                  "packet offered from the first clk_fabric edge of a core reset, held by "
+                  "host_tready and taken whole after the release",
+                  "settings cleared by each core reset and sent again",
+                  "dropped-packet count of the frame record after the reset"]
+    run.setup()
+
+    # one-cycle reset as the host starts the settings
+    first = _aligned_pulse(2800, BENCH_CORE_PERIOD_PS, "core reset of one cycle")
+    run.scenario.add_core_pulse(first)
+    _settings_after_reset(run, first.cycle, ", header at the first clk_fabric edge of the reset")
+    pose = Pose(0.2, 0.35, 0.12)
+    short = first.cycle + 400
+    run.pair(short, pose, 0, 9500, rows=(SHORT_FRAME_ROWS, SHORT_FRAME_ROWS))
+
+    # longer reset as the host starts the settings again
+    second = _aligned_pulse(short + SHORT_FRAME_ROWS * 64 + 300,
+                            EDGE_LONG_CYCLES * BENCH_CORE_PERIOD_PS,
+                            f"core reset of {EDGE_LONG_CYCLES} cycles")
+    run.scenario.add_core_pulse(second)
+    _settings_after_reset(run, second.cycle, ", header at the first clk_fabric edge of the reset")
+    whole = second.cycle + EDGE_LONG_CYCLES + 600
+    run.pair(whole, pose.moved(0.02, 0.05), 0, 9510)
+    run.scenario.end = whole + FRAME_CYCLES + TAIL
+    run.notes = _pulse_notes(run.scenario.pulses)
+    return run
+
+
+def reset_pulse():
+    run = Run("reset_pulse", f"A fabric reset empties the host FIFO, the host sends one rail A "
+                             f"settings packet with enable and trace set, and the decoder takes "
+                             f"it. rst_core_n is then low for {PULSE_WIDTH_PS / 1000:.1f} ns "
+                             f"between two clk_fabric edges. Both cameras send a frame 400 "
+                             f"cycles later, which gives no record, and a frame pair after new "
+                             f"settings gives the usual records.")
+    run.covers = ["core reset pulse that holds no clk_fabric edge and whose synchronized core "
+                  "reset is released before the next one: host FIFO cleared on both sides, no "
+                  "word read again",
+                  "both rails disabled after any core reset, so a frame gives no record",
+                  "host_tready low at the clk_fabric edges after the pulse",
+                  "settings sent after the pulse and the records of the next frame pair"]
+    run.setup()
+
+    # empty the host FIFO, then send one settings packet
+    run.scenario.fabric_resets.append((2600, 30))
+    run.packet(2700, config.rail_packet(0, rail_settings(0)),
+               "rail A settings, enable and trace set", pinned=True)
+    pulse = CorePulse(2800, PULSE_WIDTH_PS, PULSE_DELAY_PS, *PULSE_PHASE_PS,
+                      "core reset pulse between clk_fabric edges")
+    run.scenario.add_core_pulse(pulse)
+    pose = Pose(0.2, 0.35, 0.12)
+    start = pulse.cycle + 400
+    run.pair(start, pose, 0, 9600)
+
+    # settings and a frame pair after the disabled frames
+    again = start + FRAME_CYCLES + 300
+    _settings_after_reset(run, again, "")
+    run.pair(start + PERIOD, pose.moved(0.02, 0.05), 1, 9610)
+    run.scenario.end = start + PERIOD + FRAME_CYCLES + TAIL
+    run.notes = _pulse_notes(run.scenario.pulses)
+    return run
+
+
+def _pulse_notes(pulses):
+    """Each core reset pulse with the clock edges around it in the testbench."""
+    notes = ["Core reset pulses, in ps of the testbench at a clk_core period of "
+             f"{BENCH_CORE_PERIOD_PS} ps:"]
+    for pulse in pulses:
+        edge = pulse.fabric_edge()
+        fall = edge + pulse.delay
+        core = core_edge_ps(pulse.core_window()[0] + pulse.core_window()[1])
+        notes.append(f"  cycle {pulse.cycle}: clk_fabric edge at {edge}, rst_core_n low from "
+                     f"{fall} to {fall + pulse.width}, next clk_core edge after the release at "
+                     f"{core}")
+    return notes
+
+
+RUNS.update({"reset_edge": reset_edge, "reset_pulse": reset_pulse})
+
+# Vertical step of offset_step: outlier gate, pose settings, frame pairs before and after the step
+STEP_GATE = 1.5
+STEP_MM = 5.0
+STEP_PAIRS = (2, 6)
+
+
+def offset_step():
+    before, after = STEP_PAIRS
+    run = Run("offset_step", f"Stripes on the design profile with an outlier gate of "
+                             f"{STEP_GATE} mm, a minimum of 8 points and an open count of 2. "
+                             f"{before} frame pairs update every axis, then the stripe is "
+                             f"{STEP_MM:.0f} mm higher on both rails for {after} frame pairs, a "
+                             f"step of the head's vertical offset beyond the gate.")
+    run.covers = [f"vertical step of {STEP_MM:.0f} mm beyond the outlier gate: every point an "
+                  "outlier and no axis updated until the miss count reaches the open count",
+                  "frames that reacquire the offsets: the first pass takes every in-range point "
+                  "whatever the gate, and the update regains the vertical offset",
+                  "tracking after the reacquisition"]
+    for rail in (0, 1):
+        run.packet(16, config.profile_packet(rail, DESIGN), f"rail {'AB'[rail]} design-profile load")
+        run.packet(16, config.rail_packet(rail, rail_settings(rail, trace=0,
+                                                              outlier_gate=q8(STEP_GATE))),
+                   f"rail {'AB'[rail]} settings, outlier gate {STEP_GATE} mm")
+    run.packet(16, config.pose_packet(pose_settings(minimum_points=8, open_count=2)),
+               "pose settings, minimum points 8, open count 2")
+    cycle = FIRST_TUSER
+    for number in range(before + after):
+        pose = Pose(vertical=STEP_MM if number >= before else 0.0)
+        for rail in (0, 1):
+            descriptor = run.descriptor(rail, pose, 9700 + 10 * number + rail, wear=(0.0, 0.0))
+            run.frame(cycle, rail, descriptor, note=f"rail {'AB'[rail]} frame {number}"
+                      + (f", {STEP_MM:.0f} mm higher" if number >= before else ""))
+        cycle += PERIOD
+    run.scenario.end = cycle - BLANKING + TAIL
+    run.check = _step_check(before)
+    return run
+
+
+def _step_check(before):
+    """Check that the step makes misses and that a later update regains every axis."""
+    def check(outcome):
+        axes = [(beats[0] >> 32) & 7 for beats, _ in outcome[records.POSE]]
+        if len(axes) != sum(STEP_PAIRS) or axes[before] != 0 or axes[-1] != 7:
+            raise ValueError(f"offset_step: axes updated {axes}")
+    return check
+
+
+# Frames of disable_in_flight: a row pitch of 0.1 mm, so that every row lies on the profile, and
+# the cycle after each frame's tuser at which rail B's disable is sent
+FLIGHT_ROW_PITCH = 26
+FLIGHT_DISABLE = 20000
+
+
+def disable_in_flight():
+    run = Run("disable_in_flight", "Both rails traced, every row on the profile. In the middle "
+                                   "of each of rail B's frames the host sends a disable of "
+                                   "rail B, which waits for the frame's end and applies there "
+                                   "while the point of row 511 is in the network, first with "
+                                   "the trace bit clear, then, after a re-enable, set.")
+    run.covers = ["disable pending at a frame's end, applied there with row 511's point in "
+                  "the network: the complete frame arms and takes part in the update",
+                  "row 511's point record by the frame's own trace setting, whatever the "
+                  "disable's trace bit",
+                  "row 511's point in the first-pass sums of its frame",
+                  "second pass of the disabled rail discarded, and the rail re-enabled at its "
+                  "next tuser"]
+    cameras = [Camera(camera.row_origin, FLIGHT_ROW_PITCH, camera.column_origin,
+                      camera.column_pitch) for camera in CAMERAS]
+    for rail in (0, 1):
+        run.packet(16, config.profile_packet(rail, DESIGN), f"rail {'AB'[rail]} design-profile load")
+        run.packet(16, config.rail_packet(rail, rail_settings(rail, camera=cameras[rail])),
+                   f"rail {'AB'[rail]} settings, row pitch 0.1 mm")
+    run.packet(16, config.pose_packet(pose_settings()), "pose settings")
+    run.packet(16, config.sample_packet(SAMPLE), "inertial sample")
+    pose = Pose(0.2, 0.35, 0.12)
+    cycle = FIRST_TUSER
+    for number, trace in enumerate((0, 1)):
+        for rail in (0, 1):
+            spots = stripe(cameras[rail], pose, rail, 9800 + 10 * number + rail)
+            if not all(spot.width for spot in spots):
+                raise ValueError(f"disable_in_flight: rail {'AB'[rail]} has a row off the "
+                                 f"profile")
+            run.scenario.descriptors.append(FrameDescriptor(9800 + 10 * number + rail, 0x0F,
+                                                            spots))
+            run.frame(cycle, rail, len(run.scenario.descriptors) - 1,
+                      note=f"rail {'AB'[rail]} frame {number}")
+        run.packet(cycle + FLIGHT_DISABLE,
+                   config.rail_packet(1, rail_settings(1, enable=0, trace=trace,
+                                                       camera=cameras[1])),
+                   f"rail B disable with the trace bit {'set' if trace else 'clear'}, applied "
+                   f"at its frame's end", pinned=True)
+        run.packet(cycle + FRAME_CYCLES + 600,
+                   config.rail_packet(1, rail_settings(1, camera=cameras[1])),
+                   "rail B re-enable from its next frame", pinned=True)
+        cycle += PERIOD
+        pose = pose.moved(0.02, 0.05)
+    run.scenario.end = cycle - BLANKING + TAIL
+    run.check = _flight_check()
+    return run
+
+
+def _flight_check():
+    """Check that row 511 of every frame gives a point record on both rails."""
+    def check(outcome):
+        for kind in (records.POINT_A, records.POINT_B):
+            frames = {beats[0] & 0xFFFF for beats, _ in outcome[kind]
+                      if (beats[0] >> 50) & 0x1FF == 511}
+            if frames != {0, 1}:
+                raise ValueError(f"disable_in_flight: {kind} records of row 511 in frames "
+                                 f"{sorted(frames)}")
+    return check
+
+
+RUNS.update({"offset_step": offset_step, "disable_in_flight": disable_in_flight})
 
 
 # case files
