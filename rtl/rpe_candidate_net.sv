@@ -42,7 +42,7 @@ module rpe_candidate_net #(
 
   // Settings in force for the row
   logic [ENABLE_DELAY-1:0] enable_history;
-  logic [7:0]       gate_held;
+  logic [7:0]       row_gate;
 
   // Pairs of the incoming beat
   logic [PAIRS-1:0]       pair_valid;
@@ -109,17 +109,20 @@ module rpe_candidate_net #(
     end
   end
 
-  // Keep settings of the row. An immediate disable changes the gate
-  // half-width together with enable, so the half-width is held while
-  // disabled.
+  // Keep settings of the row
+  // A row is gated 7 cycles after its last beat, when a tuser that cuts its
+  // frame or an immediate disable may already have applied the next settings.
+  // The half-width is therefore taken with the row's first beat, which comes
+  // after its frame's settings apply and, in a searched row of at least 32
+  // beats, before the next ones can.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_history <= '0;
-      gate_held <= '0;
+      row_gate <= '0;
     end else begin
       enable_history <= {enable_history[ENABLE_DELAY-2:0], enable};
-      if (enable) begin
-        gate_held <= gate;
+      if (beat_valid && fresh) begin
+        row_gate <= gate;
       end
     end
   end
@@ -283,8 +286,8 @@ module rpe_candidate_net #(
         gate_open <= entry_open[beat_row[0]];
         gate_low <= $signed({2'b0, row_column[15:6]})
                     + $signed({11'b0, row_column[5:0] != 6'd0})
-                    - $signed({4'b0, gate_held});
-        gate_high <= {1'b0, row_column[15:6]} + {3'b0, gate_held};
+                    - $signed({4'b0, row_gate});
+        gate_high <= {1'b0, row_column[15:6]} + {3'b0, row_gate};
       end
     end
   end

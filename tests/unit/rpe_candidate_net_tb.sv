@@ -778,6 +778,15 @@ module rpe_candidate_net_tb;
     take_beat(edge_number, last, 1'b1, 0);
   endtask
 
+  // A tuser one cycle after the last beat of the current row
+  task automatic send_tuser_next(input logic last);
+    int edge_number;
+    clear_row();
+    find_peaks(0, 8);
+    drive_beat_fast(64'd0, last, 1'b1, edge_number);
+    take_beat(edge_number, last, 1'b1, 0);
+  endtask
+
   // Replay rows written by the reference model (cross-check mode)
   logic [63:0] replay [1 + REPLAY_ROWS * REPLAY_WORDS];
   int          replay_rows = 0;
@@ -823,6 +832,7 @@ module rpe_candidate_net_tb;
   // Stimulus
   string replay_path;
   int    edge_number;
+  logic [31:0] expect_stripe;
 
   initial begin
     if ($value$plusargs("seed=%d", edge_number)) begin
@@ -973,6 +983,38 @@ module rpe_candidate_net_tb;
     end
     plan_windows(12, 30);
     send_frame(0);
+    send_tuser(1'b0);
+    idle(60);
+
+    // Frame 7: windows on the stripe with a brighter decoy 90 pixels away in every row. A tuser
+    // one cycle after row 59 applies a half-width that would pass the decoy, but row 59 is
+    // still gated with its own frame's half-width.
+    $display("frame 7: cut after row 59 by a frame with a wider gate");
+    start_frame(20, 4, 1'b1);
+    plan_rows = 60;
+    plan_cut_beats = 0;
+    for (int row = 0; row < 64; row++) begin
+      clear_row();
+      add_noise(8'h0F);
+      add_spot(3110, 150, 3);
+      add_spot(3110 + 90 * 64, 230, 3);
+      store_row(row, 64, 1'b1);
+      row_window_open[row] = 1'b0;
+      row_window_column[row] = 16'(3110 + $urandom_range(128) - 64);
+    end
+    send_frame(0);
+    start_frame(20, 120, 1'b1);
+    expect_stripe = point_expects.size() > 0 ? point_expects[point_expects.size()-1].word : '0;
+    send_tuser_next(1'b1);
+    checks++;
+    if (expect_stripe[31] != 1'b1 || expect_stripe[15:0] > 16'(3110 + 256)) begin
+      fail($sformatf("frame 7: reference word %h of row 59 is not on the stripe", expect_stripe));
+    end
+    // Rows 1 and 2 of the new frame take the decoy
+    for (int row = 1; row < 3; row++) begin
+      load_row(row);
+      send_row(64, 1'b1, 1'b0);
+    end
     send_tuser(1'b0);
     idle(60);
 
