@@ -62,6 +62,7 @@ module rpe_rail_memory #(
 
   // Frame of the row in the network
   logic [15:0] row_frame_number;
+  logic        row_trace;
   logic [16:0] row_cycle_base;
   logic [16:0] row_write_cycle;
 
@@ -117,15 +118,19 @@ module rpe_rail_memory #(
 
   assign current_buffer = frame_number[0];
 
-  // Tag the row in the network with its frame
+  // Tag the row in the network with its frame and its trace setting
   // A tuser can cut a frame while the point of its last row is still in the network, so the
   // point goes to the buffer of its own frame. A searched row has at least 32 beats, and its
-  // point leaves the network within 28 cycles, so one tag is enough.
+  // point leaves the network within 28 cycles, so one tag is enough. The trace setting is
+  // taken at the row end too, because the cutting tuser or an immediate disable at the frame
+  // end applies the next settings before the point is written.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_frame_number <= '0;
+      row_trace        <= 1'b0;
     end else if (ev_row_end && !ev_short_row) begin
       row_frame_number <= frame_number;
+      row_trace        <= trace;
     end
   end
 
@@ -278,7 +283,7 @@ module rpe_rail_memory #(
       record_cycle  <= '0;
       record_frame  <= '0;
     end else begin
-      record_valid <= point_valid && point_word[31] && trace;
+      record_valid <= point_valid && point_word[31] && row_trace;
       if (point_valid) begin
         record_row    <= point_row;
         record_column <= point_word[15:0];

@@ -63,6 +63,7 @@ module rpe_rail_memory_tb;
   longint      tuser_edge = 0;
   longint      row_tuser_edge = 0;
   bit          row_seen = 0;
+  logic        row_trace = 1'b0;
   bit          ref_pending = 0;
   int          ref_pending_row = 0;
   int          ref_pending_buffer = 0;
@@ -140,12 +141,13 @@ module rpe_rail_memory_tb;
 
       // Writes land after the reads of this edge
       // The write cycle counts from the tuser of the point's own frame and holds at its last count.
+      // A point is recorded by the trace setting in force when its row ended.
       if (point_valid) begin
         longint write_cycle;
         if (row_frame != frame_number) late_points++;
         shadow[buffer][point_row] = point_word;
         known[buffer][point_row] = 1'b1;
-        if (point_word[31] && trace) begin
+        if (point_word[31] && row_trace) begin
           write_cycle = edge_count - row_tuser_edge;
           if (write_cycle >= CYCLE_LAST) begin
             write_cycle = CYCLE_LAST;
@@ -178,6 +180,7 @@ module rpe_rail_memory_tb;
         row_frame = frame_number < 0 ? 0 : frame_number;
         row_tuser_edge = tuser_edge;
         row_seen = 1'b1;
+        row_trace = trace;
       end
       if (!enable) begin
         ref_written = 2'b00;
@@ -290,6 +293,55 @@ module rpe_rail_memory_tb;
     load_write     <= 1'b0;
   endtask
 
+  // End a traced frame's row, change the settings as the next event does, then write its point
+  // An immediate disable applies one cycle after the row end event of a frame's last row. A tuser
+  // one cycle after a row's last beat gives its frame start a cycle after the row end, and its
+  // settings apply a cycle after that. The point is written 20 cycles after the row's last beat.
+  int late_cases = 0;
+
+  task automatic late_point(input string name, input bit cut, input logic frame_trace,
+                            input logic next_trace);
+    int records_before;
+    int row;
+    row = cut ? 19 : 511;
+    quiet();
+    enable <= 1'b1;
+    trace <= frame_trace;
+    ev_frame_start <= 1'b1;
+    @(posedge clk);
+    quiet();
+    repeat (40) @(posedge clk);
+    ev_row_end <= 1'b1;
+    ev_frame_end <= !cut;
+    @(posedge clk);
+    quiet();
+    if (cut) begin
+      ev_frame_start <= 1'b1;
+      ev_frame_void <= 1'b1;
+      @(posedge clk);
+      quiet();
+      trace <= next_trace;
+      repeat (16) @(posedge clk);
+    end else begin
+      enable <= 1'b0;
+      trace <= next_trace;
+      repeat (17) @(posedge clk);
+    end
+    records_before = records_seen;
+    point_valid <= 1'b1;
+    point_row <= 9'(row);
+    point_word <= {1'b1, 15'd0, 16'(3110 + row)};
+    @(posedge clk);
+    quiet();
+    repeat (4) @(posedge clk);
+    checks++;
+    late_cases++;
+    if (records_seen - records_before != int'(frame_trace)) begin
+      fail($sformatf("%s: %0d records of row %0d, expected %0d", name, records_seen - records_before, row,
+                     int'(frame_trace)));
+    end
+  endtask
+
   initial begin
     for (int b = 0; b < 2; b++) begin
       for (int r = 0; r < 512; r++) begin
@@ -370,6 +422,15 @@ module rpe_rail_memory_tb;
     quiet();
     repeat (4) @(posedge clk);
 
+    // Points of an ended frame follow its own trace setting
+    $display("trace setting of the point's frame");
+    late_point("disable with trace clear at the end of a traced frame", 1'b0, 1'b1, 1'b0);
+    late_point("disable with trace set at the end of an untraced frame", 1'b0, 1'b0, 1'b1);
+    late_point("traced frame cut after row 19 by an untraced one", 1'b1, 1'b1, 1'b0);
+    late_point("untraced frame cut after row 19 by a traced one", 1'b1, 1'b0, 1'b1);
+    enable <= 1'b1;
+    trace <= 1'b1;
+
     // A frame cut short keeps its buffer flag clear
     $display("void frame and disable");
     ev_frame_start <= 1'b1;
@@ -385,6 +446,7 @@ module rpe_rail_memory_tb;
              window_waits, pass_waits, outlier_delays, records_seen, late_points, records_held);
     if (window_waits == 0 || pass_waits == 0 || outlier_delays == 0) fail("a conflict was never exercised");
     if (late_points == 0) fail("no point of an ended frame");
+    if (late_cases != 4) fail("trace cases not all run");
     if (records_held == 0) fail("no write cycle held at its last count");
     if (records_seen != records_expected || records_seen == 0) fail("record count");
     if (window_queue.size() != 0 || pass_queue.size() != 0 || profile_queue.size() != 0) fail("reads left over");
