@@ -89,6 +89,13 @@ module rpe #(
   logic [15:0]           previous_crown_low_a;
   logic [15:0]           previous_crown_high_a;
   logic [15:0]           previous_gauge_band_a;
+  logic [15:0]           frame_y0_a;
+  logic [15:0]           frame_dy_a;
+  logic [15:0]           frame_z0_a;
+  logic [15:0]           frame_dz_a;
+  logic [15:0]           frame_origin_a;
+  logic [3:0]            frame_pitch_shift_a;
+  logic [15:0]           frame_outlier_gate_a;
 
   // Rail A windows and points
   logic                  window_write_a;
@@ -187,6 +194,13 @@ module rpe #(
   logic [15:0]           previous_crown_low_b;
   logic [15:0]           previous_crown_high_b;
   logic [15:0]           previous_gauge_band_b;
+  logic [15:0]           frame_y0_b;
+  logic [15:0]           frame_dy_b;
+  logic [15:0]           frame_z0_b;
+  logic [15:0]           frame_dz_b;
+  logic [15:0]           frame_origin_b;
+  logic [3:0]            frame_pitch_shift_b;
+  logic [15:0]           frame_outlier_gate_b;
 
   // Rail B windows and points
   logic                  window_write_b;
@@ -523,23 +537,23 @@ module rpe #(
     .ev_frame_start_b       (ev_frame_start_b),
     .current_buffer_b       (current_buffer_b),
     .enable_b               (enable_b),
-    .applied_y0_a           (y0_a),
-    .applied_dy_a           (dy_a),
-    .applied_z0_a           (z0_a),
-    .applied_dz_a           (dz_a),
-    .applied_origin_a       (origin_a),
-    .applied_pitch_shift_a  (pitch_shift_a),
-    .applied_outlier_gate_a (outlier_gate_a),
+    .applied_y0_a           (frame_y0_a),
+    .applied_dy_a           (frame_dy_a),
+    .applied_z0_a           (frame_z0_a),
+    .applied_dz_a           (frame_dz_a),
+    .applied_origin_a       (frame_origin_a),
+    .applied_pitch_shift_a  (frame_pitch_shift_a),
+    .applied_outlier_gate_a (frame_outlier_gate_a),
     .applied_crown_low_a    (crown_low_a),
     .applied_crown_high_a   (crown_high_a),
     .applied_gauge_band_a   (gauge_band_a),
-    .applied_y0_b           (y0_b),
-    .applied_dy_b           (dy_b),
-    .applied_z0_b           (z0_b),
-    .applied_dz_b           (dz_b),
-    .applied_origin_b       (origin_b),
-    .applied_pitch_shift_b  (pitch_shift_b),
-    .applied_outlier_gate_b (outlier_gate_b),
+    .applied_y0_b           (frame_y0_b),
+    .applied_dy_b           (frame_dy_b),
+    .applied_z0_b           (frame_z0_b),
+    .applied_dz_b           (frame_dz_b),
+    .applied_origin_b       (frame_origin_b),
+    .applied_pitch_shift_b  (frame_pitch_shift_b),
+    .applied_outlier_gate_b (frame_outlier_gate_b),
     .applied_crown_low_b    (crown_low_b),
     .applied_crown_high_b   (crown_high_b),
     .applied_gauge_band_b   (gauge_band_b),
@@ -835,6 +849,13 @@ module rpe #(
     .previous_crown_low_a   (previous_crown_low_a),
     .previous_crown_high_a  (previous_crown_high_a),
     .previous_gauge_band_a  (previous_gauge_band_a),
+    .frame_y0_a             (frame_y0_a),
+    .frame_dy_a             (frame_dy_a),
+    .frame_z0_a             (frame_z0_a),
+    .frame_dz_a             (frame_dz_a),
+    .frame_origin_a         (frame_origin_a),
+    .frame_pitch_shift_a    (frame_pitch_shift_a),
+    .frame_outlier_gate_a   (frame_outlier_gate_a),
     .enable_b               (enable_b),
     .trace_b                (trace_b),
     .threshold_b            (threshold_b),
@@ -861,6 +882,13 @@ module rpe #(
     .previous_crown_low_b   (previous_crown_low_b),
     .previous_crown_high_b  (previous_crown_high_b),
     .previous_gauge_band_b  (previous_gauge_band_b),
+    .frame_y0_b             (frame_y0_b),
+    .frame_dy_b             (frame_dy_b),
+    .frame_z0_b             (frame_z0_b),
+    .frame_dz_b             (frame_dz_b),
+    .frame_origin_b         (frame_origin_b),
+    .frame_pitch_shift_b    (frame_pitch_shift_b),
+    .frame_outlier_gate_b   (frame_outlier_gate_b),
     .minimum_points         (minimum_points),
     .open_count             (open_count),
     .minimum_pivot          (minimum_pivot),

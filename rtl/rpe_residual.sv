@@ -375,6 +375,9 @@ module rpe_residual (
   // Queue one point a rail
   // A rail delivers at most one point every 32 cycles and waits at most 16, so one place is enough.
   // A point whose frame a tuser has already cut belongs to no sums and is skipped.
+  // The network sends points only of rows searched while the rail was enabled, so every point
+  // comes from an enabled frame. The rail's enable is not tested here, because an immediate
+  // disable at the frame end clears it while the last row's point is still in the network.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_valid_a  <= 1'b0;
@@ -386,7 +389,7 @@ module rpe_residual (
       wait_column_b <= '0;
       wait_buffer_b <= 1'b0;
     end else begin
-      if (point_valid_a && point_word_a[31] && enable_a && point_current_a) begin
+      if (point_valid_a && point_word_a[31] && point_current_a) begin
         wait_valid_a  <= 1'b1;
         wait_row_a    <= point_row_a;
         wait_column_a <= point_word_a[15:0];
@@ -394,7 +397,7 @@ module rpe_residual (
       end else if (issue_a) begin
         wait_valid_a <= 1'b0;
       end
-      if (point_valid_b && point_word_b[31] && enable_b && point_current_b) begin
+      if (point_valid_b && point_word_b[31] && point_current_b) begin
         wait_valid_b  <= 1'b1;
         wait_row_b    <= point_row_b;
         wait_column_b <= point_word_b[15:0];

@@ -470,7 +470,7 @@ module rpe_residual_tb;
 
       // The point of a rail arrives in this edge's cycle
       for (int rail = 0; rail < 2; rail++) begin
-        if (point_valid[rail] && point_word[rail][31] && enable[rail]) begin
+        if (point_valid[rail] && point_word[rail][31] && point_current[rail]) begin
           arrival[rail].push_back(edge_count - 1);
         end
         if (pass_read[rail] && !pass_grant[rail] && window_grant[rail]) window_conflicts++;
@@ -533,9 +533,13 @@ module rpe_residual_tb;
   endtask
 
   // Run one frame of a rail: tuser, 512 point words, frame end
+  // With disable_at_end, the rail is disabled at once after the frame end, as rpe_config does for a
+  // pending disable, and the last row's point, made valid, arrives 18 cycles later.
   task automatic run_frame(input int rail, input settings_t s, input int row_period, input int first_delay,
-                           input int valid_percent, input bit void_frame);
+                           input int valid_percent, input bit void_frame, input bit disable_at_end = 1'b0);
     int buffer;
+    bit enabled;
+    enabled = enable[rail];
     ev_frame_start[rail] <= 1'b1;
     @(posedge clk);
     ev_frame_start[rail] <= 1'b0;
@@ -562,14 +566,23 @@ module rpe_residual_tb;
       int column;
       // End the row a cycle ahead of its point
       ev_row_end[rail] <= 1'b1;
-      @(posedge clk);
-      ev_row_end[rail] <= 1'b0;
+      if (row == 511 && disable_at_end) begin
+        ev_frame_end[rail] <= 1'b1;
+        @(posedge clk);
+        ev_row_end[rail]   <= 1'b0;
+        ev_frame_end[rail] <= 1'b0;
+        enable[rail]       <= 1'b0;
+        repeat (18) @(posedge clk);
+      end else begin
+        @(posedge clk);
+        ev_row_end[rail] <= 1'b0;
+      end
       column = ($urandom_range(9) == 0) ? int'(pick(16'($urandom), 100)) : int'($urandom_range(32767));
-      word = {1'($urandom_range(99) < valid_percent), 15'd0, 16'(column)};
+      word = {1'($urandom_range(99) < valid_percent || (row == 511 && disable_at_end)), 15'd0, 16'(column)};
       point_valid[rail] <= 1'b1;
       point_row[rail]   <= 9'(row);
       point_word[rail]  <= word;
-      if (word[31] && enable[rail]) begin
+      if (word[31] && enabled) begin
         result_t r;
         r = residual(rail, row, column, s, frame_oy[rail], frame_oz[rail]);
         if (r.outlier) begin
@@ -587,11 +600,13 @@ module rpe_residual_tb;
       point_valid[rail] <= 1'b0;
       repeat (row_period - 2) @(posedge clk);
     end
-    ev_frame_end[rail]  <= 1'b1;
-    ev_frame_void[rail] <= void_frame;
-    @(posedge clk);
-    ev_frame_end[rail]  <= 1'b0;
-    ev_frame_void[rail] <= 1'b0;
+    if (!disable_at_end) begin
+      ev_frame_end[rail]  <= 1'b1;
+      ev_frame_void[rail] <= void_frame;
+      @(posedge clk);
+      ev_frame_end[rail]  <= 1'b0;
+      ev_frame_void[rail] <= 1'b0;
+    end
   endtask
 
   // Compare a rail's first-pass sums and its buffer once its points are through
@@ -718,6 +733,7 @@ module rpe_residual_tb;
   int        frame_period;
   int        frame_delay [2];
   bit        frame_void [2];
+  bit        frame_disable [2] = '{1'b0, 1'b0};
   bit        frame_go [2];
   bit        pass_go = 0;
 
@@ -727,7 +743,7 @@ module rpe_residual_tb;
       forever begin
         wait (frame_go[rail]);
         repeat (frame_delay[rail]) @(posedge clk);
-        run_frame(rail, frame_next[rail], frame_period, 40, 85, frame_void[rail]);
+        run_frame(rail, frame_next[rail], frame_period, 40, 85, frame_void[rail], frame_disable[rail]);
         frame_go[rail] = 0;
       end
     end
@@ -853,6 +869,15 @@ module rpe_residual_tb;
     load_profile(1, 0);
     frame_pair(random_settings(0, 5, 0), random_settings(1, 3, 0), 64, 100, 1'b0);
     run_pass(2'b11, 30);
+    enable[1] <= 1'b1;
+    repeat (4) @(posedge clk);
+
+    // The last row's point belongs to its enabled frame, whatever the rail's enable is on arrival
+    $display("rail B disabled at its frame end with the last row's point on its way");
+    frame_disable[1] = 1'b1;
+    frame_pair(random_settings(0, 4, 0), random_settings(1, 4, 0), 64, 9, 1'b0);
+    frame_disable[1] = 1'b0;
+    run_pass(2'b11, 0);
     enable[1] <= 1'b1;
     repeat (4) @(posedge clk);
 
