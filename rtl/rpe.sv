@@ -518,6 +518,26 @@ module rpe #(
     .record_data       (point_record_data_b)
   );
 
+  // Give the first pass the calibration of the rail's last enabled frame
+  // An immediate disable at a frame end applies while the last row's point is still on its way
+  // to the residual unit. While the rail is disabled, rpe_config's previous copy holds the
+  // settings that the disable replaced.
+  assign frame_y0_a             = enable_a ? y0_a : previous_y0_a;
+  assign frame_dy_a             = enable_a ? dy_a : previous_dy_a;
+  assign frame_z0_a             = enable_a ? z0_a : previous_z0_a;
+  assign frame_dz_a             = enable_a ? dz_a : previous_dz_a;
+  assign frame_origin_a         = enable_a ? origin_a : previous_origin_a;
+  assign frame_pitch_shift_a    = enable_a ? pitch_shift_a : previous_pitch_shift_a;
+  assign frame_outlier_gate_a   = enable_a ? outlier_gate_a : previous_outlier_gate_a;
+
+  assign frame_y0_b             = enable_b ? y0_b : previous_y0_b;
+  assign frame_dy_b             = enable_b ? dy_b : previous_dy_b;
+  assign frame_z0_b             = enable_b ? z0_b : previous_z0_b;
+  assign frame_dz_b             = enable_b ? dz_b : previous_dz_b;
+  assign frame_origin_b         = enable_b ? origin_b : previous_origin_b;
+  assign frame_pitch_shift_b    = enable_b ? pitch_shift_b : previous_pitch_shift_b;
+  assign frame_outlier_gate_b   = enable_b ? outlier_gate_b : previous_outlier_gate_b;
+
   // Residual unit of both rails
   rpe_residual u_resid (
     .clk                    (clk_core),
@@ -849,13 +869,6 @@ module rpe #(
     .previous_crown_low_a   (previous_crown_low_a),
     .previous_crown_high_a  (previous_crown_high_a),
     .previous_gauge_band_a  (previous_gauge_band_a),
-    .frame_y0_a             (frame_y0_a),
-    .frame_dy_a             (frame_dy_a),
-    .frame_z0_a             (frame_z0_a),
-    .frame_dz_a             (frame_dz_a),
-    .frame_origin_a         (frame_origin_a),
-    .frame_pitch_shift_a    (frame_pitch_shift_a),
-    .frame_outlier_gate_a   (frame_outlier_gate_a),
     .enable_b               (enable_b),
     .trace_b                (trace_b),
     .threshold_b            (threshold_b),
@@ -882,13 +895,6 @@ module rpe #(
     .previous_crown_low_b   (previous_crown_low_b),
     .previous_crown_high_b  (previous_crown_high_b),
     .previous_gauge_band_b  (previous_gauge_band_b),
-    .frame_y0_b             (frame_y0_b),
-    .frame_dy_b             (frame_dy_b),
-    .frame_z0_b             (frame_z0_b),
-    .frame_dz_b             (frame_dz_b),
-    .frame_origin_b         (frame_origin_b),
-    .frame_pitch_shift_b    (frame_pitch_shift_b),
-    .frame_outlier_gate_b   (frame_outlier_gate_b),
     .minimum_points         (minimum_points),
     .open_count             (open_count),
     .minimum_pivot          (minimum_pivot),

@@ -51,15 +51,6 @@ module rpe_config (
   output logic [15:0] previous_crown_high_a,
   output logic [15:0] previous_gauge_band_a,
 
-  // Rail A settings of its frame for the first pass
-  output logic [15:0] frame_y0_a,
-  output logic [15:0] frame_dy_a,
-  output logic [15:0] frame_z0_a,
-  output logic [15:0] frame_dz_a,
-  output logic [15:0] frame_origin_a,
-  output logic [3:0]  frame_pitch_shift_a,
-  output logic [15:0] frame_outlier_gate_a,
-
   // Applied rail B settings
   output logic        enable_b,
   output logic        trace_b,
@@ -89,15 +80,6 @@ module rpe_config (
   output logic [15:0] previous_crown_low_b,
   output logic [15:0] previous_crown_high_b,
   output logic [15:0] previous_gauge_band_b,
-
-  // Rail B settings of its frame for the first pass
-  output logic [15:0] frame_y0_b,
-  output logic [15:0] frame_dy_b,
-  output logic [15:0] frame_z0_b,
-  output logic [15:0] frame_dz_b,
-  output logic [15:0] frame_origin_b,
-  output logic [3:0]  frame_pitch_shift_b,
-  output logic [15:0] frame_outlier_gate_b,
 
   // Pose settings
   output logic [9:0]  minimum_points,
@@ -219,7 +201,6 @@ module rpe_config (
   rail_settings_t pending [2];
   rail_settings_t applied [2];
   rail_history_t  previous [2];
-  rail_history_t  frame [2];
 
   logic           pose_clock;
   logic           inertial_clock;
@@ -510,26 +491,6 @@ module rpe_config (
     end
 
     assign previous[rail] = previous_settings;
-
-    // Give the first pass the settings of the rail's last enabled frame
-    // An immediate disable at a frame end applies while the last row's point is still on its way
-    // to the residual unit. While the rail is disabled, the copy taken at the disable stands in.
-    always_comb begin
-      if (applied_settings.enable) begin
-        frame[rail].y0           = applied_settings.y0;
-        frame[rail].dy           = applied_settings.dy;
-        frame[rail].z0           = applied_settings.z0;
-        frame[rail].dz           = applied_settings.dz;
-        frame[rail].origin       = applied_settings.origin;
-        frame[rail].pitch_shift  = applied_settings.pitch_shift;
-        frame[rail].outlier_gate = applied_settings.outlier_gate;
-        frame[rail].crown_low    = applied_settings.crown_low;
-        frame[rail].crown_high   = applied_settings.crown_high;
-        frame[rail].gauge_band   = applied_settings.gauge_band;
-      end else begin
-        frame[rail] = previous_settings;
-      end
-    end
   end
 
   // Take pose settings from a complete packet
@@ -611,14 +572,6 @@ module rpe_config (
   assign previous_crown_high_a   = previous[0].crown_high;
   assign previous_gauge_band_a   = previous[0].gauge_band;
 
-  assign frame_y0_a           = frame[0].y0;
-  assign frame_dy_a           = frame[0].dy;
-  assign frame_z0_a           = frame[0].z0;
-  assign frame_dz_a           = frame[0].dz;
-  assign frame_origin_a       = frame[0].origin;
-  assign frame_pitch_shift_a  = frame[0].pitch_shift;
-  assign frame_outlier_gate_a = frame[0].outlier_gate;
-
   assign enable_b         = applied[1].enable;
   assign trace_b          = applied[1].trace;
   assign threshold_b      = applied[1].threshold;
@@ -646,13 +599,5 @@ module rpe_config (
   assign previous_crown_low_b    = previous[1].crown_low;
   assign previous_crown_high_b   = previous[1].crown_high;
   assign previous_gauge_band_b   = previous[1].gauge_band;
-
-  assign frame_y0_b           = frame[1].y0;
-  assign frame_dy_b           = frame[1].dy;
-  assign frame_z0_b           = frame[1].z0;
-  assign frame_dz_b           = frame[1].dz;
-  assign frame_origin_b       = frame[1].origin;
-  assign frame_pitch_shift_b  = frame[1].pitch_shift;
-  assign frame_outlier_gate_b = frame[1].outlier_gate;
 
 endmodule
