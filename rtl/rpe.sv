@@ -89,6 +89,13 @@ module rpe #(
   logic [15:0]           previous_crown_low_a;
   logic [15:0]           previous_crown_high_a;
   logic [15:0]           previous_gauge_band_a;
+  logic [15:0]           frame_y0_a;
+  logic [15:0]           frame_dy_a;
+  logic [15:0]           frame_z0_a;
+  logic [15:0]           frame_dz_a;
+  logic [15:0]           frame_origin_a;
+  logic [3:0]            frame_pitch_shift_a;
+  logic [15:0]           frame_outlier_gate_a;
 
   // Rail A windows and points
   logic                  window_write_a;
@@ -187,6 +194,13 @@ module rpe #(
   logic [15:0]           previous_crown_low_b;
   logic [15:0]           previous_crown_high_b;
   logic [15:0]           previous_gauge_band_b;
+  logic [15:0]           frame_y0_b;
+  logic [15:0]           frame_dy_b;
+  logic [15:0]           frame_z0_b;
+  logic [15:0]           frame_dz_b;
+  logic [15:0]           frame_origin_b;
+  logic [3:0]            frame_pitch_shift_b;
+  logic [15:0]           frame_outlier_gate_b;
 
   // Rail B windows and points
   logic                  window_write_b;
@@ -506,6 +520,26 @@ module rpe #(
     .record_data       (point_record_data_b)
   );
 
+  // Give the first pass the calibration of the rail's last enabled frame
+  // An immediate disable at a frame end applies while the last row's point is still on its way
+  // to the residual unit. While the rail is disabled, rpe_config's previous copy holds the
+  // settings that the disable replaced.
+  assign frame_y0_a             = enable_a ? y0_a : previous_y0_a;
+  assign frame_dy_a             = enable_a ? dy_a : previous_dy_a;
+  assign frame_z0_a             = enable_a ? z0_a : previous_z0_a;
+  assign frame_dz_a             = enable_a ? dz_a : previous_dz_a;
+  assign frame_origin_a         = enable_a ? origin_a : previous_origin_a;
+  assign frame_pitch_shift_a    = enable_a ? pitch_shift_a : previous_pitch_shift_a;
+  assign frame_outlier_gate_a   = enable_a ? outlier_gate_a : previous_outlier_gate_a;
+
+  assign frame_y0_b             = enable_b ? y0_b : previous_y0_b;
+  assign frame_dy_b             = enable_b ? dy_b : previous_dy_b;
+  assign frame_z0_b             = enable_b ? z0_b : previous_z0_b;
+  assign frame_dz_b             = enable_b ? dz_b : previous_dz_b;
+  assign frame_origin_b         = enable_b ? origin_b : previous_origin_b;
+  assign frame_pitch_shift_b    = enable_b ? pitch_shift_b : previous_pitch_shift_b;
+  assign frame_outlier_gate_b   = enable_b ? outlier_gate_b : previous_outlier_gate_b;
+
   // Residual unit of both rails
   rpe_residual u_resid (
     .clk                    (clk_core),
@@ -525,23 +559,23 @@ module rpe #(
     .ev_frame_start_b       (ev_frame_start_b),
     .current_buffer_b       (current_buffer_b),
     .enable_b               (enable_b),
-    .applied_y0_a           (y0_a),
-    .applied_dy_a           (dy_a),
-    .applied_z0_a           (z0_a),
-    .applied_dz_a           (dz_a),
-    .applied_origin_a       (origin_a),
-    .applied_pitch_shift_a  (pitch_shift_a),
-    .applied_outlier_gate_a (outlier_gate_a),
+    .applied_y0_a           (frame_y0_a),
+    .applied_dy_a           (frame_dy_a),
+    .applied_z0_a           (frame_z0_a),
+    .applied_dz_a           (frame_dz_a),
+    .applied_origin_a       (frame_origin_a),
+    .applied_pitch_shift_a  (frame_pitch_shift_a),
+    .applied_outlier_gate_a (frame_outlier_gate_a),
     .applied_crown_low_a    (crown_low_a),
     .applied_crown_high_a   (crown_high_a),
     .applied_gauge_band_a   (gauge_band_a),
-    .applied_y0_b           (y0_b),
-    .applied_dy_b           (dy_b),
-    .applied_z0_b           (z0_b),
-    .applied_dz_b           (dz_b),
-    .applied_origin_b       (origin_b),
-    .applied_pitch_shift_b  (pitch_shift_b),
-    .applied_outlier_gate_b (outlier_gate_b),
+    .applied_y0_b           (frame_y0_b),
+    .applied_dy_b           (frame_dy_b),
+    .applied_z0_b           (frame_z0_b),
+    .applied_dz_b           (frame_dz_b),
+    .applied_origin_b       (frame_origin_b),
+    .applied_pitch_shift_b  (frame_pitch_shift_b),
+    .applied_outlier_gate_b (frame_outlier_gate_b),
     .applied_crown_low_b    (crown_low_b),
     .applied_crown_high_b   (crown_high_b),
     .applied_gauge_band_b   (gauge_band_b),

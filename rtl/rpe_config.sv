@@ -463,10 +463,10 @@ module rpe_config (
 
     assign applied[rail] = applied_settings;
 
-    // Keep the settings of the frame before for its second pass
+    // Keep the settings of the frame before for its second pass, and those that a disable replaces
     rpe_clock_gate u_previous_gate (
       .clk        (clk),
-      .enable     (frame_start[rail]),
+      .enable     (frame_start[rail] || applied_write[rail]),
       .test_enable(scan_en),
       .gated_clk  (previous_clock[rail])
     );
