@@ -74,7 +74,6 @@ module rpe_tb_monitor (
   // A reset can fall and rise between two edges of a clock, so each block counts the falls that
   // it has seen and treats a new one as a reset at its next edge.
   int core_high_edges = 0;
-  int core_low_fabric_edges = 0;
   int fabric_high_edges = 0;
   int core_high_fabric_edges = 0;
   longint last_reset_cycle = -1;
@@ -84,7 +83,6 @@ module rpe_tb_monitor (
   int core_falls_records = 0;
   int core_falls_host = 0;
   int fabric_falls_host = 0;
-  bit host_reset_check = 1'b0;
 
   // Record assembly
   logic [63:0] beats [8];
@@ -258,7 +256,6 @@ module rpe_tb_monitor (
     if (!$value$plusargs("row_latency=%d", row_latency_wanted)) row_latency_wanted = -1;
     if (!$value$plusargs("held_points=%d", held_points_wanted)) held_points_wanted = -1;
     if (!$value$plusargs("latency_offset=%d", latency_offset)) latency_offset = 0;
-    host_reset_check = $test$plusargs("host_reset_check");
     if (latency_offset != 0) $display("monitor: every window latency is read %0d cycles off (+latency_offset)", latency_offset);
     load_expected();
   end
@@ -691,18 +688,14 @@ module rpe_tb_monitor (
         fail(ERR_RESET, $sformatf("host_tready is high at a clk_fabric edge %s%s", fabric_when, taken));
       else if (!test_mode && fabric_high_edges < 2)
         fail(ERR_RESET, $sformatf("host_tready is high at clk_fabric edge %0d after rst_fabric_n rose%s", fabric_high_edges + 1, taken));
-      else if (host_reset_check && core_hit)
+      else if (core_hit)
         fail(ERR_RESET, $sformatf("host_tready is high at a clk_fabric edge %s%s", core_when, taken));
-      else if (host_reset_check && !test_mode && core_high_fabric_edges < 2)
+      else if (!test_mode && core_high_fabric_edges < 2)
         fail(ERR_RESET, $sformatf("host_tready is high at clk_fabric edge %0d after rst_core_n rose%s", core_high_fabric_edges + 1, taken));
-      else if (host_reset_check && !test_mode && core_high_edges < 3)
+      else if (!test_mode && core_high_edges < 3)
         fail(ERR_RESET, $sformatf("host_tready is high at a clk_fabric edge before the core domain is out of reset (%0d clk_core edges after rst_core_n rose)%s",
                                   core_high_edges, taken));
-      // Allow two fabric edges for the core reset to reach the fabric side
-      else if (!host_reset_check && !rst_core_n && core_low_fabric_edges >= 2)
-        fail(ERR_RESET, "host_tready is high two fabric cycles into a core reset");
     end
-    core_low_fabric_edges = rst_core_n ? 0 : core_low_fabric_edges + 1;
     if (fabric_hit) fabric_high_edges = 0;
     else if (fabric_high_edges < 2) fabric_high_edges++;
     if (core_hit) core_high_fabric_edges = 0;
