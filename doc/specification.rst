@@ -749,9 +749,12 @@ The clocks are asynchronous. The host FIFO carries host words into the core
 domain with Gray-coded pointers through two-stage synchronizers. Each domain
 has an active-low reset that is asserted asynchronously and released through
 its own synchronizer. Both sides of the host FIFO are also reset by the
-other domain's reset, which reaches each side through a synchronizer of its
-own domain, so that assertion and release are both synchronous there and the
-running side never sees its state change between clock edges.
+other domain's reset. The read side takes a fabric reset through a
+synchronizer of its own domain, so that the running core side never sees its
+state change between clock edges. The write side, the host receiver and
+`host_tready` are cleared at once by either reset and released on
+`clk_fabric` through a reset synchronizer once both are released, so that
+the host port closes with a core reset however short it is.
 
 `func` is the functional mode. `shift` is scan shift at 25 MHz, with
 `test_mode` held at 1 and `scan_en` timed from its port within its budget. In `test_mode` the reset synchronizers

@@ -22,6 +22,7 @@ module rpe_pass_end_tb;
   // Connections
   logic        current_buffer [2];
   logic        point_current [2];
+  logic        reacquire [2];
   logic [1:0]  written [2];
   logic        outlier_write [2];
   logic [8:0]  outlier_row [2];
@@ -182,6 +183,8 @@ module rpe_pass_end_tb;
     .offset_z_pred_b        (offset_z_pred[1]),
     .offset_y_est_b         (offset_y_est[1]),
     .offset_z_est_b         (offset_z_est[1]),
+    .reacquire_a            (reacquire[0]),
+    .reacquire_b            (reacquire[1]),
     .count_a                (count[0]),
     .sum_g2_a               (sum_g2[0]),
     .sum_g_a                (sum_g[0]),
@@ -284,6 +287,8 @@ module rpe_pass_end_tb;
     .offset_z_pred_b    (offset_z_pred[1]),
     .offset_y_est_b     (offset_y_est[1]),
     .offset_z_est_b     (offset_z_est[1]),
+    .reacquire_a        (reacquire[0]),
+    .reacquire_b        (reacquire[1]),
     .shift_a            (),
     .shift_b            (),
     .windows_forced_open(),
