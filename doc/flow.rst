@@ -55,15 +55,10 @@ they are out of date.
        ``flow/scripts/eco.tcl`` with those parasitics, sign-off's parasitics of its routed result
        ``6_0_eco.odb``, the hold repair of ``flow/scripts/eco_hold.tcl`` with these, finish and
        GDS in the variant ``eco``
-   * - ``make eco1``
-     - release 1.2: the write-cycle ECO on the variant ``eco``'s final database, in the variant
-       ``eco1`` (see Release 1.2 ECO)
    * - ``make signoff``
      - ``make eco``, then the whole ``signoff run`` on the variant ``eco`` and the project's own
        checks on its final database (four-state reset, floorplan, feed points, scan shift,
-       clock report, hand-off views), and beside them ``make eco1`` and the same for release
-       1.2 (``signoff/rpe_eco1.toml``), then the port arcs of the two releases' views, and
-       last ``make signoff-eco2`` for release 1.3 (see Release 1.3 ECO)
+       clock report, hand-off views with their comparison and tests)
    * - ``make clock-report``, ``make test-clock-report``
      - ``scripts/clock_report.tcl``: skew and insertion delay of both clocks at the slow and
        fast corners, and its test with an SRAM clock delayed
@@ -763,8 +758,21 @@ report must then fail on that SRAM. ``make test-clock-skew`` puts the same cells
 clock pin of ``u_reset_core.u_sync/data_out`` at the slow corner, and the report must then
 fail on a skew of at least 2.0 ns.
 
+Earlier functional ECOs
+-----------------------
+
+The sources hold the function of releases 1.2 and 1.3, and the block is built from them in one
+run. Releases 1.2 and 1.3 were made as functional ECOs on the final database of the release
+before, and their flows stay in the tree for reference, outside the build and CI:
+``eco/`` and ``eco/release-1.3/`` (the patches, now part of the sources),
+``flow/eco1.mk``, ``flow/eco1_bench.mk``, ``flow/eco2.mk``, ``flow/eco2_bench.mk``, their
+scripts in ``flow/scripts`` and ``scripts/eco_rebuild.py``, and ``signoff/rpe_eco1.toml`` and
+``signoff/rpe_eco2.toml``. The Makefile does not include them. They run at commit dc01576, whose
+sources are release 1.1's with the patches applied to copies, and the two sections below describe
+them there.
+
 Release 1.2 ECO
----------------
+~~~~~~~~~~~~~~~
 
 Release 1.2 changes the point record's write cycle (RPE interface specification, Point record)
 and is made as a functional ECO on release 1.1's final database. Release 1.1's RTL, bench,
@@ -841,7 +849,7 @@ the result with release 1.1's final database in its ``[frozen]`` table, with the
 flip-flops and their clock leaves excepted.
 
 Release 1.3 ECO
----------------
+~~~~~~~~~~~~~~~
 
 Release 1.3 takes a first-pass point only when its row's whole frame number is the rail's
 current one, and ends a second pass whose buffer a new frame takes (RPE specification, Point
