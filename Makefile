@@ -9,6 +9,7 @@ include flow/power.mk
 include flow/eco.mk
 include flow/views.mk
 include flow/compare.mk
+include flow/mutants.mk
 include flow/abstracts.mk
 include model/model.mk
 
