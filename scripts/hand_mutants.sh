@@ -98,9 +98,11 @@ copy() {
 }
 
 # Run every bench run and every unit script in a copy, and print each check that fails
-# A line that begins with "build" means that the copy could not be built.
+# A line that begins with "build" means that the copy could not be built. A unit script that
+# reads none of the changed RTL files CHANGED builds the same testbenches as in the original
+# copy, which passed, so it is skipped and named in NAME/skipped.txt.
 checks() {
-  local dir=$work/$1 cpus=$2 status line script label
+  local dir=$work/$1 cpus=$2 changed=${3:-} status line script label
   (cd "$dir" && timeout "$bench_timeout" taskset -c "$cpus" tests/run_bench.sh) > "$dir/bench.txt" 2>&1
   status=$?
   if grep -q '^run_bench: build failed' "$dir/bench.txt"; then
@@ -121,6 +123,11 @@ checks() {
 
   for script in "$dir"/tests/unit/run_*.sh; do
     script=$(basename "$script")
+    if [ -n "$changed" ] && ! grep -oE 'rtl/[A-Za-z0-9_]+\.sv' "$dir/tests/unit/$script" | sed 's|.*/||' \
+        | grep -qxF -f <(echo "$changed" | tr ' ' '\n'); then
+      echo "$script" >> "$dir/skipped.txt"
+      continue
+    fi
     (cd "$dir" && UNIT_WORK=$dir/build/unit timeout "$unit_timeout" taskset -c "$cpus" tests/unit/$script) \
       > "$dir/unit_${script%.sh}.txt" 2>&1
     status=$?
@@ -179,19 +186,24 @@ mutate() {
     echo "BROKEN its patch does not apply exactly, see $dir/patch.txt" > "$work/$name.verdict"
     return
   fi
-  changed=$(diff -rq -x build -x patch.txt "$work/original" "$dir" | grep -vc '^Files [^ ]*/rtl/[^ ]* and ')
-  if [ "$changed" -ne 0 ] || diff -rq -x build -x patch.txt "$work/original/rtl" "$dir/rtl" > /dev/null; then
+  changed=$(for item in $sources; do diff -rq -x __pycache__ "$root/$item" "$dir/$item"; done \
+    | grep -vc '^Files [^ ]*/rtl/[^ ]* and ')
+  if [ "$changed" -ne 0 ] || diff -rq "$root/rtl" "$dir/rtl" > /dev/null; then
     echo "BROKEN the patch must change the RTL and nothing else" > "$work/$name.verdict"
     return
   fi
 
-  failing=$(checks "$name" "$cpu" | paste -sd';' -)
+  changed=$(diff -rq "$root/rtl" "$dir/rtl" | sed -n 's|^Files .*/rtl/\([^ ]*\) and .*|\1|p' | paste -sd' ' -)
+  failing=$(checks "$name" "$cpu" "$changed" | paste -sd';' -)
   if echo "$failing" | grep -q '^build \|;build '; then
     echo "BROKEN it does not build: $failing ($(( $(date +%s) - started )) s)" > "$work/$name.verdict"
   elif [ -n "$failing" ]; then
     echo "CAUGHT by $failing ($(( $(date +%s) - started )) s)" > "$work/$name.verdict"
   else
     echo "SURVIVED every check ($(( $(date +%s) - started )) s)" > "$work/$name.verdict"
+  fi
+  if [ -f "$dir/skipped.txt" ]; then
+    sed -i "s/\$/, $(paste -sd' ' "$dir/skipped.txt") skipped as their RTL is unchanged/" "$work/$name.verdict"
   fi
 }
 
