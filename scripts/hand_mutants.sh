@@ -36,6 +36,38 @@ say() {
   echo "hand-mutants: $*" | tee -a "$summary"
 }
 
+slot_pid=()
+slot_name=()
+original_pid=""
+
+# Stop every check on an interrupt
+# timeout starts each check in a process group of its own, which a signal to the script's group
+# misses, so the groups are listed as they start.
+groups=$work/groups.txt
+: > "$groups"
+stop() {
+  trap - INT TERM
+  echo "hand-mutants: interrupted, stopping the checks"
+  while read -r group; do
+    kill -TERM -- "-$group" 2>/dev/null
+  done < "$groups"
+  for pid in $original_pid "${slot_pid[@]}"; do
+    [ -z "$pid" ] || kill -TERM "$pid" 2>/dev/null
+  done
+  exit 130
+}
+trap stop INT TERM
+
+# Run a check in a process group of its own, listed in groups.txt
+guarded() {
+  local limit=$1 pid
+  shift
+  timeout "$limit" "$@" &
+  pid=$!
+  echo "$pid" >> "$groups"
+  wait "$pid"
+}
+
 # Pin each copy to a processor of its own
 # The bench and unit builds start several compiler jobs each, so the pinning keeps the whole run
 # to HAND_MUTANT_JOBS processors.
@@ -103,7 +135,7 @@ copy() {
 # copy, which passed, so it is skipped and named in NAME/skipped.txt.
 checks() {
   local dir=$work/$1 cpus=$2 changed=${3:-} status line script label
-  (cd "$dir" && timeout "$bench_timeout" taskset -c "$cpus" tests/run_bench.sh) > "$dir/bench.txt" 2>&1
+  (cd "$dir" && guarded "$bench_timeout" taskset -c "$cpus" tests/run_bench.sh) > "$dir/bench.txt" 2>&1
   status=$?
   if grep -q '^run_bench: build failed' "$dir/bench.txt"; then
     echo "build of the bench ($(grep -m 1 '%Error' "$dir/build/tb/build.log" | cut -c1-120))"
@@ -128,7 +160,7 @@ checks() {
       echo "$script" >> "$dir/skipped.txt"
       continue
     fi
-    (cd "$dir" && UNIT_WORK=$dir/build/unit timeout "$unit_timeout" taskset -c "$cpus" tests/unit/$script) \
+    (cd "$dir" && UNIT_WORK=$dir/build/unit guarded "$unit_timeout" taskset -c "$cpus" tests/unit/$script) \
       > "$dir/unit_${script%.sh}.txt" 2>&1
     status=$?
     [ $status -eq 0 ] && continue
@@ -162,7 +194,11 @@ start=$(date +%s)
 all_cpus=$(IFS=,; echo "${processors[*]:0:$jobs}")
 echo "hand-mutants: original copy on processors $all_cpus, every bench run and unit script"
 copy original
-failing=$(checks original "$all_cpus" | paste -sd';' -)
+checks original "$all_cpus" > "$work/original.failing" &
+original_pid=$!
+wait "$original_pid"
+original_pid=""
+failing=$(paste -sd';' "$work/original.failing")
 if [ -n "$failing" ]; then
   say "the original copy fails: $failing"
   exit 1
@@ -208,7 +244,6 @@ mutate() {
 }
 
 # Run the mutants side by side, one a processor
-declare -a slot_pid slot_name
 report() {
   local name=$1 verdict
   verdict=$(cat "$work/$name.verdict" 2>/dev/null || echo "BROKEN no verdict was written")
