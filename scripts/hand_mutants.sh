@@ -181,7 +181,7 @@ checks() {
       }
       /^== / { close_section(); label = $2; passed = 0; failed = 0; first = ""; next }
       /^1 passed, 0 failed$/ { passed = 1; next }
-      /ERROR|%Error|mismatch|Traceback|failed|no .* dump/ {
+      /ERROR|FAIL|%Error|mismatch|Traceback|failed|no .* dump/ {
         failed = 1; if (first == "") first = substr($0, 1, 100)
       }
       END { close_section() }' "$dir/unit_${script%.sh}.txt")
