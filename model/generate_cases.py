@@ -12,6 +12,7 @@ from rpe_model import config, records  # noqa: E402
 from rpe_model.arith import q8, q16  # noqa: E402
 from rpe_model.engine import CORNERS, PeakCache, RaceError, expected, simulate  # noqa: E402
 from rpe_model.pixels import FrameDescriptor, Spot  # noqa: E402
+from rpe_model.residual import residual  # noqa: E402
 from rpe_model.scenario import (BENCH_CORE_PERIOD_PS, FLAG_IDLE, FLAG_NO_LAST,  # noqa: E402
                                 FLAG_SHORT_ROW, FLAG_UNSEARCHED_ROW, CameraFrame, CorePulse,
                                 Scenario, core_edge_ps, fabric_edge_at_or_after_ps, pause_flags)
@@ -1118,6 +1119,16 @@ STEP_GATE = 1.5
 STEP_MM = 5.0
 STEP_PAIRS = (2, 6)
 
+# Camera A stops in frame STEP_STOP_FRAME, so that rail B alone takes part in the update that
+# reaches the open count, and starts its next frame at STEP_RESTART, 61 cycles after that update
+# starts and before its program ends at every latency corner. Rail A's frame then latches the
+# miss count before the update and rail B's the one after it. The pause before row 1 brings
+# camera A's rows back in step with camera B's, so that both rails take part in the next update.
+STEP_STOP_FRAME = 3
+STEP_STOP_ROWS = 448
+STEP_PAUSE = 1248
+STEP_RESTART = FIRST_TUSER + (STEP_STOP_FRAME + 1) * PERIOD - STEP_PAUSE
+
 
 def offset_step():
     before, after = STEP_PAIRS
@@ -1125,11 +1136,18 @@ def offset_step():
                              f"{STEP_GATE} mm, a minimum of 8 points and an open count of 2. "
                              f"{before} frame pairs update every axis, then the stripe is "
                              f"{STEP_MM:.0f} mm higher on both rails for {after} frame pairs, a "
-                             f"step of the head's vertical offset beyond the gate.")
+                             f"step of the head's vertical offset beyond the gate. Camera A "
+                             f"stops after {STEP_STOP_ROWS} rows of frame {STEP_STOP_FRAME}, "
+                             f"so that rail B alone takes part in the update that reaches the "
+                             f"open count, and starts its next frame while that update runs, "
+                             f"{STEP_PAUSE} cycles ahead of camera B.")
     run.covers = [f"vertical step of {STEP_MM:.0f} mm beyond the outlier gate: every point an "
                   "outlier and no axis updated until the miss count reaches the open count",
                   "frames that reacquire the offsets: the first pass takes every in-range point "
                   "whatever the gate, and the update regains the vertical offset",
+                  "reacquisition latched at each rail's own frame start: rail A's frame starts "
+                  "while the update that reaches the open count runs and is gated, rail B's "
+                  "starts after it and reacquires",
                   "tracking after the reacquisition"]
     for rail in (0, 1):
         run.packet(16, config.profile_packet(rail, DESIGN), f"rail {'AB'[rail]} design-profile load")
@@ -1143,11 +1161,20 @@ def offset_step():
         pose = Pose(vertical=STEP_MM if number >= before else 0.0)
         for rail in (0, 1):
             descriptor = run.descriptor(rail, pose, 9700 + 10 * number + rail, wear=(0.0, 0.0))
-            run.frame(cycle, rail, descriptor, note=f"rail {'AB'[rail]} frame {number}"
-                      + (f", {STEP_MM:.0f} mm higher" if number >= before else ""))
+            note = f"rail {'AB'[rail]} frame {number}" \
+                + (f", {STEP_MM:.0f} mm higher" if number >= before else "")
+            if rail == 0 and number == STEP_STOP_FRAME:
+                run.frame(cycle, rail, descriptor, STEP_STOP_ROWS,
+                          note=f"{note}, camera stops after {STEP_STOP_ROWS} rows")
+            elif rail == 0 and number == STEP_STOP_FRAME + 1:
+                run.frame(STEP_RESTART, rail, descriptor, flags=pause_flags(1, STEP_PAUSE),
+                          note=f"{note}, paused for {STEP_PAUSE} cycles before row 1")
+            else:
+                run.frame(cycle, rail, descriptor, note=note)
         cycle += PERIOD
     run.scenario.end = cycle - BLANKING + TAIL
     run.check = _step_check(before)
+    run.corner_check = _restart_check()
     return run
 
 
@@ -1160,23 +1187,53 @@ def _step_check(before):
     return check
 
 
+def _restart_check():
+    """Check at every corner that rail A's frame starts inside rail B's update that reaches the
+    open count, and that the next update takes rail B's points alone."""
+    def check(blocks):
+        for name, block in blocks.items():
+            inside = [update for update in block.updates
+                      if update.start < STEP_RESTART < update.start + block.timing.program]
+            if len(inside) != 1 or inside[0].present != [False, True]:
+                raise ValueError(f"offset_step, corner {name}: rail A restarts outside rail "
+                                 f"B's update")
+            counts = block.updates[inside[0].number + 1].result.counts
+            if counts[0] != 0 or counts[1] == 0:
+                raise ValueError(f"offset_step, corner {name}: points {counts} in the update "
+                                 f"after rail A's restart")
+    return check
+
+
 # Frames of disable_in_flight: a row pitch of 0.1 mm, so that every row lies on the profile, and
-# the cycle after each frame's tuser at which rail B's disable is sent
+# the cycle after each frame's tuser at which the disables are sent
 FLIGHT_ROW_PITCH = 26
 FLIGHT_DISABLE = 20000
+
+# Calibration and outlier gate of the disables, which the point of row 511 must not take
+# The columns per mm stay, because the update that starts at the disable reads them.
+FLIGHT_ROW_ORIGIN_MM = 1.0
+FLIGHT_COLUMN_ORIGIN_MM = -0.5
+FLIGHT_COLUMN_PITCH = 1
+FLIGHT_GATE_MM = 0.25
+
+# Rails disabled at the end of each frame pair, with the trace bit of their disables
+FLIGHT_PAIRS = (((1, 0),), ((0, 0), (1, 1)))
 
 
 def disable_in_flight():
     run = Run("disable_in_flight", "Both rails traced, every row on the profile. In the middle "
-                                   "of each of rail B's frames the host sends a disable of "
-                                   "rail B, which waits for the frame's end and applies there "
-                                   "while the point of row 511 is in the network, first with "
-                                   "the trace bit clear, then, after a re-enable, set.")
+                                   "of each of rail B's frames and of rail A's second frame the "
+                                   "host sends a disable of the rail with another calibration "
+                                   "and a narrower outlier gate, which waits for the frame's "
+                                   "end and applies there while the point of row 511 is in "
+                                   "the network. Rail B's trace bit is clear in the first "
+                                   "disable and set in the second, and rail A's is clear.")
     run.covers = ["disable pending at a frame's end, applied there with row 511's point in "
                   "the network: the complete frame arms and takes part in the update",
                   "row 511's point record by the frame's own trace setting, whatever the "
                   "disable's trace bit",
-                  "row 511's point in the first-pass sums of its frame",
+                  "row 511's point in the first-pass sums of its frame, with the frame's own "
+                  "calibration and outlier gate, not the disable's",
                   "second pass of the disabled rail discarded, and the rail re-enabled at its "
                   "next tuser"]
     cameras = [Camera(camera.row_origin, FLIGHT_ROW_PITCH, camera.column_origin,
@@ -1189,7 +1246,7 @@ def disable_in_flight():
     run.packet(16, config.sample_packet(SAMPLE), "inertial sample")
     pose = Pose(0.2, 0.35, 0.12)
     cycle = FIRST_TUSER
-    for number, trace in enumerate((0, 1)):
+    for number, disables in enumerate(FLIGHT_PAIRS):
         for rail in (0, 1):
             spots = stripe(cameras[rail], pose, rail, 9800 + 10 * number + rail)
             if not all(spot.width for spot in spots):
@@ -1199,19 +1256,30 @@ def disable_in_flight():
                                                             spots))
             run.frame(cycle, rail, len(run.scenario.descriptors) - 1,
                       note=f"rail {'AB'[rail]} frame {number}")
-        run.packet(cycle + FLIGHT_DISABLE,
-                   config.rail_packet(1, rail_settings(1, enable=0, trace=trace,
-                                                       camera=cameras[1])),
-                   f"rail B disable with the trace bit {'set' if trace else 'clear'}, applied "
-                   f"at its frame's end", pinned=True)
-        run.packet(cycle + FRAME_CYCLES + 600,
-                   config.rail_packet(1, rail_settings(1, camera=cameras[1])),
-                   "rail B re-enable from its next frame", pinned=True)
+        for rail, trace in disables:
+            run.packet(cycle + FLIGHT_DISABLE,
+                       config.rail_packet(rail, _flight_disable(rail, trace, cameras[rail])),
+                       f"rail {'AB'[rail]} disable with another calibration and outlier gate "
+                       f"and the trace bit {'set' if trace else 'clear'}, applied at its "
+                       f"frame's end", pinned=True)
+        for rail, _ in disables:
+            run.packet(cycle + FRAME_CYCLES + 600,
+                       config.rail_packet(rail, rail_settings(rail, camera=cameras[rail])),
+                       f"rail {'AB'[rail]} re-enable from its next frame", pinned=True)
         cycle += PERIOD
         pose = pose.moved(0.02, 0.05)
     run.scenario.end = cycle - BLANKING + TAIL
     run.check = _flight_check()
+    run.corner_check = _flight_settings_check(cameras)
     return run
+
+
+def _flight_disable(rail, trace, camera):
+    return rail_settings(rail, enable=0, trace=trace, camera=camera,
+                         row_origin=camera.row_origin + q8(FLIGHT_ROW_ORIGIN_MM),
+                         column_origin=camera.column_origin + q8(FLIGHT_COLUMN_ORIGIN_MM),
+                         column_pitch=camera.column_pitch + FLIGHT_COLUMN_PITCH,
+                         outlier_gate=q8(FLIGHT_GATE_MM))
 
 
 def _flight_check():
@@ -1220,9 +1288,31 @@ def _flight_check():
         for kind in (records.POINT_A, records.POINT_B):
             frames = {beats[0] & 0xFFFF for beats, _ in outcome[kind]
                       if (beats[0] >> 50) & 0x1FF == 511}
-            if frames != {0, 1}:
+            if frames != set(range(len(FLIGHT_PAIRS))):
                 raise ValueError(f"disable_in_flight: {kind} records of row 511 in frames "
                                  f"{sorted(frames)}")
+    return check
+
+
+def _flight_settings_check(cameras):
+    """Check that the point of row 511 of each disabled frame gives other sums with the
+    disable's calibration, and is an outlier with its calibration and outlier gate."""
+    def check(blocks):
+        for name, block in blocks.items():
+            for number, disables in enumerate(FLIGHT_PAIRS):
+                for rail, trace in disables:
+                    frame = block.updates[number].frames[rail]
+                    column = block.buffers[rail][number % 2][511] & 0xFFFF
+                    disable = _flight_disable(rail, trace, cameras[rail])
+                    calibrated = _replace(disable, outlier_gate=frame.settings.outlier_gate)
+                    own, moved, gated = (residual(511, column, settings, frame.offsets,
+                                                  block.profiles[rail])
+                                         for settings in (frame.settings, calibrated, disable))
+                    if own.outlier or (moved.e, moved.g) == (own.e, own.g) or moved.outlier \
+                            or not gated.outlier:
+                        raise ValueError(f"disable_in_flight, corner {name}: row 511 of rail "
+                                         f"{'AB'[rail]} frame {number} gives {own}, {moved} "
+                                         f"and {gated}")
     return check
 
 
