@@ -57,14 +57,7 @@
       "+test=cut_frame",
       "+test=negative_pivot",
       "+test=gauge_bands",
-      "+test=cut_sweep +cut_points=74 +row_latency=20 +held_points=6",
-      "+test=cut_twice",
-      "+test=cut_trace",
-      "+test=cut_gate",
-      "+test=reset_edge",
-      "+test=reset_pulse",
-      "+test=offset_step",
-      "+test=disable_in_flight"
+      "+test=cut_sweep +cut_points=74 +row_latency=20 +held_points=6"
     ]
   },
   "spec": "doc/specification.rst",

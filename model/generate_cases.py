@@ -2,6 +2,8 @@
 """Generator of the testbench cases"""
 
 import argparse
+import copy
+import math
 import os
 import sys
 import time
@@ -13,8 +15,9 @@ from rpe_model.arith import q8, q16  # noqa: E402
 from rpe_model.engine import CORNERS, PeakCache, RaceError, expected, simulate  # noqa: E402
 from rpe_model.pixels import FrameDescriptor, Spot  # noqa: E402
 from rpe_model.residual import residual  # noqa: E402
-from rpe_model.scenario import (BENCH_CORE_PERIOD_PS, FLAG_IDLE, FLAG_NO_LAST,  # noqa: E402
-                                FLAG_SHORT_ROW, FLAG_UNSEARCHED_ROW, CameraFrame, CorePulse,
+from rpe_model.scenario import (BENCH_CORE_PERIOD_PS, BENCH_FABRIC_PERIOD_PS,  # noqa: E402
+                                FLAG_IDLE, FLAG_NO_LAST, FLAG_SHORT_ROW, FLAG_UNSEARCHED_ROW,
+                                Burst, CameraFrame, CorePulse,
                                 Scenario, core_edge_ps, fabric_edge_at_or_after_ps, pause_flags)
 from rpe_model.track import (PITCH_SHIFT, PROFILE_ORIGIN_MM, Camera, Pose,  # noqa: E402
                              design_points, gauge_point, reflections, stripe)
@@ -76,6 +79,7 @@ class Run:
         self.check = None
         self.corner_check = None
         self.masked_dropped = False
+        self.phases = []
 
     def descriptor(self, rail, pose, seed, wear=(0.5, 0.8), reflection_rows=None,
                    ballast_rows=None, hidden=None, amplitude=150, noise_mask=0x0F):
@@ -1319,6 +1323,139 @@ def _flight_settings_check(cameras):
 RUNS.update({"offset_step": offset_step, "disable_in_flight": disable_in_flight})
 
 
+# runs of several phases
+# Each phase after the first is a whole run of its own, shifted to a cycle 0 whose clk_core edge
+# lies a whole number of clk_fabric periods after that of the run's cycle 0, so that every
+# packet and pulse keeps its phase to the clocks. Both resets are asserted at the end of the phase
+# before, as at the start of a run, and released early enough that the host corners, which move
+# packets 300 cycles ahead, still offer them after the release.
+PHASE_ALIGN = BENCH_FABRIC_PERIOD_PS // math.gcd(BENCH_CORE_PERIOD_PS, BENCH_FABRIC_PERIOD_PS)
+PHASE_RESET = 16
+PHASE_LEAD = 400
+
+PHASED = {
+    "hidden_stripe": (offset_step, hidden_stripe),
+    "profile_load": (profile_load, disable_in_flight),
+    "cut_frame": (cut_frame, cut_trace, cut_gate),
+    "negative_pivot": (negative_pivot, reset_edge, reset_pulse),
+}
+
+
+class Phase:
+    """A run placed in a longer one: its cycle 0 and the stretch of cycles that it owns."""
+
+    def __init__(self, run, offset, start):
+        self.run = run
+        self.offset = offset
+        self.start = start
+        self.until = None
+
+    def owns(self, time):
+        return self.start <= time and (self.until is None or time < self.until)
+
+
+class PhaseBlock:
+    """The model's block as one phase sees it, with cycles from the phase's cycle 0."""
+
+    def __init__(self, block, phase):
+        self.timing = block.timing
+        self.buffers = block.buffers
+        self.profiles = block.profiles
+        self.updates = []
+        for update in block.updates:
+            if phase.owns(update.start):
+                update = copy.copy(update)
+                update.start -= phase.offset
+                self.updates.append(update)
+        self.log = [(time - phase.offset, text) for time, text in block.log if phase.owns(time)]
+
+
+def phased(name):
+    """Run of the phases of PHASED[name], each from a core and fabric reset."""
+    parts = [builder() for builder in PHASED[name]]
+    run = Run(name, " ".join(part.summary for part in parts))
+    scenario = run.scenario
+    for part in parts:
+        validate(part)
+        offset = start = 0
+        if run.phases:
+            start = scenario.end
+            offset = -(-(start + PHASE_RESET + PHASE_LEAD) // PHASE_ALIGN) * PHASE_ALIGN
+            scenario.core_resets.append((start, PHASE_RESET))
+            scenario.fabric_resets.append((start, PHASE_RESET))
+            run.phases[-1].until = start
+        _shift_into(scenario, part.scenario, offset)
+        run.phases.append(Phase(part, offset, start))
+        run.masked_dropped |= part.masked_dropped
+    run.corner_check = _phase_corner_check(run.phases)
+    return run
+
+
+def _shift_into(scenario, part, offset):
+    """Append the events of part to scenario, offset cycles later."""
+    descriptors = len(scenario.descriptors)
+    words = len(scenario.host_words)
+    scenario.descriptors.extend(part.descriptors)
+    scenario.host_words.extend(part.host_words)
+    for frame in part.frames:
+        scenario.frames.append(CameraFrame(frame.cycle + offset, frame.rail,
+                                           frame.descriptor + descriptors, frame.rows,
+                                           frame.flags, frame.note))
+    for burst in part.bursts:
+        scenario.bursts.append(Burst(burst.cycle + offset, burst.first + words, burst.count,
+                                     burst.note, burst.pinned))
+    pulsed = [pulse.core_window() for pulse in part.pulses]
+    for pulse in part.pulses:
+        moved = CorePulse(pulse.cycle + offset, pulse.width, pulse.delay, pulse.phase_low,
+                          pulse.phase_high, pulse.note)
+        cycle, length = pulse.core_window()
+        if moved.core_window() != (cycle + offset, length):
+            raise ValueError(f"{part.name}: the pulse at cycle {pulse.cycle} moves against "
+                             f"the clocks")
+        scenario.add_core_pulse(moved)
+    scenario.core_resets.extend((cycle + offset, length) for cycle, length in part.core_resets
+                                if (cycle, length) not in pulsed)
+    scenario.fabric_resets.extend((cycle + offset, length)
+                                  for cycle, length in part.fabric_resets)
+    scenario.stops.extend((cycle + offset, length) for cycle, length in part.stops)
+    scenario.end = part.end + offset
+
+
+def _phase_corner_check(phases):
+    """Each phase's own corner check on its part of the run."""
+    def check(blocks):
+        for phase in phases:
+            if phase.run.corner_check is not None:
+                phase.run.corner_check({name: PhaseBlock(block, phase)
+                                        for name, block in blocks.items()})
+    return check
+
+
+def check_phases(run, block, candidates):
+    """Check that every phase makes the records of its own run, and run its check on them."""
+    made = [record for record in block.records if record.time < run.scenario.end]
+    for phase in run.phases:
+        part = phase.run
+        ours = expected([record for record in made if phase.owns(record.time)],
+                        run.masked_dropped)
+        _, alone = simulate(part.scenario, CORNERS["nominal"], candidates,
+                            PeakCache(part.scenario.descriptors))
+        theirs = expected(alone, run.masked_dropped)
+        for kind in records.KINDS:
+            if ours[kind] != theirs[kind]:
+                raise RaceError(f"{run.scenario.name}: phase {part.scenario.name} differs "
+                                f"from its own run in its {kind} records ({len(ours[kind])} "
+                                f"against {len(theirs[kind])})")
+        if part.check is not None:
+            part.check(ours)
+
+
+PHASES_ONLY = {builder for builders in PHASED.values() for builder in builders
+               if builder.__name__ not in PHASED}
+RUNS = {name: (lambda name=name: phased(name)) if name in PHASED else builder
+        for name, builder in RUNS.items() if builder not in PHASES_ONLY}
+
+
 # case files
 def validate(run):
     """Keep each camera's whole frames apart by the minimum blanking."""
@@ -1420,9 +1557,8 @@ def _millimetres(value, fraction_bits):
     return f"{value / (1 << fraction_bits):.4f}"
 
 
-def figures(run, block, outcome):
-    scenario = run.scenario
-    lines = [GENERATED, "", f"Run {scenario.name}: {run.summary}", "", "Covers:"]
+def _cover_lines(run):
+    lines = ["Covers:"]
     lines.extend(f"  {item}" for item in run.covers)
     if run.covers_not:
         lines.append("")
@@ -1432,6 +1568,24 @@ def figures(run, block, outcome):
         lines.append("")
         lines.extend(run.notes)
     lines.append("")
+    return lines
+
+
+def figures(run, block, outcome):
+    scenario = run.scenario
+    if not run.phases:
+        lines = [GENERATED, "", f"Run {scenario.name}: {run.summary}", ""]
+        lines.extend(_cover_lines(run))
+    else:
+        lines = [GENERATED, "", f"Run {scenario.name} in {len(run.phases)} phases. Each phase "
+                 f"after the first starts from a core and a fabric reset of {PHASE_RESET} "
+                 f"cycles at the end of the phase before, and the cycles and times in its notes count from "
+                 f"its own cycle 0. Every phase makes the records of its scenario alone.", ""]
+        for phase in run.phases:
+            lines.append(f"Phase {phase.run.scenario.name} from cycle {phase.offset}: "
+                         f"{phase.run.summary}")
+            lines.append("")
+            lines.extend(_cover_lines(phase.run))
     lines.append(f"Length {scenario.end} core cycles, " + ", ".join(
         f"{len(outcome[kind])} {kind} records" for kind in records.KINDS) + ".")
     if run.masked_dropped:
@@ -1492,6 +1646,10 @@ def main():
         cache = PeakCache(run.scenario.descriptors)
         print(f"run {name}: simulating {len(CORNERS)} latency corners", flush=True)
         block, outcome = check_corners(run, cache, arguments.candidates)
+        if run.phases:
+            print(f"run {name}: checking {len(run.phases)} phases against their own runs",
+                  flush=True)
+            check_phases(run, block, arguments.candidates)
         if run.check is not None:
             run.check(outcome)
         write_case(run, block, outcome, os.path.join(arguments.output, name))
