@@ -75,7 +75,8 @@ First review
        the set number of misses every window opens, and the first pass
        takes every in-range point whatever the outlier gate, so that the
        offsets are regained after a step of more than E.
-     - bench run `hidden_stripe`; model test of the reacquisition
+     - bench run `hidden_stripe` (phases `offset_step` and
+       `hidden_stripe`); model test of the reacquisition
    * - R6
      - Both rails' point records are due in the same cycle, so a fixed
        record offset reads 33 or 34 cycles against the bound of 32.
