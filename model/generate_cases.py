@@ -2,6 +2,8 @@
 """Generator of the testbench cases"""
 
 import argparse
+import copy
+import math
 import os
 import sys
 import time
@@ -12,8 +14,10 @@ from rpe_model import config, records  # noqa: E402
 from rpe_model.arith import q8, q16  # noqa: E402
 from rpe_model.engine import CORNERS, PeakCache, RaceError, expected, simulate  # noqa: E402
 from rpe_model.pixels import FrameDescriptor, Spot  # noqa: E402
-from rpe_model.scenario import (BENCH_CORE_PERIOD_PS, FLAG_IDLE, FLAG_NO_LAST,  # noqa: E402
-                                FLAG_SHORT_ROW, FLAG_UNSEARCHED_ROW, CameraFrame, CorePulse,
+from rpe_model.residual import residual  # noqa: E402
+from rpe_model.scenario import (BENCH_CORE_PERIOD_PS, BENCH_FABRIC_PERIOD_PS,  # noqa: E402
+                                FLAG_IDLE, FLAG_NO_LAST, FLAG_SHORT_ROW, FLAG_UNSEARCHED_ROW,
+                                Burst, CameraFrame, CorePulse,
                                 Scenario, core_edge_ps, fabric_edge_at_or_after_ps, pause_flags)
 from rpe_model.track import (PITCH_SHIFT, PROFILE_ORIGIN_MM, Camera, Pose,  # noqa: E402
                              design_points, gauge_point, reflections, stripe)
@@ -75,6 +79,7 @@ class Run:
         self.check = None
         self.corner_check = None
         self.masked_dropped = False
+        self.phases = []
 
     def descriptor(self, rail, pose, seed, wear=(0.5, 0.8), reflection_rows=None,
                    ballast_rows=None, hidden=None, amplitude=150, noise_mask=0x0F):
@@ -1118,6 +1123,16 @@ STEP_GATE = 1.5
 STEP_MM = 5.0
 STEP_PAIRS = (2, 6)
 
+# Camera A stops in frame STEP_STOP_FRAME, so that rail B alone takes part in the update that
+# reaches the open count, and starts its next frame at STEP_RESTART, 61 cycles after that update
+# starts and before its program ends at every latency corner. Rail A's frame then latches the
+# miss count before the update and rail B's the one after it. The pause before row 1 brings
+# camera A's rows back in step with camera B's, so that both rails take part in the next update.
+STEP_STOP_FRAME = 3
+STEP_STOP_ROWS = 448
+STEP_PAUSE = 1248
+STEP_RESTART = FIRST_TUSER + (STEP_STOP_FRAME + 1) * PERIOD - STEP_PAUSE
+
 
 def offset_step():
     before, after = STEP_PAIRS
@@ -1125,11 +1140,18 @@ def offset_step():
                              f"{STEP_GATE} mm, a minimum of 8 points and an open count of 2. "
                              f"{before} frame pairs update every axis, then the stripe is "
                              f"{STEP_MM:.0f} mm higher on both rails for {after} frame pairs, a "
-                             f"step of the head's vertical offset beyond the gate.")
+                             f"step of the head's vertical offset beyond the gate. Camera A "
+                             f"stops after {STEP_STOP_ROWS} rows of frame {STEP_STOP_FRAME}, "
+                             f"so that rail B alone takes part in the update that reaches the "
+                             f"open count, and starts its next frame while that update runs, "
+                             f"{STEP_PAUSE} cycles ahead of camera B.")
     run.covers = [f"vertical step of {STEP_MM:.0f} mm beyond the outlier gate: every point an "
                   "outlier and no axis updated until the miss count reaches the open count",
                   "frames that reacquire the offsets: the first pass takes every in-range point "
                   "whatever the gate, and the update regains the vertical offset",
+                  "reacquisition latched at each rail's own frame start: rail A's frame starts "
+                  "while the update that reaches the open count runs and is gated, rail B's "
+                  "starts after it and reacquires",
                   "tracking after the reacquisition"]
     for rail in (0, 1):
         run.packet(16, config.profile_packet(rail, DESIGN), f"rail {'AB'[rail]} design-profile load")
@@ -1143,11 +1165,20 @@ def offset_step():
         pose = Pose(vertical=STEP_MM if number >= before else 0.0)
         for rail in (0, 1):
             descriptor = run.descriptor(rail, pose, 9700 + 10 * number + rail, wear=(0.0, 0.0))
-            run.frame(cycle, rail, descriptor, note=f"rail {'AB'[rail]} frame {number}"
-                      + (f", {STEP_MM:.0f} mm higher" if number >= before else ""))
+            note = f"rail {'AB'[rail]} frame {number}" \
+                + (f", {STEP_MM:.0f} mm higher" if number >= before else "")
+            if rail == 0 and number == STEP_STOP_FRAME:
+                run.frame(cycle, rail, descriptor, STEP_STOP_ROWS,
+                          note=f"{note}, camera stops after {STEP_STOP_ROWS} rows")
+            elif rail == 0 and number == STEP_STOP_FRAME + 1:
+                run.frame(STEP_RESTART, rail, descriptor, flags=pause_flags(1, STEP_PAUSE),
+                          note=f"{note}, paused for {STEP_PAUSE} cycles before row 1")
+            else:
+                run.frame(cycle, rail, descriptor, note=note)
         cycle += PERIOD
     run.scenario.end = cycle - BLANKING + TAIL
     run.check = _step_check(before)
+    run.corner_check = _restart_check()
     return run
 
 
@@ -1160,23 +1191,53 @@ def _step_check(before):
     return check
 
 
+def _restart_check():
+    """Check at every corner that rail A's frame starts inside rail B's update that reaches the
+    open count, and that the next update takes rail B's points alone."""
+    def check(blocks):
+        for name, block in blocks.items():
+            inside = [update for update in block.updates
+                      if update.start < STEP_RESTART < update.start + block.timing.program]
+            if len(inside) != 1 or inside[0].present != [False, True]:
+                raise ValueError(f"offset_step, corner {name}: rail A restarts outside rail "
+                                 f"B's update")
+            counts = block.updates[inside[0].number + 1].result.counts
+            if counts[0] != 0 or counts[1] == 0:
+                raise ValueError(f"offset_step, corner {name}: points {counts} in the update "
+                                 f"after rail A's restart")
+    return check
+
+
 # Frames of disable_in_flight: a row pitch of 0.1 mm, so that every row lies on the profile, and
-# the cycle after each frame's tuser at which rail B's disable is sent
+# the cycle after each frame's tuser at which the disables are sent
 FLIGHT_ROW_PITCH = 26
 FLIGHT_DISABLE = 20000
+
+# Calibration and outlier gate of the disables, which the point of row 511 must not take
+# The columns per mm stay, because the update that starts at the disable reads them.
+FLIGHT_ROW_ORIGIN_MM = 1.0
+FLIGHT_COLUMN_ORIGIN_MM = -0.5
+FLIGHT_COLUMN_PITCH = 1
+FLIGHT_GATE_MM = 0.25
+
+# Rails disabled at the end of each frame pair, with the trace bit of their disables
+FLIGHT_PAIRS = (((1, 0),), ((0, 0), (1, 1)))
 
 
 def disable_in_flight():
     run = Run("disable_in_flight", "Both rails traced, every row on the profile. In the middle "
-                                   "of each of rail B's frames the host sends a disable of "
-                                   "rail B, which waits for the frame's end and applies there "
-                                   "while the point of row 511 is in the network, first with "
-                                   "the trace bit clear, then, after a re-enable, set.")
+                                   "of each of rail B's frames and of rail A's second frame the "
+                                   "host sends a disable of the rail with another calibration "
+                                   "and a narrower outlier gate, which waits for the frame's "
+                                   "end and applies there while the point of row 511 is in "
+                                   "the network. Rail B's trace bit is clear in the first "
+                                   "disable and set in the second, and rail A's is clear.")
     run.covers = ["disable pending at a frame's end, applied there with row 511's point in "
                   "the network: the complete frame arms and takes part in the update",
                   "row 511's point record by the frame's own trace setting, whatever the "
                   "disable's trace bit",
-                  "row 511's point in the first-pass sums of its frame",
+                  "row 511's point in the first-pass sums of its frame, with the frame's own "
+                  "calibration and outlier gate, not the disable's",
                   "second pass of the disabled rail discarded, and the rail re-enabled at its "
                   "next tuser"]
     cameras = [Camera(camera.row_origin, FLIGHT_ROW_PITCH, camera.column_origin,
@@ -1189,7 +1250,7 @@ def disable_in_flight():
     run.packet(16, config.sample_packet(SAMPLE), "inertial sample")
     pose = Pose(0.2, 0.35, 0.12)
     cycle = FIRST_TUSER
-    for number, trace in enumerate((0, 1)):
+    for number, disables in enumerate(FLIGHT_PAIRS):
         for rail in (0, 1):
             spots = stripe(cameras[rail], pose, rail, 9800 + 10 * number + rail)
             if not all(spot.width for spot in spots):
@@ -1199,19 +1260,30 @@ def disable_in_flight():
                                                             spots))
             run.frame(cycle, rail, len(run.scenario.descriptors) - 1,
                       note=f"rail {'AB'[rail]} frame {number}")
-        run.packet(cycle + FLIGHT_DISABLE,
-                   config.rail_packet(1, rail_settings(1, enable=0, trace=trace,
-                                                       camera=cameras[1])),
-                   f"rail B disable with the trace bit {'set' if trace else 'clear'}, applied "
-                   f"at its frame's end", pinned=True)
-        run.packet(cycle + FRAME_CYCLES + 600,
-                   config.rail_packet(1, rail_settings(1, camera=cameras[1])),
-                   "rail B re-enable from its next frame", pinned=True)
+        for rail, trace in disables:
+            run.packet(cycle + FLIGHT_DISABLE,
+                       config.rail_packet(rail, _flight_disable(rail, trace, cameras[rail])),
+                       f"rail {'AB'[rail]} disable with another calibration and outlier gate "
+                       f"and the trace bit {'set' if trace else 'clear'}, applied at its "
+                       f"frame's end", pinned=True)
+        for rail, _ in disables:
+            run.packet(cycle + FRAME_CYCLES + 600,
+                       config.rail_packet(rail, rail_settings(rail, camera=cameras[rail])),
+                       f"rail {'AB'[rail]} re-enable from its next frame", pinned=True)
         cycle += PERIOD
         pose = pose.moved(0.02, 0.05)
     run.scenario.end = cycle - BLANKING + TAIL
     run.check = _flight_check()
+    run.corner_check = _flight_settings_check(cameras)
     return run
+
+
+def _flight_disable(rail, trace, camera):
+    return rail_settings(rail, enable=0, trace=trace, camera=camera,
+                         row_origin=camera.row_origin + q8(FLIGHT_ROW_ORIGIN_MM),
+                         column_origin=camera.column_origin + q8(FLIGHT_COLUMN_ORIGIN_MM),
+                         column_pitch=camera.column_pitch + FLIGHT_COLUMN_PITCH,
+                         outlier_gate=q8(FLIGHT_GATE_MM))
 
 
 def _flight_check():
@@ -1220,13 +1292,168 @@ def _flight_check():
         for kind in (records.POINT_A, records.POINT_B):
             frames = {beats[0] & 0xFFFF for beats, _ in outcome[kind]
                       if (beats[0] >> 50) & 0x1FF == 511}
-            if frames != {0, 1}:
+            if frames != set(range(len(FLIGHT_PAIRS))):
                 raise ValueError(f"disable_in_flight: {kind} records of row 511 in frames "
                                  f"{sorted(frames)}")
     return check
 
 
+def _flight_settings_check(cameras):
+    """Check that the point of row 511 of each disabled frame gives other sums with the
+    disable's calibration, and is an outlier with its calibration and outlier gate."""
+    def check(blocks):
+        for name, block in blocks.items():
+            for number, disables in enumerate(FLIGHT_PAIRS):
+                for rail, trace in disables:
+                    frame = block.updates[number].frames[rail]
+                    column = block.buffers[rail][number % 2][511] & 0xFFFF
+                    disable = _flight_disable(rail, trace, cameras[rail])
+                    calibrated = _replace(disable, outlier_gate=frame.settings.outlier_gate)
+                    own, moved, gated = (residual(511, column, settings, frame.offsets,
+                                                  block.profiles[rail])
+                                         for settings in (frame.settings, calibrated, disable))
+                    if own.outlier or (moved.e, moved.g) == (own.e, own.g) or moved.outlier \
+                            or not gated.outlier:
+                        raise ValueError(f"disable_in_flight, corner {name}: row 511 of rail "
+                                         f"{'AB'[rail]} frame {number} gives {own}, {moved} "
+                                         f"and {gated}")
+    return check
+
+
 RUNS.update({"offset_step": offset_step, "disable_in_flight": disable_in_flight})
+
+
+# runs of several phases
+# Each phase after the first is a whole run of its own, shifted to a cycle 0 whose clk_core edge
+# lies a whole number of clk_fabric periods after that of the run's cycle 0, so that every
+# packet and pulse keeps its phase to the clocks. Both resets are asserted at the end of the phase
+# before, as at the start of a run, and released early enough that the host corners, which move
+# packets 300 cycles ahead, still offer them after the release.
+PHASE_ALIGN = BENCH_FABRIC_PERIOD_PS // math.gcd(BENCH_CORE_PERIOD_PS, BENCH_FABRIC_PERIOD_PS)
+PHASE_RESET = 16
+PHASE_LEAD = 400
+
+PHASED = {
+    "hidden_stripe": (offset_step, hidden_stripe),
+    "profile_load": (profile_load, disable_in_flight),
+    "cut_frame": (cut_frame, cut_trace, cut_gate),
+    "negative_pivot": (negative_pivot, reset_edge, reset_pulse),
+}
+
+
+class Phase:
+    """A run placed in a longer one: its cycle 0 and the stretch of cycles that it owns."""
+
+    def __init__(self, run, offset, start):
+        self.run = run
+        self.offset = offset
+        self.start = start
+        self.until = None
+
+    def owns(self, time):
+        return self.start <= time and (self.until is None or time < self.until)
+
+
+class PhaseBlock:
+    """The model's block as one phase sees it, with cycles from the phase's cycle 0."""
+
+    def __init__(self, block, phase):
+        self.timing = block.timing
+        self.buffers = block.buffers
+        self.profiles = block.profiles
+        self.updates = []
+        for update in block.updates:
+            if phase.owns(update.start):
+                update = copy.copy(update)
+                update.start -= phase.offset
+                self.updates.append(update)
+        self.log = [(time - phase.offset, text) for time, text in block.log if phase.owns(time)]
+
+
+def phased(name):
+    """Run of the phases of PHASED[name], each from a core and fabric reset."""
+    parts = [builder() for builder in PHASED[name]]
+    run = Run(name, " ".join(part.summary for part in parts))
+    scenario = run.scenario
+    for part in parts:
+        validate(part)
+        offset = start = 0
+        if run.phases:
+            start = scenario.end
+            offset = -(-(start + PHASE_RESET + PHASE_LEAD) // PHASE_ALIGN) * PHASE_ALIGN
+            scenario.core_resets.append((start, PHASE_RESET))
+            scenario.fabric_resets.append((start, PHASE_RESET))
+            run.phases[-1].until = start
+        _shift_into(scenario, part.scenario, offset)
+        run.phases.append(Phase(part, offset, start))
+        run.masked_dropped |= part.masked_dropped
+    run.corner_check = _phase_corner_check(run.phases)
+    return run
+
+
+def _shift_into(scenario, part, offset):
+    """Append the events of part to scenario, offset cycles later."""
+    descriptors = len(scenario.descriptors)
+    words = len(scenario.host_words)
+    scenario.descriptors.extend(part.descriptors)
+    scenario.host_words.extend(part.host_words)
+    for frame in part.frames:
+        scenario.frames.append(CameraFrame(frame.cycle + offset, frame.rail,
+                                           frame.descriptor + descriptors, frame.rows,
+                                           frame.flags, frame.note))
+    for burst in part.bursts:
+        scenario.bursts.append(Burst(burst.cycle + offset, burst.first + words, burst.count,
+                                     burst.note, burst.pinned))
+    pulsed = [pulse.core_window() for pulse in part.pulses]
+    for pulse in part.pulses:
+        moved = CorePulse(pulse.cycle + offset, pulse.width, pulse.delay, pulse.phase_low,
+                          pulse.phase_high, pulse.note)
+        cycle, length = pulse.core_window()
+        if moved.core_window() != (cycle + offset, length):
+            raise ValueError(f"{part.name}: the pulse at cycle {pulse.cycle} moves against "
+                             f"the clocks")
+        scenario.add_core_pulse(moved)
+    scenario.core_resets.extend((cycle + offset, length) for cycle, length in part.core_resets
+                                if (cycle, length) not in pulsed)
+    scenario.fabric_resets.extend((cycle + offset, length)
+                                  for cycle, length in part.fabric_resets)
+    scenario.stops.extend((cycle + offset, length) for cycle, length in part.stops)
+    scenario.end = part.end + offset
+
+
+def _phase_corner_check(phases):
+    """Each phase's own corner check on its part of the run."""
+    def check(blocks):
+        for phase in phases:
+            if phase.run.corner_check is not None:
+                phase.run.corner_check({name: PhaseBlock(block, phase)
+                                        for name, block in blocks.items()})
+    return check
+
+
+def check_phases(run, block, candidates):
+    """Check that every phase makes the records of its own run, and run its check on them."""
+    made = [record for record in block.records if record.time < run.scenario.end]
+    for phase in run.phases:
+        part = phase.run
+        ours = expected([record for record in made if phase.owns(record.time)],
+                        run.masked_dropped)
+        _, alone = simulate(part.scenario, CORNERS["nominal"], candidates,
+                            PeakCache(part.scenario.descriptors))
+        theirs = expected(alone, run.masked_dropped)
+        for kind in records.KINDS:
+            if ours[kind] != theirs[kind]:
+                raise RaceError(f"{run.scenario.name}: phase {part.scenario.name} differs "
+                                f"from its own run in its {kind} records ({len(ours[kind])} "
+                                f"against {len(theirs[kind])})")
+        if part.check is not None:
+            part.check(ours)
+
+
+PHASES_ONLY = {builder for builders in PHASED.values() for builder in builders
+               if builder.__name__ not in PHASED}
+RUNS = {name: (lambda name=name: phased(name)) if name in PHASED else builder
+        for name, builder in RUNS.items() if builder not in PHASES_ONLY}
 
 
 # case files
@@ -1330,9 +1557,8 @@ def _millimetres(value, fraction_bits):
     return f"{value / (1 << fraction_bits):.4f}"
 
 
-def figures(run, block, outcome):
-    scenario = run.scenario
-    lines = [GENERATED, "", f"Run {scenario.name}: {run.summary}", "", "Covers:"]
+def _cover_lines(run):
+    lines = ["Covers:"]
     lines.extend(f"  {item}" for item in run.covers)
     if run.covers_not:
         lines.append("")
@@ -1342,6 +1568,24 @@ def figures(run, block, outcome):
         lines.append("")
         lines.extend(run.notes)
     lines.append("")
+    return lines
+
+
+def figures(run, block, outcome):
+    scenario = run.scenario
+    if not run.phases:
+        lines = [GENERATED, "", f"Run {scenario.name}: {run.summary}", ""]
+        lines.extend(_cover_lines(run))
+    else:
+        lines = [GENERATED, "", f"Run {scenario.name} in {len(run.phases)} phases. Each phase "
+                 f"after the first starts from a core and a fabric reset of {PHASE_RESET} "
+                 f"cycles at the end of the phase before, and the cycles and times in its notes count from "
+                 f"its own cycle 0. Every phase makes the records of its scenario alone.", ""]
+        for phase in run.phases:
+            lines.append(f"Phase {phase.run.scenario.name} from cycle {phase.offset}: "
+                         f"{phase.run.summary}")
+            lines.append("")
+            lines.extend(_cover_lines(phase.run))
     lines.append(f"Length {scenario.end} core cycles, " + ", ".join(
         f"{len(outcome[kind])} {kind} records" for kind in records.KINDS) + ".")
     if run.masked_dropped:
@@ -1402,6 +1646,10 @@ def main():
         cache = PeakCache(run.scenario.descriptors)
         print(f"run {name}: simulating {len(CORNERS)} latency corners", flush=True)
         block, outcome = check_corners(run, cache, arguments.candidates)
+        if run.phases:
+            print(f"run {name}: checking {len(run.phases)} phases against their own runs",
+                  flush=True)
+            check_phases(run, block, arguments.candidates)
         if run.check is not None:
             run.check(outcome)
         write_case(run, block, outcome, os.path.join(arguments.output, name))
