@@ -135,8 +135,11 @@ if {$mode eq "flow"} {
     # relation to clk_fabric.
     set_false_path -hold -from [rpe_ports test_mode] -to [get_clocks clk_fabric]
 } else {
-    set_input_delay {*}$fabric -max $fabric_scan_delay -add_delay $test_inputs
-    set_input_delay {*}$fabric -min 0.0 -add_delay $test_inputs
+    # In shift the tester pulses both clocks together, so scan_en is given against clk_core alone
+    # and reaches chain 7's enables on clk_fabric at the same edge. Given against clk_fabric as
+    # well, it would count the 1.8 ns between the two trees' arrivals against hold.
+    set_input_delay {*}$fabric -max $fabric_scan_delay -add_delay [rpe_ports test_mode]
+    set_input_delay {*}$fabric -min 0.0 -add_delay [rpe_ports test_mode]
 }
 
 # Stream budgets
@@ -183,9 +186,20 @@ set_max_delay 8.0 -ignore_clock_latency -from $resets
 # Reset assertion has no hold relation to either clock.
 set_false_path -hold -from $resets
 
+# Find the pins of registers by the library pin's name
+proc rpe_register_pins {registers pin} {
+    set pins [get_pins -quiet -of_objects $registers -filter "lib_pin_name == $pin"]
+    if {[llength $pins] == 0} {
+        error "rpe.sdc: no $pin pin on the registers given"
+    }
+    return $pins
+}
+
 # Synchronisers
-set core_sync_first [rpe_registers "synchroniser first stages" {*sync*/meta_q*} clk_core]
-set fabric_sync_first [rpe_registers "synchroniser first stages" {*sync*/meta_q*} clk_fabric]
+# The bounds end at the first stages' data pins, so that scan_en's paths to their scan enables
+# are timed at the shift clock like every other flip-flop's.
+set core_sync_first [rpe_register_pins [rpe_registers "synchroniser first stages" {*sync*/meta_q*} clk_core] D]
+set fabric_sync_first [rpe_register_pins [rpe_registers "synchroniser first stages" {*sync*/meta_q*} clk_fabric] D]
 # Each rpe_sync first stage samples a signal of the other clock, such as a bit of a host FIFO Gray
 # pointer. The bound keeps a pointer's bits within one core period of each other, so the second
 # stage sees at most one of them change.
@@ -198,7 +212,8 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to $fabric_
 set_false_path -hold -from [get_clocks clk_core] -to $fabric_sync_first
 
 # Host FIFO write-side reset
-set write_side_reset [rpe_registers "host FIFO write-side reset synchroniser" {u_host_fifo*write_side_reset*} clk_fabric]
+set write_side_reset [rpe_register_pins \
+    [rpe_registers "host FIFO write-side reset synchroniser" {u_host_fifo*write_side_reset*} clk_fabric] RESET_B]
 # A core reset clears both stages at once, and they release the write side on clk_fabric, so the
 # arrival has no relation to clk_fabric. The bound keeps it within one core period, as for the
 # reset pins.
