@@ -240,7 +240,7 @@ clock tree included.
      - 16 ns in shift (40% of the period)
      - 0
    * - `scan_en`
-     - both
+     - `clk_core`, with both clocks pulsed together in shift
      - 16 ns in shift, held at 0 in functional mode
      - 0
    * - `test_mode`
@@ -292,8 +292,10 @@ protocol is:
    synchronizers, so the reset pins reach the flip-flops directly, and opens
    every clock gate while `scan_en` is 1.
 2. Hold `rst_core_n` and `rst_fabric_n` at 1 during shift and capture.
-3. Shift with `scan_en` at 1 and both clocks at 25 MHz. Each chain shifts on
-   its own clock, so `clk_core` and `clk_fabric` may run in phase or apart.
+3. Shift with `scan_en` at 1 and both clocks at 25 MHz, pulsed together.
+   Each chain shifts on its own clock. `scan_en` is timed against
+   `clk_core`, and because both clocks have the same edges in shift, that
+   times it for chain 7 too. Change it within its budget after a shift edge.
 4. Capture with `scan_en` at 0 and one pulse of each clock. The SRAMs are
    not on a chain.
 
