@@ -961,6 +961,10 @@ thread.
      - about 15 min
      -
 
+Release 1.4's run full-2 took 2:59 from a clean checkout to the repaired GDS, beside another
+flow run on the other threads for its first 80 minutes. Its detailed routing took 48 min 37 s and
+its clock tree step 19 min 24 s (runs/full-2.rst).
+
 ``make ci`` runs its steps four at a time (``CI_JOBS``), listed longest path first, so the flow
 takes the first job. Its longest path is the flow through placement followed by
 ``signoff run --early``, which takes about 40 s. Sign-off's function checks and the short checks

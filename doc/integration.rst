@@ -277,14 +277,14 @@ changes clock, so no lockup latch is needed, and each runs from its own
      - `scan_in[0]` to `scan_in[6]`
      - `scan_out[0]` to `scan_out[6]`
      - `clk_core`
-     - 1,369 on chains 0, 2 and 4, 1,370 on chains 1, 3, 5 and 6
+     - 1,375 on each chain
    * - 7
      - `scan_in[7]`
      - `scan_out[7]`
      - `clk_fabric`
      - 586
 
-The longest chain has 1,370 flip-flops, so a pattern takes 1,370 shift
+The longest chain has 1,375 flip-flops, so a pattern takes 1,375 shift
 cycles of `clk_core`, and chain 7 needs 586 of `clk_fabric`. The test
 protocol is:
 
@@ -665,3 +665,30 @@ port arc within 4.9 ps of release 1.2's at every corner, and the
 abstract has the same 262 pins and 446 pin shapes, supplies included
 (`make compare-abstracts`), so release 1.3 takes release 1.2's place at the
 top level with release 1.2's views and floorplan.
+
+Release 1.4
+-----------
+
+Release 1.4 is a new build, so every port arc and the clock insertion
+delays differ from release 1.3's. You must time the block again with
+release 1.4's views and balance the top level's tree to its clock pins.
+The outline, the pins and their shapes are placed by the same script as
+in releases 1.1 to 1.3.
+
+What the ports show changes in four ways:
+
+* `host_tready` falls at once with `rst_core_n`, however short the pulse,
+  and rises at the third `clk_fabric` edge after the core side's release
+  (Clocks and resets). A word offered while it is low is not taken.
+* After a run of misses at least as long as the open count (at least one),
+  the next frames take every in-range point whatever the outlier gate, so
+  the pose record regains offsets that moved more than E.
+* A point whose row's frame has ended or been cut keeps that frame's
+  enable, calibration, trace bit and gate half-width, so its point record
+  and its place in the sums follow the frame's settings.
+* The timing views carry `scan_en`'s setup and hold arcs to both clocks,
+  and `rpe_shift.sdc` leaves `scan_en` free, timed against `clk_core`
+  (Port budgets, Scan).
+
+The scan chains hold 1,375 flip-flops on each `clk_core` chain and 586 on
+chain 7, so a pattern takes 1,375 shift cycles.

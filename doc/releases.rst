@@ -5,10 +5,102 @@ The rail profile engine is released as one flat IHP SG13G2 macro. Each
 release is signed off by its release run, one ``make signoff NUM_CORES=8``
 from a clean checkout with ``build/`` empty, and every figure below is given
 with the run that measured it. Release 1.1 is a new build with a clock tree
-of its own, and release 1.2 is a functional ECO on release 1.1's final
-database. You will find the latest release's figures in the README's table
+of its own, releases 1.2 and 1.3 are functional ECOs on the final database
+of the release before, and release 1.4 is a new build from sources that
+hold them both. You will find the latest release's figures in the README's table
 of targets, and the record of each run in the table of runs
 (runs/README.rst).
+
+Release 1.4
+-----------
+
+Release 1.4 mends four faults that legal input shows at the ports and
+times one more port:
+
+* A core reset closes the host port at once, however short it is. The
+  write side of the host FIFO, the host receiver and `host_tready` are
+  cleared by either reset and released on `clk_fabric` through a reset
+  synchronizer of their own (`u_host_fifo/u_write_side_reset`), so no word
+  is taken into a FIFO that the reset clears, and none is read twice after
+  a pulse that holds no `clk_fabric` edge.
+* The pose filter reacquires the offsets after misses. While the miss count
+  is at least 1 and at least the open count at a frame's start, the first
+  pass takes every in-range point of the frame whatever the outlier gate
+  (specification, Residual unit, Reacquisition).
+* Points in flight keep their own frame's settings: the first pass takes a
+  point by its frame's enable and calibration, a point record is sent by
+  its frame's trace bit, and a row is gated with its frame's half-width.
+* Sign-off's shift mode times `scan_en` from its port against its 40%
+  budget, and the timing views carry its setup and hold arcs.
+
+The block is built in one run from the sources, which now hold releases
+1.2 and 1.3, so the clock tree, placement and every port arc are new. The
+pins are placed by the same script on the same outline. The RTL adds four
+flip-flops (the trace bit that a row keeps and the reacquisition flag, on
+each rail), the write-side reset synchronizer's two stages replace those of
+the synchronizer that they remove, and every latency is kept.
+
+The figures come from run full-2 (runs/full-2.rst): the flow and its
+repair rounds from a clean checkout of bbca102, and the sign-off and the
+project's checks on that database at 0c79ccf. The release run at the
+release commit has not been made.
+
+* Verdict: SIGNOFF PASS at level `rpe` with 28 checks passed; `record`
+  wrote the run's figures into runs/signoff.csv.
+* Every new bench case fails on release 1.3's RTL and on its synthesized
+  and final netlists, in the five runs that hold them
+  (runs/release-1.4-bench-1.3.txt).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.2 (release-1.2)
+     - Release 1.4 (full-2)
+   * - Power at the workload, clock network
+     - at most 45.0 mW, 15.0 mW
+     - 42.42 mW, 13.78 mW
+     - 42.04 mW, 13.43 mW
+   * - Hold, fast corner, func and shift
+     - at least +0.020 ns
+     - +0.0321 ns
+     - +0.0391 ns
+   * - Setup, slow corner, func
+     - at least 0
+     - +0.802 ns
+     - +0.598 ns
+   * - Worst slew, slow corner
+     - at most 0.75 ns
+     - 0.725 ns
+     - 0.506 ns
+   * - IR drop, worst rail
+     - at most 3%
+     - 0.056%
+     - 0.063%
+   * - Cell area
+     - \-
+     - 1,163,792 um2
+     - 1,170,905 um2
+   * - Scan chains
+     - \-
+     - 1,369 to 1,387 flip-flops on clk_core
+     - 1,375 on each clk_core chain
+   * - Coverage of lines and branches; mutants
+     - at least 90%; 85% and 70%
+     - 99.1%, 98.3%; 28 of 30, 16 of 20
+     - 99.1%, 98.3%; 27 of 30, 16 of 20
+
+Release 1.3
+-----------
+
+Release 1.3 takes a first-pass point only when its row's whole frame
+number is the rail's current one, and a `tuser` that starts a frame in the
+buffer of a pending or running second pass ends that pass. It was made as a
+functional ECO on release 1.2's final database and signed off at level
+`rpe_eco2` in run eco2-4 (SIGNOFF PASS, 30 checks, runs/eco2.rst) at commit
+dc01576, where its flow still runs. It had no release run, and release 1.4
+replaces it.
 
 Release 1.2
 -----------

@@ -307,6 +307,29 @@ database as sign-off reports it.
      - 0 (incremental)
      - 0 markers on the main rules (sign-off)
      - 1,167,603
+   * - trial-1.4
+     - e65a7e9 (`make eco NUM_CORES=8`, clean checkout), release 1.3's
+       function with the new constraints
+     - the base flow's `6_final.odb`, stopped before the repair rounds;
+       its netlists fail the new bench runs
+     - +0.27 (global route)
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - full-2
+     - bbca102 (`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`, clean
+       checkout, `build/` empty), then `make signoff-rpe` at 0c79ccf
+     - release 1.4 to GDS with its repair rounds, whole sign-off (SIGNOFF
+       PASS at `rpe`, recorded in runs/signoff.csv), views, every project
+       check
+     - +0.598 (sign-off, slow)
+     - 0 (sign-off)
+     - +0.0502 at the repair, +0.0391 (sign-off, fast)
+     - 0
+     - 0 markers on the main rules (sign-off)
+     - 1,170,905
 
 Runs eco2try (the flow on a known patch) and eco2-2 (stopped) are described
 in eco2.rst.
@@ -333,6 +356,11 @@ Records
    * - release-1.1.rst
      - the release run of version 1.1: its verdict and times, the repeat of
        full-1's databases and views, its figures
+   * - full-2.rst
+     - release 1.4 built in one run: its verdict and figures against
+       release 1.3, the stopped first sign-off and the `scan_en`
+       constraints, the mutant survivors, release 1.3's netlists against
+       the new runs
    * - release-1.2.rst
      - the release run of version 1.2: both releases' verdicts and times,
        the repeat of eco1-4's database and views, release 1.2's figures

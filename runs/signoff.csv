@@ -1,21 +1,23 @@
 name,figure,value
 rpe,bench_cam_stall_cycles,0
+rpe,bench_cut_points,4
+rpe,bench_held_points,6
 rpe,bench_profiles_per_s,3443
 rpe,bench_row_latency_cycles,20
 rpe,bench_window_latency_cycles,639
-rpe,cell_area_um2,1.15855e+06
+rpe,cell_area_um2,1.1709e+06
 rpe,core_area_um2,3.2675e+06
 rpe,die_area_um2,3.34934e+06
-rpe,excepted_endpoints,19484
-rpe,exceptions,12
-rpe,hold_slack_ns,0.028824
+rpe,excepted_endpoints,19574
+rpe,exceptions,13
+rpe,hold_slack_ns,0.039073
 rpe,max_delays_ns,8
 rpe,period_ns,8.474
-rpe,power_mw,42.0808
-rpe,setup_slack_ns,0.809743
-rpe,synth_cells,55259
-rpe,timed_endpoints,61311
-rpe,wire_length_um,3.35538e+06
+rpe,power_mw,42.0395
+rpe,setup_slack_ns,0.598024
+rpe,synth_cells,56586
+rpe,timed_endpoints,71841
+rpe,wire_length_um,3.36546e+06
 rpe_eco1,bench_cam_stall_cycles,0
 rpe_eco1,bench_cut_points,1
 rpe_eco1,bench_held_points,6
