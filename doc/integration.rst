@@ -123,11 +123,11 @@ Clocks and resets
    * - `clk_core`
      - 8.474 ns (118 MHz)
      - 40 ns
-     - 2.876 to 3.064 ns / 1.239 to 1.324 ns
+     - 2.807 to 2.989 ns / 1.216 to 1.298 ns
    * - `clk_fabric`
      - 16.0 ns (62.5 MHz)
      - 40 ns
-     - 1.265 to 1.386 ns / 0.542 to 0.600 ns
+     - 1.235 to 1.320 ns / 0.533 to 0.569 ns
 
 The two clocks are asynchronous, and the block assumes no phase between
 them. The insertion delays are those of the clock report on the routed
