@@ -20,7 +20,28 @@ Result
   figures: ... synth_cells=56586 die_area_um2=3.3493e+06 core_area_um2=3.2675e+06 cell_area_um2=1.1709e+06
 
 `record` wrote the run's 19 figures into runs/signoff.csv, so it compared
-nothing.
+nothing. `make signoff-rpe` ended with exit code 0 after 1:01:58: every
+project check passed on the same database (four-state reset check,
+`check-floorplan` with 0 misses, feed points, the scan shift of all eight
+chains, the clock report, the hand-off views with their check and the
+comparison of each timing view against the block, and the tests of each
+check with planted faults). Because the checkout had moved on, its
+`check-power-sources` ran the base flow through placement again first,
+which leaves the repaired database alone.
+
+The clock report at the slow corner::
+
+  Clock      Registers      min     mean      max SRAMs      min     mean      max     Skew    SRAMs
+  clk_core        9625    2.807    2.885    2.989     6    2.413    2.546    2.627    0.182    0.576
+  clk_fabric       586    1.235    1.280    1.320     0        -        -        -    0.086    0.086
+
+Each SRAM leads its earliest capture register by 0.196 to 0.453 ns at the
+slow corner and 0.080 to 0.186 ns at the fast one.
+
+`make hand-mutants HAND_MUTANT_JOBS=4` on a clean checkout of 43f2a44: "22 caught, 0 survived, 0 broken of 22". The three mutants that
+survived the bench before offset_step and disable_in_flight were improved
+(reacquire_swapped, frame_applied, frame_calibration_applied_b) are among
+them.
 
 .. list-table::
    :header-rows: 1
