@@ -15,16 +15,15 @@ include model/model.mk
 
 SIGNOFF_CONFIG = signoff/rpe.toml
 
-.PHONY: ci ci-steps bench bench-extra unit xcheck signoff-function signoff drc-extra picture placement-picture
+.PHONY: ci ci-steps bench bench-ext unit xcheck signoff-function signoff drc-extra picture placement-picture
 
 # Run the testbench outside sign-off
 bench:
 	tests/run_bench.sh
 
-# Run the bench cases that sign-off's twelve runs leave out
-# cut_twice's double cut is also one of cut_sweep's, and the run stays as a focused test.
-bench-extra:
-	tests/run_bench.sh cut_twice
+# Run sign-off's runs and those of tests/bench/runs.txt on the extended bench (tests/bench/README.rst)
+bench-ext:
+	BENCH=extended tests/run_bench.sh
 
 # Run the unit testbenches
 unit:
@@ -91,7 +90,7 @@ ci:
 # List the steps longest path first
 # Make starts them in this order, so the flow takes the first job and the longer checks of the
 # placed design start ahead of the short ones when it ends.
-ci-steps: early scan-check check-floorplan check-power-sources signoff-function xcheck unit bench-extra test-model \
+ci-steps: early scan-check check-floorplan check-power-sources signoff-function xcheck unit bench-ext test-model \
   test-floorplan-check test-power-sources
 
 # Draw the routed layout into runs/layout.png

@@ -57,7 +57,7 @@
       "+test=cut_frame",
       "+test=negative_pivot",
       "+test=gauge_bands",
-      "+test=cut_sweep +cut_points=74 +row_latency=20 +held_points=6"
+      "+test=cut_twice"
     ]
   },
   "spec": "doc/specification.rst",

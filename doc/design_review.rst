@@ -34,8 +34,12 @@ First review
        at the next header.
      - bench runs `core_reset` and `fabric_reset`: each reset alone in
        mid-packet, then a packet in the first cycle that `host_tready` is
-       high. The host FIFO unit testbench: a core reset with the host idle,
-       and a core reset pulse that ends before the next `clk_fabric` edge
+       high; phase `reset_edge` of `negative_pivot`: a packet offered at the
+       first `clk_fabric` edge of a core reset. The extended bench's run
+       `reset_pulse` (a core reset pulse between clock edges) and its
+       `host_tready` rule in every run. The host FIFO unit testbench: a core
+       reset with the host idle, and a core reset pulse that ends before the
+       next `clk_fabric` edge
    * - R2
      - After a core reset, frame 0's windows come from a buffer that was
        never written, so `meas_tvalid` goes to X in a four-state simulation.
@@ -75,8 +79,10 @@ First review
        the set number of misses every window opens, and the first pass
        takes every in-range point whatever the outlier gate, so that the
        offsets are regained after a step of more than E.
-     - bench run `hidden_stripe` (phases `offset_step` and
-       `hidden_stripe`); model test of the reacquisition
+     - bench run `hidden_stripe` (phases `reacquire` and
+       `hidden_stripe`); the extended bench's run `offset_step` (a frame
+       that starts during the update that reaches the open count); model
+       test of the reacquisition
    * - R6
      - Both rails' point records are due in the same cycle, so a fixed
        record offset reads 33 or 34 cycles against the bound of 32.
@@ -336,7 +342,8 @@ each fault was fixed as shown.
      - moderate
      - The bench run `cut_sweep` cuts both rails' frames at every offset
        from 1 to 33 cycles and once twice within the latency.
-     - `cut_sweep` fails on release 1.1's RTL and netlists (38 row-latency
+     - `cut_sweep` (on the extended bench from release 1.4) fails on
+       release 1.1's RTL and netlists (38 row-latency
        errors) and passes on the patched RTL and the ECO's netlists (eco1-4 and release-1.2
        gatesim); `make compare-records` finds every record equal outside
        bits 33:17
@@ -409,7 +416,8 @@ each fault was fixed as shown.
        pending or running ends that pass, and its figures are not valid.
        The specification gives the cycle boundary, the model the outcome,
        and the RTL follows.
-     - `cut_sweep` ends a pending and a running pass on each rail,
+     - `cut_sweep` (on the extended bench from release 1.4) ends a pending
+       and a running pass on each rail,
        bit-exact with the model. It fails on release 1.2's RTL and
        netlists (runs/release-1.3-bench-1.2.txt) and passes on release
        1.3's. The pass-end unit testbench sweeps the boundary cycle by
@@ -440,6 +448,8 @@ each fault was fixed as shown.
      - Sign-off allows twelve bench runs, and `rpe_eco1` has twelve.
      - minor
      - Release 1.3's cases go into `cut_sweep`, and `cut_twice` stays a
-       make target.
+       make target. From release 1.4, `cut_sweep` needs the extended bench
+       and runs in `make bench-ext`, and `cut_twice` is among sign-off's
+       twelve runs.
      - sign-off's design and bench checks on `rpe_eco2` (`make
        eco2-function` in CI)

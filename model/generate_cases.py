@@ -995,10 +995,12 @@ def _gate_check(run, descriptors, rows):
 
 RUNS.update({"cut_trace": cut_trace, "cut_gate": cut_gate})
 
-# Core reset pulses of reset_edge: the fall between two clk_core edges and 1.5 to 3.5 ns before
-# the next one, 4 ns after the clk_fabric edge at which the host starts a packet
-EDGE_DELAY_PS = 4000
-EDGE_PHASE_PS = (5500, 7500)
+# Core resets of reset_edge: whole clk_core cycles, asserted and released at falling clk_core
+# edges as the bench does (schedule kind 3), at a cycle whose first clk_fabric edge comes at
+# least EDGE_MARGIN_PS before the falling edge that follows the cycle's rising edge. That
+# clk_fabric edge is then the first after rst_core_n falls, inside even a reset of one cycle, and
+# the host starts a packet of that cycle there.
+EDGE_MARGIN_PS = 1000
 EDGE_LONG_CYCLES = 40
 
 # Core reset pulse of reset_pulse: low for 2.3 ns from 0.2 ns after a clk_fabric edge, ending at
@@ -1010,15 +1012,27 @@ PULSE_PHASE_PS = (3000, 4000)
 SHORT_FRAME_ROWS = 16
 
 
-def _aligned_pulse(target, width, note):
-    """Pulse of reset_edge from the first cycle at or after target whose first clk_fabric edge
-    meets the phase, so that a packet of that cycle starts at the pulse's own edge."""
+def _aligned_reset(target):
+    """First cycle at or after target whose first clk_fabric edge is the first after rst_core_n
+    falls at the falling clk_core edge before it, and comes before the next falling edge."""
     cycle = target
     while True:
-        pulse = CorePulse(cycle, width, EDGE_DELAY_PS, *EDGE_PHASE_PS, note)
-        if pulse.fabric_edge() == fabric_edge_at_or_after_ps(core_edge_ps(cycle)):
-            return pulse
+        edge = core_edge_ps(cycle)
+        if fabric_edge_at_or_after_ps(edge) - edge <= BENCH_CORE_PERIOD_PS // 2 - EDGE_MARGIN_PS:
+            return cycle
         cycle += 1
+
+
+def _reset_notes(resets):
+    """Each core reset of reset_edge with the clock edges around it in the testbench."""
+    notes = ["Core resets, in ps of the testbench at a clk_core period of "
+             f"{BENCH_CORE_PERIOD_PS} ps:"]
+    for cycle, length in resets:
+        fall = core_edge_ps(cycle) - BENCH_CORE_PERIOD_PS // 2
+        notes.append(f"  cycle {cycle}: rst_core_n low from {fall} to "
+                     f"{fall + length * BENCH_CORE_PERIOD_PS}, first clk_fabric edge after the "
+                     f"fall at {fabric_edge_at_or_after_ps(core_edge_ps(cycle))}")
+    return notes
 
 
 def _settings_after_reset(run, cycle, note):
@@ -1031,12 +1045,12 @@ def _settings_after_reset(run, cycle, note):
 
 
 def reset_edge():
-    run = Run("reset_edge", f"A core reset of one clk_core cycle falls between the edges "
-                            f"{EDGE_DELAY_PS / 1000:.1f} ns after the clk_fabric edge at which the "
-                            f"host starts a settings packet, so that the packet's header is "
-                            f"offered at the first clk_fabric edge of the reset. A core reset "
-                            f"of {EDGE_LONG_CYCLES} cycles does the same later. Each reset is "
-                            f"followed by frames on both rails with tracing.")
+    run = Run("reset_edge", f"A core reset of one clk_core cycle falls at the falling clk_core "
+                            f"edge before the cycle at which the host starts a settings packet, "
+                            f"so that the packet's header is offered at the first clk_fabric "
+                            f"edge of the reset. A core reset of {EDGE_LONG_CYCLES} cycles does "
+                            f"the same later. Each reset is followed by frames on both rails "
+                            f"with tracing.")
     run.covers = ["host_tready low at the first clk_fabric edge after rst_core_n falls and "
                   "until both domains are out of reset, for a reset of one clk_core cycle and "
                   f"of {EDGE_LONG_CYCLES} cycles",
@@ -1047,23 +1061,21 @@ def reset_edge():
     run.setup()
 
     # one-cycle reset as the host starts the settings
-    first = _aligned_pulse(2800, BENCH_CORE_PERIOD_PS, "core reset of one cycle")
-    run.scenario.add_core_pulse(first)
-    _settings_after_reset(run, first.cycle, ", header at the first clk_fabric edge of the reset")
+    first = _aligned_reset(2800)
+    run.scenario.core_resets.append((first, 1))
+    _settings_after_reset(run, first, ", header at the first clk_fabric edge of the reset")
     pose = Pose(0.2, 0.35, 0.12)
-    short = first.cycle + 400
+    short = first + 400
     run.pair(short, pose, 0, 9500, rows=(SHORT_FRAME_ROWS, SHORT_FRAME_ROWS))
 
     # longer reset as the host starts the settings again
-    second = _aligned_pulse(short + SHORT_FRAME_ROWS * 64 + 300,
-                            EDGE_LONG_CYCLES * BENCH_CORE_PERIOD_PS,
-                            f"core reset of {EDGE_LONG_CYCLES} cycles")
-    run.scenario.add_core_pulse(second)
-    _settings_after_reset(run, second.cycle, ", header at the first clk_fabric edge of the reset")
-    whole = second.cycle + EDGE_LONG_CYCLES + 600
+    second = _aligned_reset(short + SHORT_FRAME_ROWS * 64 + 300)
+    run.scenario.core_resets.append((second, EDGE_LONG_CYCLES))
+    _settings_after_reset(run, second, ", header at the first clk_fabric edge of the reset")
+    whole = second + EDGE_LONG_CYCLES + 600
     run.pair(whole, pose.moved(0.02, 0.05), 0, 9510)
     run.scenario.end = whole + FRAME_CYCLES + TAIL
-    run.notes = _pulse_notes(run.scenario.pulses)
+    run.notes = _reset_notes(run.scenario.core_resets[-2:])
     return run
 
 
@@ -1134,6 +1146,44 @@ STEP_PAUSE = 1248
 STEP_RESTART = FIRST_TUSER + (STEP_STOP_FRAME + 1) * PERIOD - STEP_PAUSE
 
 
+def reacquire():
+    before, after = STEP_PAIRS
+    run = Run("reacquire", f"Stripes on the design profile with an outlier gate of "
+                           f"{STEP_GATE} mm, a minimum of 8 points and an open count of 2. "
+                           f"{before} frame pairs update every axis, then the stripe is "
+                           f"{STEP_MM:.0f} mm higher on both rails for {after} frame pairs, a "
+                           f"step of the head's vertical offset beyond the gate.")
+    run.covers = [f"vertical step of {STEP_MM:.0f} mm beyond the outlier gate: every point an "
+                  "outlier and no axis updated until the miss count reaches the open count",
+                  "frames that reacquire the offsets: the first pass takes every in-range point "
+                  "whatever the gate, and the update regains the vertical offset",
+                  "tracking after the reacquisition"]
+    _step_settings(run)
+    cycle = FIRST_TUSER
+    for number in range(before + after):
+        pose = Pose(vertical=STEP_MM if number >= before else 0.0)
+        for rail in (0, 1):
+            descriptor = run.descriptor(rail, pose, 9800 + 10 * number + rail, wear=(0.0, 0.0))
+            run.frame(cycle, rail, descriptor,
+                      note=f"rail {'AB'[rail]} frame {number}"
+                      + (f", {STEP_MM:.0f} mm higher" if number >= before else ""))
+        cycle += PERIOD
+    run.scenario.end = cycle - BLANKING + TAIL
+    run.check = _step_check(before, "reacquire")
+    return run
+
+
+def _step_settings(run):
+    """Profile loads, rail settings with the step's outlier gate and pose settings."""
+    for rail in (0, 1):
+        run.packet(16, config.profile_packet(rail, DESIGN), f"rail {'AB'[rail]} design-profile load")
+        run.packet(16, config.rail_packet(rail, rail_settings(rail, trace=0,
+                                                              outlier_gate=q8(STEP_GATE))),
+                   f"rail {'AB'[rail]} settings, outlier gate {STEP_GATE} mm")
+    run.packet(16, config.pose_packet(pose_settings(minimum_points=8, open_count=2)),
+               "pose settings, minimum points 8, open count 2")
+
+
 def offset_step():
     before, after = STEP_PAIRS
     run = Run("offset_step", f"Stripes on the design profile with an outlier gate of "
@@ -1153,13 +1203,7 @@ def offset_step():
                   "while the update that reaches the open count runs and is gated, rail B's "
                   "starts after it and reacquires",
                   "tracking after the reacquisition"]
-    for rail in (0, 1):
-        run.packet(16, config.profile_packet(rail, DESIGN), f"rail {'AB'[rail]} design-profile load")
-        run.packet(16, config.rail_packet(rail, rail_settings(rail, trace=0,
-                                                              outlier_gate=q8(STEP_GATE))),
-                   f"rail {'AB'[rail]} settings, outlier gate {STEP_GATE} mm")
-    run.packet(16, config.pose_packet(pose_settings(minimum_points=8, open_count=2)),
-               "pose settings, minimum points 8, open count 2")
+    _step_settings(run)
     cycle = FIRST_TUSER
     for number in range(before + after):
         pose = Pose(vertical=STEP_MM if number >= before else 0.0)
@@ -1177,17 +1221,17 @@ def offset_step():
                 run.frame(cycle, rail, descriptor, note=note)
         cycle += PERIOD
     run.scenario.end = cycle - BLANKING + TAIL
-    run.check = _step_check(before)
+    run.check = _step_check(before, "offset_step")
     run.corner_check = _restart_check()
     return run
 
 
-def _step_check(before):
+def _step_check(before, name):
     """Check that the step makes misses and that a later update regains every axis."""
     def check(outcome):
         axes = [(beats[0] >> 32) & 7 for beats, _ in outcome[records.POSE]]
         if len(axes) != sum(STEP_PAIRS) or axes[before] != 0 or axes[-1] != 7:
-            raise ValueError(f"offset_step: axes updated {axes}")
+            raise ValueError(f"{name}: axes updated {axes}")
     return check
 
 
@@ -1320,7 +1364,8 @@ def _flight_settings_check(cameras):
     return check
 
 
-RUNS.update({"offset_step": offset_step, "disable_in_flight": disable_in_flight})
+RUNS.update({"reacquire": reacquire, "offset_step": offset_step,
+             "disable_in_flight": disable_in_flight})
 
 
 # runs of several phases
@@ -1334,10 +1379,10 @@ PHASE_RESET = 16
 PHASE_LEAD = 400
 
 PHASED = {
-    "hidden_stripe": (offset_step, hidden_stripe),
+    "hidden_stripe": (reacquire, hidden_stripe),
     "profile_load": (profile_load, disable_in_flight),
     "cut_frame": (cut_frame, cut_trace, cut_gate),
-    "negative_pivot": (negative_pivot, reset_edge, reset_pulse),
+    "negative_pivot": (negative_pivot, reset_edge),
 }
 
 

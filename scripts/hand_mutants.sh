@@ -129,16 +129,17 @@ copy() {
   done
 }
 
-# Run every bench run and every unit script in a copy, and print each check that fails
+# Run every bench run on the extended bench and every unit script in a copy, and print each check
+# that fails
 # A line that begins with "build" means that the copy could not be built. A unit script that
 # reads none of the changed RTL files CHANGED builds the same testbenches as in the original
 # copy, which passed, so it is skipped and named in NAME/skipped.txt.
 checks() {
   local dir=$work/$1 cpus=$2 changed=${3:-} status line script label
-  (cd "$dir" && guarded "$bench_timeout" taskset -c "$cpus" tests/run_bench.sh) > "$dir/bench.txt" 2>&1
+  (cd "$dir" && BENCH=extended guarded "$bench_timeout" taskset -c "$cpus" tests/run_bench.sh) > "$dir/bench.txt" 2>&1
   status=$?
   if grep -q '^run_bench: build failed' "$dir/bench.txt"; then
-    echo "build of the bench ($(grep -m 1 '%Error' "$dir/build/tb/build.log" | cut -c1-120))"
+    echo "build of the bench ($(grep -m 1 '%Error' "$dir/build/tb-ext/build.log" | cut -c1-120))"
   elif [ $status -eq 124 ]; then
     echo "bench (timed out after $bench_timeout s)"
   fi
@@ -146,7 +147,7 @@ checks() {
     line=$(grep "^PASS $entry \|^FAIL $entry " "$dir/bench.txt")
     case "$line" in
       PASS*) ;;
-      FAIL*) echo "$entry ($(grep -s '^BENCH' "$dir/build/tb/$entry.log" | tail -n 1))" ;;
+      FAIL*) echo "$entry ($(grep -s '^BENCH' "$dir/build/tb-ext/$entry.log" | tail -n 1))" ;;
       *) grep -q '^run_bench: build failed' "$dir/bench.txt" || echo "$entry (no verdict)" ;;
     esac
   done

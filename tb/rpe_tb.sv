@@ -13,7 +13,6 @@ module rpe_tb;
   localparam int HOST_WORDS = 65536;
   localparam longint CYCLE_LIMIT = 2_000_000;
   localparam int PROGRESS_CYCLES = 32768;
-  localparam int PULSE_SEARCH_EDGES = 64;
 
   // Clocks and resets
   real period_ns = 8.474;
@@ -69,11 +68,6 @@ module rpe_tb;
   longint window_from [3][EVENT_MAX];
   longint window_to [3][EVENT_MAX];
   int windows [3];
-
-  // Core reset pulses placed against the clock edges, in schedule order
-  int pulses = 0;
-  int pulse_event [EVENT_MAX];
-  bit core_pulse_low = 1'b0;
 
   // Host words, bit 33 marking a line that host.hex did not fill
   logic [33:0] host_words [HOST_WORDS];
@@ -170,8 +164,6 @@ module rpe_tb;
     .cam_tready   ({cam_b_tready, cam_a_tready}),
     .cam_tlast    ({cam_b_tlast, cam_a_tlast}),
     .cam_tuser    ({cam_b_tuser, cam_a_tuser}),
-    .test_mode    (test_mode),
-    .host_tvalid  (host_tvalid),
     .host_tready  (host_tready),
     .meas_tdata   (meas_tdata),
     .meas_tvalid  (meas_tvalid),
@@ -298,16 +290,6 @@ module rpe_tb;
           windows[window]++;
           if (event_kind[i] == 5) backpressure = 1'b1;
         end
-        6: begin
-          if (event_a[i] < 1 || event_b[i] < 0 || event_c[i] < 0 || event_d[i] < event_c[i] || event_d[i] > period_ps)
-            fail(ERR_SETUP, $sformatf("core reset pulse at cycle %0d has width %0d ps, delay %0d ps and phase %0d to %0d ps",
-                                      event_cycle[i], event_a[i], event_b[i], event_c[i], event_d[i]));
-          if (event_d[i] - event_c[i] < 2 * FABRIC_HALF_PS - period_ps)
-            $display("bench: the phase window of the core reset pulse at cycle %0d may take more than %0d fabric edges to find",
-                     event_cycle[i], PULSE_SEARCH_EDGES);
-          pulse_event[pulses] = i;
-          pulses++;
-        end
         9: if (end_cycle < 0) end_cycle = event_cycle[i];
         default: fail(ERR_SETUP, $sformatf("event at cycle %0d has unknown kind %0d", event_cycle[i], event_kind[i]));
       endcase
@@ -342,7 +324,6 @@ module rpe_tb;
     workload = (test_name == "workload");
     dir = case_dir();
     $display("bench: run %s, clk_core period %0d ps, clk_fabric period %0d ps, test_mode %0d", test_name, period_ps, 2 * FABRIC_HALF_PS, test_mode);
-    if (test_name != "") $display("bench: case folder %s", dir);
 
     if (test_name == "") fail(ERR_SETUP, "no +test=NAME plusarg");
     else if (period_ps < 2000) fail(ERR_SETUP, $sformatf("clk_core period of %0d ps is too short", period_ps));
@@ -380,51 +361,8 @@ module rpe_tb;
 
   // Apply resets between rising edges
   always @(negedge clk_core) begin
-    rst_core_n = (cycle >= 0) && !in_window(WINDOW_CORE, cycle) && !core_pulse_low;
+    rst_core_n = (cycle >= 0) && !in_window(WINDOW_CORE, cycle);
     rst_fabric_n = (cycle >= 0) && !in_window(WINDOW_FABRIC, cycle);
-  end
-
-  // Pulse rst_core_n against the clock edges
-  // Each pulse starts a set time after the first clk_fabric edge at or after its cycle whose
-  // next clk_core edge comes within the event's phase window, so that a pulse can fall
-  // entirely between two edges of either clock.
-  initial begin
-    longint edge_ps;
-    longint next_core_ps;
-    longint phase_ps;
-    longint delay_ps;
-    longint width_ps;
-    int index;
-    bit found;
-    wait (setup_done);
-    for (int p = 0; p < pulses; p++) begin
-      index = pulse_event[p];
-      while (longint'($realtime * 1000.0) < CORE_START_PS + (event_cycle[index] + longint'(RESET_CYCLES)) * period_ps)
-        @(posedge clk_fabric);
-      found = 1'b0;
-      for (int e = 0; e < PULSE_SEARCH_EDGES && !found; e++) begin
-        edge_ps = longint'($realtime * 1000.0);
-        next_core_ps = CORE_START_PS + ((edge_ps - CORE_START_PS) / period_ps + 1) * period_ps;
-        phase_ps = next_core_ps - edge_ps;
-        if (phase_ps >= longint'(event_c[index]) && phase_ps <= longint'(event_d[index])) found = 1'b1;
-        else @(posedge clk_fabric);
-      end
-      if (!found) begin
-        fail(ERR_SETUP, $sformatf("no clk_fabric edge within %0d of cycle %0d has its next clk_core edge %0d to %0d ps later",
-                                  PULSE_SEARCH_EDGES, event_cycle[index], event_c[index], event_d[index]));
-        continue;
-      end
-      delay_ps = event_b[index];
-      width_ps = event_a[index];
-      #(delay_ps * 1ps);
-      $display("bench: cycle %0d: rst_core_n low for %0d ps at %0d ps, %0d ps after a clk_fabric edge and %0d ps before the next clk_core edge",
-               cycle, width_ps, longint'($realtime * 1000.0), delay_ps, phase_ps - delay_ps);
-      core_pulse_low = 1'b1;
-      rst_core_n = 1'b0;
-      #(width_ps * 1ps);
-      core_pulse_low = 1'b0;
-      rst_core_n = (cycle >= 0) && !in_window(WINDOW_CORE, cycle);
-    end
   end
 
   // Print a summary and end the run
@@ -487,7 +425,6 @@ module rpe_tb;
         3: $display("bench: cycle %0d: core reset for %0d cycles", event_cycle[dispatch_index], event_a[dispatch_index]);
         4: $display("bench: cycle %0d: fabric reset for %0d cycles", event_cycle[dispatch_index], event_a[dispatch_index]);
         5: $display("bench: cycle %0d: meas_tready low for %0d cycles", event_cycle[dispatch_index], event_a[dispatch_index]);
-        6: $display("bench: cycle %0d: core reset pulse of %0d ps due", event_cycle[dispatch_index], event_a[dispatch_index]);
         default: ;
       endcase
       dispatch_index++;

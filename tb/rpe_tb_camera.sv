@@ -31,7 +31,6 @@ module rpe_tb_camera (
   int beat = 0;
   int group_beats = 0;
   int special_row = 0;
-  int pause = 0;
   logic [31:0] junk = 32'h1234_5678;
 
   // Load the frame descriptors
@@ -99,7 +98,6 @@ module rpe_tb_camera (
       rows = start_rows;
       flags = start_flags;
       special_row = (start_flags >> 8) & 511;
-      pause = start_flags[4] ? 16 * ((start_flags >> 17) & 16383) : 0;
       row = 0;
       beat = 0;
       group_beats = 0;
@@ -111,22 +109,11 @@ module rpe_tb_camera (
         setup_error($sformatf("row count %0d is outside 1 to 512", start_rows));
         active = 1'b0;
       end
-      if (start_flags[4] && special_row == 0) begin
-        setup_error("a pause before row 0 would move the tuser beat");
-        active = 1'b0;
-      end
     end
 
     junk = junk * 32'h0019_660D + 32'h3C6E_F35F;
 
-    // Hold tvalid low before the paused row
-    if (active && pause > 0 && row == special_row && beat == 0) begin
-      pause--;
-      tvalid <= 1'b0;
-      tdata <= {junk, ~junk};
-      tlast <= junk[3];
-      tuser <= junk[7];
-    end else if (active && flags[2] && group_beats == 7) begin
+    if (active && flags[2] && group_beats == 7) begin
       group_beats = 0;
       tvalid <= 1'b0;
       tdata <= {junk, ~junk};

@@ -16,8 +16,6 @@ module rpe_tb_monitor (
   input  logic [1:0]                cam_tready,
   input  logic [1:0]                cam_tlast,
   input  logic [1:0]                cam_tuser,
-  input  logic                      test_mode,
-  input  logic                      host_tvalid,
   input  logic                      host_tready,
   input  logic [63:0]               meas_tdata,
   input  logic                      meas_tvalid,
@@ -56,10 +54,7 @@ module rpe_tb_monitor (
   int received [4];
   longint seen [4][0:POINT_MAX-1];
 
-  // Accepted camera beats, eight frames deep per rail
-  // A point record can arrive after four more tuser beats of its rail, as in a quadruple cut
-  // inside the row latency, so the ring keeps more frames than that.
-  localparam int FRAME_RING = 8;
+  // Accepted camera beats, four frames deep per rail
   int frames_started [2];
   bit in_frame [2];
   int frame_row [2];
@@ -67,22 +62,13 @@ module rpe_tb_monitor (
   longint tuser_cycle [2];
   longint last_accepted [2];
   longint frame_end_cycle [2];
-  int ring_frame [2][FRAME_RING];
-  int row_end [2][FRAME_RING][512];
+  int ring_frame [2][4];
+  int row_end [2][4][512];
 
   // Reset tracking
-  // A reset can fall and rise between two edges of a clock, so each block counts the falls that
-  // it has seen and treats a new one as a reset at its next edge.
   int core_high_edges = 0;
-  int fabric_high_edges = 0;
-  int core_high_fabric_edges = 0;
+  int core_low_fabric_edges = 0;
   longint last_reset_cycle = -1;
-  int core_falls = 0;
-  int fabric_falls = 0;
-  int core_falls_beats = 0;
-  int core_falls_records = 0;
-  int core_falls_host = 0;
-  int fabric_falls_host = 0;
 
   // Record assembly
   logic [63:0] beats [8];
@@ -96,7 +82,6 @@ module rpe_tb_monitor (
   // Figures
   longint stall_cycles = 0;
   int row_latency_max = -1;
-  int row_latency_wanted = -1;
   int window_latency_max = -1;
   int profile_records = 0;
   int frames_complete [2];
@@ -106,22 +91,6 @@ module rpe_tb_monitor (
   longint dropped_post = 0;
   longint ready_low_last = -1;
   int cut_records = 0;
-
-  // Point records of rows that ended at most ROW_LATENCY_MAX cycles before a tuser cut their
-  // frame, against the count that +cut_points=N asks for
-  longint slot_tuser [2][FRAME_RING];
-  int last_point_row [2][FRAME_RING];
-  int cut_points = 0;
-  int cut_points_wanted = -1;
-
-  // Point records of rows that ended late enough in their frame for the write cycle to hold at
-  // WRITE_CYCLE_LAST, against the count that +held_points=N asks for
-  int held_points = 0;
-  int held_points_wanted = -1;
-
-  // Records printed by +print_records, counted by kind (frame, pose, point A, point B, other)
-  bit print_records = 1'b0;
-  int printed [5];
 
   // Report an error of one class
   task automatic fail(int kind, string message);
@@ -243,18 +212,11 @@ module rpe_tb_monitor (
       tuser_cycle[k] = 0;
       last_accepted[k] = 0;
       frame_end_cycle[k] = -1;
-      for (int s = 0; s < FRAME_RING; s++) begin
+      for (int s = 0; s < 4; s++) begin
         ring_frame[k][s] = -1;
-        slot_tuser[k][s] = -1;
-        last_point_row[k][s] = -1;
         for (int r = 0; r < 512; r++) row_end[k][s][r] = -1;
       end
     end
-    for (int kind = 0; kind < 5; kind++) printed[kind] = 0;
-    print_records = $test$plusargs("print_records");
-    if (!$value$plusargs("cut_points=%d", cut_points_wanted)) cut_points_wanted = -1;
-    if (!$value$plusargs("row_latency=%d", row_latency_wanted)) row_latency_wanted = -1;
-    if (!$value$plusargs("held_points=%d", held_points_wanted)) held_points_wanted = -1;
     if (!$value$plusargs("latency_offset=%d", latency_offset)) latency_offset = 0;
     if (latency_offset != 0) $display("monitor: every window latency is read %0d cycles off (+latency_offset)", latency_offset);
     load_expected();
@@ -330,16 +292,12 @@ module rpe_tb_monitor (
     int row;
     int frame;
     int slot;
-    int next;
     int write_cycle;
     int latency;
-    int ended;
-    int lowest;
-    int wanted;
     row = int'(beats[0][58:50]);
     write_cycle = int'(beats[0][33:17]);
     frame = int'(beats[0][15:0]);
-    slot = frame % FRAME_RING;
+    slot = frame % 4;
     if (ring_frame[rail][slot] != frame) begin
       fail(ERR_ROW_LATENCY, $sformatf("point record of rail %s frame %0d row %0d names a frame that camera %s did not start since reset (%0d started)",
                                       rail != 0 ? "B" : "A", frame, row, rail != 0 ? "B" : "A", frames_started[rail]));
@@ -350,53 +308,11 @@ module rpe_tb_monitor (
                                       rail != 0 ? "B" : "A", frame, row));
       return;
     end
-    ended = row_end[rail][slot][row];
-    latency = write_cycle - ended;
-    if (ended + ROW_LATENCY_MAX < WRITE_CYCLE_LAST) begin
-      if (latency > row_latency_max) row_latency_max = latency;
-      if (latency < 1 || latency > ROW_LATENCY_MAX)
-        fail(ERR_ROW_LATENCY, $sformatf("rail %s frame %0d row %0d written at cycle %0d, row ended at cycle %0d: latency %0d is outside 1 to %0d",
-                                        rail != 0 ? "B" : "A", frame, row, write_cycle, ended, latency, ROW_LATENCY_MAX));
-      else if (row_latency_wanted >= 0 && latency != row_latency_wanted)
-        fail(ERR_ROW_LATENCY, $sformatf("rail %s frame %0d row %0d written at cycle %0d, row ended at cycle %0d: latency %0d is not the %0d of +row_latency",
-                                        rail != 0 ? "B" : "A", frame, row, write_cycle, ended, latency, row_latency_wanted));
-    end else begin
-      // Allow for the write cycle holding at its last count, which hides the latency of a write
-      // from that cycle on
-      held_points++;
-      if (write_cycle < WRITE_CYCLE_LAST && latency > row_latency_max) row_latency_max = latency;
-      lowest = (ended + 1 < WRITE_CYCLE_LAST) ? ended + 1 : WRITE_CYCLE_LAST;
-      wanted = (ended + row_latency_wanted < WRITE_CYCLE_LAST) ? ended + row_latency_wanted : WRITE_CYCLE_LAST;
-      if (write_cycle < lowest)
-        fail(ERR_ROW_LATENCY, $sformatf("rail %s frame %0d row %0d written at cycle %0d, row ended at cycle %0d: latency 1 to %0d with the count held at %0d gives %0d or more",
-                                        rail != 0 ? "B" : "A", frame, row, write_cycle, ended, ROW_LATENCY_MAX, WRITE_CYCLE_LAST, lowest));
-      else if (row_latency_wanted >= 0 && write_cycle != wanted)
-        fail(ERR_ROW_LATENCY, $sformatf("rail %s frame %0d row %0d written at cycle %0d, row ended at cycle %0d: latency %0d of +row_latency with the count held at %0d gives %0d",
-                                        rail != 0 ? "B" : "A", frame, row, write_cycle, ended, row_latency_wanted, WRITE_CYCLE_LAST, wanted));
-    end
-
-    // Count the record when the rail's next tuser has already cut the frame close to the row's end
-    // A record that comes before that tuser is counted there, by last_point_row.
-    last_point_row[rail][slot] = row;
-    next = (frame + 1) % FRAME_RING;
-    if (ring_frame[rail][next] == (frame + 1) % 65536
-        && slot_tuser[rail][next] - slot_tuser[rail][slot] - longint'(row_end[rail][slot][row]) <= longint'(ROW_LATENCY_MAX))
-      cut_points++;
-  endtask
-
-  // Print a collected record, one line a beat: kind, index within its kind, beat and data
-  task automatic print_record();
-    int code;
-    string name;
-    case (beats[0][63:60])
-      4'd1: begin code = 0; name = "frame"; end
-      4'd2: begin code = 1; name = "pose"; end
-      4'd3: begin code = beats[0][59] ? 3 : 2; name = beats[0][59] ? "point_b" : "point_a"; end
-      default: begin code = 4; name = "other"; end
-    endcase
-    for (int b = 0; b < beat_count && b < 8; b++)
-      $display("RECORD %s %0d %0d %016h", name, printed[code], b, beats[b]);
-    printed[code]++;
+    latency = write_cycle - row_end[rail][slot][row];
+    if (latency > row_latency_max) row_latency_max = latency;
+    if (latency < 1 || latency > ROW_LATENCY_MAX)
+      fail(ERR_ROW_LATENCY, $sformatf("rail %s frame %0d row %0d written at cycle %0d, row ended at cycle %0d: latency %0d is outside 1 to %0d",
+                                      rail != 0 ? "B" : "A", frame, row, write_cycle, row_end[rail][slot][row], latency, ROW_LATENCY_MAX));
   endtask
 
   // Check the window latencies of a pose record
@@ -538,21 +454,16 @@ module rpe_tb_monitor (
   always @(posedge clk_core) begin
     bit out_of_reset;
     bit stalled;
-    bit in_reset;
-    bit pulsed;
     int slot;
 
     // Count the core as out of reset once its two-stage reset synchronizer and the tready register have released
-    pulsed = core_falls != core_falls_beats;
-    core_falls_beats = core_falls;
-    in_reset = !rst_core_n || pulsed;
-    out_of_reset = rst_core_n && !pulsed && core_high_edges >= 3;
+    out_of_reset = rst_core_n && core_high_edges >= 3;
     stalled = 1'b0;
-    if (cycle >= 0 && in_reset) begin
+    if (cycle >= 0 && !rst_core_n) begin
       last_reset_cycle = cycle;
       dropped_post = 0;
-      if (!rst_core_n && cam_tready !== 2'b00) fail(ERR_RESET, $sformatf("cam_tready is %b while rst_core_n is low", cam_tready));
-      if (!rst_core_n && meas_tvalid !== 1'b0) fail(ERR_RESET, "meas_tvalid is high while rst_core_n is low");
+      if (cam_tready !== 2'b00) fail(ERR_RESET, $sformatf("cam_tready is %b while rst_core_n is low", cam_tready));
+      if (meas_tvalid !== 1'b0) fail(ERR_RESET, "meas_tvalid is high while rst_core_n is low");
     end
 
     for (int k = 0; k < 2; k++) begin
@@ -564,27 +475,18 @@ module rpe_tb_monitor (
           fail(ERR_CAMERA, $sformatf("cam_%s_tready is low out of reset", k != 0 ? "b" : "a"));
       end
 
-      if (in_reset) begin
+      if (!rst_core_n) begin
         frames_started[k] = 0;
         frames_complete[k] = 0;
         in_frame[k] = 1'b0;
         frame_end_cycle[k] = -1;
-        for (int s = 0; s < FRAME_RING; s++) ring_frame[k][s] = -1;
+        for (int s = 0; s < 4; s++) ring_frame[k][s] = -1;
       end else if (cam_tvalid[k] && cam_tready[k] === 1'b1) begin
         if (cam_tuser[k]) begin
           // Take the last beat of a row cut by tuser as its end
-          if (in_frame[k] && row_beats[k] > 0) row_end[k][(frames_started[k] - 1) % FRAME_RING][frame_row[k]] = int'(last_accepted[k]);
-          // Count a point record that came before this tuser, of a row that ended close to it
-          if (frames_started[k] > 0) begin
-            slot = (frames_started[k] - 1) % FRAME_RING;
-            if (last_point_row[k][slot] >= 0
-                && cycle - tuser_cycle[k] - longint'(row_end[k][slot][last_point_row[k][slot]]) <= longint'(ROW_LATENCY_MAX))
-              cut_points++;
-          end
-          slot = frames_started[k] % FRAME_RING;
+          if (in_frame[k] && row_beats[k] > 0) row_end[k][(frames_started[k] - 1) % 4][frame_row[k]] = int'(last_accepted[k]);
+          slot = frames_started[k] % 4;
           ring_frame[k][slot] = frames_started[k] % 65536;
-          slot_tuser[k][slot] = cycle;
-          last_point_row[k][slot] = -1;
           for (int r = 0; r < 512; r++) row_end[k][slot][r] = -1;
           frames_started[k]++;
           in_frame[k] = 1'b1;
@@ -595,7 +497,7 @@ module rpe_tb_monitor (
           row_beats[k] = 0;
         end
         if (in_frame[k]) begin
-          slot = (frames_started[k] - 1) % FRAME_RING;
+          slot = (frames_started[k] - 1) % 4;
           row_beats[k]++;
           last_accepted[k] = cycle - tuser_cycle[k];
           if (cam_tlast[k] || row_beats[k] == 64) begin
@@ -612,18 +514,12 @@ module rpe_tb_monitor (
       end
     end
     if (stalled) stall_cycles++;
-    // Count an edge after a pulse that rose before it as the first edge after the release
-    if (!rst_core_n) core_high_edges = 0;
-    else if (pulsed) core_high_edges = 1;
-    else core_high_edges++;
+    core_high_edges = rst_core_n ? core_high_edges + 1 : 0;
   end
 
   // Collect measurement records by tlast
   always @(posedge clk_core) begin
-    bit pulsed;
-    pulsed = core_falls != core_falls_records;
-    core_falls_records = core_falls;
-    if (!rst_core_n || pulsed) begin
+    if (!rst_core_n) begin
       if (beat_count > 0 && cycle >= 0) begin
         cut_records++;
         $display("monitor: cycle %0d: core reset cut a record after %0d beats (kind %0d)", cycle, beat_count, beats[0][63:60]);
@@ -642,7 +538,6 @@ module rpe_tb_monitor (
       if (beat_count == 5 && !meas_tlast)
         fail(ERR_FORMAT, $sformatf("record of kind %0d has no tlast after 4 beats", beats[0][63:60]));
       if (meas_tlast) begin
-        if (print_records) print_record();
         check_record();
         beat_count = 0;
       end
@@ -659,47 +554,16 @@ module rpe_tb_monitor (
     meas_tvalid && record_first |-> meas_tdata[63:60] inside {4'd1, 4'd2, 4'd3})
   else fail(ERR_PROTOCOL, $sformatf("first beat of a record has kind %0d", meas_tdata[63:60]));
 
-  // Count the falls of each reset, which a pulse between edges would hide from the clocks
-  always @(negedge rst_core_n) core_falls++;
-  always @(negedge rst_fabric_n) fabric_falls++;
-
   // Reset response of host_tready
-  // The fabric side counts as out of reset from the third clk_fabric edge after a release, as the
-  // core side does on clk_core (two synchronizer stages and the tready register). In test_mode
-  // the synchronizers are bypassed, so only the reset itself is checked there.
   always @(posedge clk_fabric) begin
-    bit core_hit;
-    bit fabric_hit;
-    string taken;
-    string core_when;
-    string fabric_when;
-    core_hit = !rst_core_n || core_falls != core_falls_host;
-    fabric_hit = !rst_fabric_n || fabric_falls != fabric_falls_host;
-    core_falls_host = core_falls;
-    fabric_falls_host = fabric_falls;
-    taken = "";
-    if (host_tvalid) taken = ", so the word offered there is taken";
-    core_when = "while rst_core_n is low";
-    if (rst_core_n) core_when = "after rst_core_n fell";
-    fabric_when = "while rst_fabric_n is low";
-    if (rst_fabric_n) fabric_when = "after rst_fabric_n fell";
-    if (cycle >= 0 && host_tready !== 1'b0) begin
-      if (fabric_hit)
-        fail(ERR_RESET, $sformatf("host_tready is high at a clk_fabric edge %s%s", fabric_when, taken));
-      else if (!test_mode && fabric_high_edges < 2)
-        fail(ERR_RESET, $sformatf("host_tready is high at clk_fabric edge %0d after rst_fabric_n rose%s", fabric_high_edges + 1, taken));
-      else if (core_hit)
-        fail(ERR_RESET, $sformatf("host_tready is high at a clk_fabric edge %s%s", core_when, taken));
-      else if (!test_mode && core_high_fabric_edges < 2)
-        fail(ERR_RESET, $sformatf("host_tready is high at clk_fabric edge %0d after rst_core_n rose%s", core_high_fabric_edges + 1, taken));
-      else if (!test_mode && core_high_edges < 3)
-        fail(ERR_RESET, $sformatf("host_tready is high at a clk_fabric edge before the core domain is out of reset (%0d clk_core edges after rst_core_n rose)%s",
-                                  core_high_edges, taken));
+    if (cycle >= 0) begin
+      if (!rst_fabric_n && host_tready !== 1'b0)
+        fail(ERR_RESET, "host_tready is high while rst_fabric_n is low");
+      // Allow two fabric edges for the core reset to reach the fabric side
+      if (!rst_core_n && core_low_fabric_edges >= 2 && host_tready !== 1'b0)
+        fail(ERR_RESET, "host_tready is high two fabric cycles into a core reset");
     end
-    if (fabric_hit) fabric_high_edges = 0;
-    else if (fabric_high_edges < 2) fabric_high_edges++;
-    if (core_hit) core_high_fabric_edges = 0;
-    else if (core_high_fabric_edges < 2) core_high_fabric_edges++;
+    core_low_fabric_edges = rst_core_n ? 0 : core_low_fabric_edges + 1;
   end
 
   // Note the last cycle of backpressure
@@ -819,20 +683,6 @@ module rpe_tb_monitor (
         fail(ERR_SETUP, "no point record, so the row latency cannot be measured");
         figure("row_latency_cycles", 0);
       end
-
-      // cut_points: point records of rows that ended at most ROW_LATENCY_MAX cycles before a tuser
-      // cut their frame, each checked for its row latency
-      if (cut_points > 0 || cut_points_wanted >= 0) figure("cut_points", longint'(cut_points));
-      if (cut_points_wanted >= 0 && cut_points != cut_points_wanted)
-        fail(ERR_ROW_LATENCY, $sformatf("%0d point records of rows that a tuser cut within %0d cycles of their end were checked, not the %0d of +cut_points",
-                                        cut_points, ROW_LATENCY_MAX, cut_points_wanted));
-
-      // held_points: point records of rows that ended at most ROW_LATENCY_MAX cycles before the
-      // write cycle's last count, or after it
-      if (held_points > 0 || held_points_wanted >= 0) figure("held_points", longint'(held_points));
-      if (held_points_wanted >= 0 && held_points != held_points_wanted)
-        fail(ERR_ROW_LATENCY, $sformatf("%0d point records of rows that ended at cycle %0d or later of their frame were checked, not the %0d of +held_points",
-                                        held_points, WRITE_CYCLE_LAST - ROW_LATENCY_MAX, held_points_wanted));
 
       // window_latency_cycles: largest window latency of a present rail in a pose record
       if (window_latency_max >= 0) figure("window_latency_cycles", longint'(window_latency_max));

@@ -30,8 +30,6 @@ package rpe_tb_pkg;
 
   // Latency bounds of the interface
   localparam int ROW_LATENCY_MAX = 32;
-  // Last count of a point record's write cycle, which it holds from then on
-  localparam int WRITE_CYCLE_LAST = 131071;
   localparam int WINDOW_LATENCY_MAX = 1500;
 
   typedef logic [ERROR_KINDS-1:0][31:0] error_counts_t;
@@ -63,14 +61,11 @@ package rpe_tb_pkg;
     endcase
   endfunction
 
-  // Read the run's case folder from +test=NAME, under the case root of +cases=DIR
+  // Read the run's case folder from +test=NAME
   function automatic string case_dir();
     string name;
-    string root;
     if (!$value$plusargs("test=%s", name)) return "";
-    if (!$value$plusargs("cases=%s", root)) root = "tests/cases/";
-    if (root.len() > 0 && root.getc(root.len() - 1) != "/") root = {root, "/"};
-    return {root, name, "/"};
+    return {"tests/cases/", name, "/"};
   endfunction
 
   function automatic bit file_exists(string path);

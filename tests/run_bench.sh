@@ -35,6 +35,27 @@ rtl_options=$(echo $rtl_options)
 if [ -z "$bench_files" ]; then
   bench_files="tb/rpe_tb_pkg.sv tb/rpe_tb_camera.sv tb/rpe_tb_monitor.sv tb/rpe_tb.sv"
 fi
+
+# BENCH=extended builds the extended bench (tests/bench/README.rst) in build/tb-ext instead: a copy of
+# the bench files with tests/bench/extended.patch applied
+if [ "${BENCH:-held}" = "extended" ]; then
+  build=build/tb-ext
+  rm -rf "$build/tb"
+  mkdir -p "$build/tb"
+  cp $bench_files "$build/tb/"
+  if ! patch -s -p1 -d "$build" < tests/bench/extended.patch; then
+    echo "run_bench: tests/bench/extended.patch does not apply to the bench files"
+    exit 1
+  fi
+  bench_files=$(for file in $bench_files; do echo "$build/tb/$(basename "$file")"; done)
+  bench_files=$(echo $bench_files)
+  # and the runs that only the extended bench can make, after sign-off's
+  mapfile -t extended < <(grep -v '^#' tests/bench/runs.txt | grep .)
+  plusargs+=("${extended[@]}")
+elif [ "${BENCH:-held}" != "held" ]; then
+  echo "run_bench: BENCH=${BENCH} is neither held nor extended"
+  exit 1
+fi
 if [ ${#plusargs[@]} -eq 0 ]; then
   for dir in tests/cases/*/; do
     plusargs+=("+test=$(basename "$dir")")
