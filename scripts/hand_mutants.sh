@@ -143,7 +143,8 @@ checks() {
   elif [ $status -eq 124 ]; then
     echo "bench (timed out after $bench_timeout s)"
   fi
-  for entry in $(jq -r '.bench.plusargs[]' "$dir/design.json" | sed -n 's/^+test=\([^ ]*\).*/\1/p'); do
+  for entry in $( { jq -r '.bench.plusargs[]' "$dir/design.json"; grep -v '^#' "$dir/tests/bench/runs.txt"; } \
+      | sed -n 's/^+test=\([^ ]*\).*/\1/p'); do
     line=$(grep "^PASS $entry \|^FAIL $entry " "$dir/bench.txt")
     case "$line" in
       PASS*) ;;
