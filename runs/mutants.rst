@@ -80,8 +80,9 @@ other's runs, and the merged column comes from one check on all eleven runs
 Survivors
 ---------
 
-None of the survivors below can change an output. Line numbers are those of
-commit 9bc4ab7 and later.
+Only the `flush_count` survivor can change an output, and only in a field
+that the interface leaves free. Line numbers are those of commit 9bc4ab7 and
+later, except for `divisor_triple`, whose line is that of commit f113a1d.
 
 .. list-table::
    :header-rows: 1
@@ -113,9 +114,17 @@ commit 9bc4ab7 and later.
        copy of the RTL, that read's data is taken as the window of row 0.
        Only a frame that a `tuser` cuts leaves a read on its way at the next
        frame start, and a cut frame is void, so every window of the next
-       frame is open and nothing visible changes. Without a cut, a read can
-       be on its way only when a frame follows a complete frame with no
-       blanking, which the specification's 1,500 cycles rule out.
+       frame is open and the windows stay the same. Without a cut, a read
+       can be on its way only when a frame follows a complete frame with no
+       blanking, which the specification's 1,500 cycles rule out. The bit
+       does reach the port, because every flush of rail B then lasts 1 cycle
+       instead of 3. Its row-0 window is written 2 cycles sooner after each
+       update, and each pose record gives rail B a window latency 2 cycles
+       lower (637 instead of 639 in `workload`). The latency still places
+       the window where it was written, so the bench's pose record timing
+       holds, and the cases mask the latency because the model does not
+       predict it. Only a check of this RTL's exact latency, which the
+       interface bounds at 1,500 but does not fix, would catch the mutant.
    * - `rpe_residual.sv:388`, the point-queue condition inverted for
        `wait_row_a`
      - The row register then loads `point_row_a` in every cycle without a
@@ -131,3 +140,26 @@ commit 9bc4ab7 and later.
        beat after a reset. The mutant then evaluates the cleared hold
        register once, which gives no peak and ends an unsearched row 0 in a
        network that is fresh anyway.
+   * - `rpe_pose_divider.sv:116`, the `PREPARE` case match stuck at 1 for
+       `divisor_triple`
+     - The triple is then loaded from `divisor_value` in every cycle. Only
+       the trial subtraction of `ITERATE` reads it, and `divisor_value`
+       holds from `PREPARE` through `ITERATE`, so the triple read there is
+       the same.
+
+The four survivors that cannot change an output in the table (both
+`gauge_hit` mutants, `hold_pending` and `divisor_triple`) were checked at
+commit f113a1d in two ways. A copy of the RTL that prints every change of an
+output port gave the same trace with each mutant as without it, in the
+twelve runs of design.json and the three runs of the extended bench. With
+`flush_count` the traces differ only in rail B's window latency. SymbiYosys
+also proves, by k-induction on a copy of each module with the properties
+added, the facts that the reasons use: the held `gauge_hit` of the first
+mutant differs from the design's only in odd phases of a slot with a point
+in slot 0, the second mutant's value read in phase 2 equals the design's,
+the hold stage is idle with `hold_last` low only before a frame's first
+beat has reached it, and in `ITERATE` the triple is three times
+`divisor_value`, which was the same in the cycle before. The second
+`gauge_hit` proof assumes that a pass starts only while the residual unit's
+pass control is idle, which the pose filter's busy flag gives, and a check
+of that condition in the fifteen runs never failed.
