@@ -162,4 +162,10 @@ beat has reached it, and in `ITERATE` the triple is three times
 `divisor_value`, which was the same in the cycle before. The second
 `gauge_hit` proof assumes that a pass starts only while the residual unit's
 pass control is idle, which the pose filter's busy flag gives, and a check
-of that condition in the fifteen runs never failed.
+of that condition in the fifteen runs never failed. Each proof passed
+(SymbiYosys DONE, PASS), and with a wrong property in place of each the
+induction step found a counterexample (DONE, UNKNOWN), so none of them holds
+vacuously. A full output comparison of the divider and its mutant did not
+finish within 15 minutes and was stopped. The copies with their
+properties and the proof scripts were not kept in the repository, so the
+proofs cannot be run again from it.
