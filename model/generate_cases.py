@@ -1254,11 +1254,14 @@ def _restart_check():
 
 # Frames of disable_in_flight: a row pitch of 0.1 mm, so that every row lies on the profile, and
 # the cycle after each frame's tuser at which the disables are sent
+# Camera B is turned round, so that its rows cover the same span from the far end with a pitch of
+# -0.1 mm. Only a negative pitch sets the upper bits of the row pitch below the sign bit.
 FLIGHT_ROW_PITCH = 26
 FLIGHT_DISABLE = 20000
 
 # Calibration and outlier gate of the disables, which the point of row 511 must not take
-# The columns per mm stay, because the update that starts at the disable reads them.
+# The columns per mm stay, because the update that starts at the disable reads them. The row
+# origin moves in the direction of the rows, so that camera B's row 511 also lands beyond the gate.
 FLIGHT_ROW_ORIGIN_MM = 1.0
 FLIGHT_COLUMN_ORIGIN_MM = -0.5
 FLIGHT_COLUMN_PITCH = 1
@@ -1269,7 +1272,8 @@ FLIGHT_PAIRS = (((1, 0),), ((0, 0), (1, 1)))
 
 
 def disable_in_flight():
-    run = Run("disable_in_flight", "Both rails traced, every row on the profile. In the middle "
+    run = Run("disable_in_flight", "Both rails traced, every row on the profile, camera B "
+                                   "turned round with a row pitch of -0.1 mm. In the middle "
                                    "of each of rail B's frames and of rail A's second frame the "
                                    "host sends a disable of the rail with another calibration "
                                    "and a narrower outlier gate, which waits for the frame's "
@@ -1283,13 +1287,14 @@ def disable_in_flight():
                   "row 511's point in the first-pass sums of its frame, with the frame's own "
                   "calibration and outlier gate, not the disable's",
                   "second pass of the disabled rail discarded, and the rail re-enabled at its "
-                  "next tuser"]
-    cameras = [Camera(camera.row_origin, FLIGHT_ROW_PITCH, camera.column_origin,
-                      camera.column_pitch) for camera in CAMERAS]
+                  "next tuser",
+                  "negative row pitch on rail B, in the first pass of its frames and of row "
+                  "511 after the disable"]
+    cameras = [_flight_camera(rail) for rail in (0, 1)]
     for rail in (0, 1):
         run.packet(16, config.profile_packet(rail, DESIGN), f"rail {'AB'[rail]} design-profile load")
         run.packet(16, config.rail_packet(rail, rail_settings(rail, camera=cameras[rail])),
-                   f"rail {'AB'[rail]} settings, row pitch 0.1 mm")
+                   f"rail {'AB'[rail]} settings, row pitch {'-' if rail else ''}0.1 mm")
     run.packet(16, config.pose_packet(pose_settings()), "pose settings")
     run.packet(16, config.sample_packet(SAMPLE), "inertial sample")
     pose = Pose(0.2, 0.35, 0.12)
@@ -1322,9 +1327,19 @@ def disable_in_flight():
     return run
 
 
+def _flight_camera(rail):
+    camera = CAMERAS[rail]
+    if rail == 0:
+        return Camera(camera.row_origin, FLIGHT_ROW_PITCH, camera.column_origin,
+                      camera.column_pitch)
+    return Camera(camera.row_origin + 511 * FLIGHT_ROW_PITCH, -FLIGHT_ROW_PITCH,
+                  camera.column_origin, camera.column_pitch)
+
+
 def _flight_disable(rail, trace, camera):
     return rail_settings(rail, enable=0, trace=trace, camera=camera,
-                         row_origin=camera.row_origin + q8(FLIGHT_ROW_ORIGIN_MM),
+                         row_origin=camera.row_origin
+                         + q8(math.copysign(FLIGHT_ROW_ORIGIN_MM, camera.row_pitch)),
                          column_origin=camera.column_origin + q8(FLIGHT_COLUMN_ORIGIN_MM),
                          column_pitch=camera.column_pitch + FLIGHT_COLUMN_PITCH,
                          outlier_gate=q8(FLIGHT_GATE_MM))
