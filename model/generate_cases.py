@@ -862,7 +862,65 @@ def _against(offset, latency):
     return "after the write"
 
 
-RUNS.update({"cut_sweep": cut_sweep, "cut_twice": cut_twice})
+# Frames of frame_numbers: short frames cut after their points are written, enough of them that
+# the whole frame after them has bit 5 of its frame number set
+NUMBERED_FRAMES = 40
+NUMBERED_ROWS = 2
+NUMBERED_CUT = 40
+
+
+def frame_numbers():
+    run = Run("frame_numbers", f"Both cameras deliver {NUMBERED_FRAMES} frames of "
+                               f"{NUMBERED_ROWS} rows, camera B {SWEEP_SKEW} cycles behind "
+                               f"camera A, and the next tuser cuts each frame {NUMBERED_CUT} "
+                               f"cycles after its last beat. The last tuser starts whole frame "
+                               f"{NUMBERED_FRAMES}, whose update ends the run.")
+    run.covers = [f"point records of frames 0 to {NUMBERED_FRAMES - 1}, whose frame numbers "
+                  f"reach bit 5, on both rails",
+                  f"first pass of frame {NUMBERED_FRAMES}, which takes its points only when "
+                  f"the whole frame number matches, bits 3 and 5 included",
+                  "whole frame with open windows after a run of cut frames, and its update"]
+    run.setup()
+    pose = Pose(0.2, 0.35, 0.12)
+    short = [run.descriptor(rail, pose, 9400 + rail, wear=WEAR[rail]) for rail in (0, 1)]
+
+    # cut each short frame once its points are written
+    cycle = FIRST_TUSER
+    for number in range(NUMBERED_FRAMES):
+        for rail in (0, 1):
+            run.frame(cycle + SWEEP_SKEW * rail, rail, short[rail], NUMBERED_ROWS,
+                      note=f"rail {'AB'[rail]} frame {number}, cut {NUMBERED_CUT} cycles "
+                           f"after its last beat")
+        cycle += NUMBERED_ROWS * 64 - 1 + NUMBERED_CUT
+
+    # start a whole frame on each rail at the last cut
+    pose = pose.moved(0.02, 0.05)
+    for rail in (0, 1):
+        descriptor = run.descriptor(rail, pose, 9410 + rail, wear=WEAR[rail])
+        run.frame(cycle + SWEEP_SKEW * rail, rail, descriptor,
+                  note=f"rail {'AB'[rail]} frame {NUMBERED_FRAMES}")
+    run.scenario.end = cycle + SWEEP_SKEW + FRAME_CYCLES + TAIL
+    run.check = _number_check()
+    return run
+
+
+def _number_check():
+    """Check that every row of the short frames and the whole frame give point records on
+    both rails."""
+    def check(outcome):
+        for kind in (records.POINT_A, records.POINT_B):
+            counts = {}
+            for beats, _ in outcome[kind]:
+                counts[beats[0] & 0xFFFF] = counts.get(beats[0] & 0xFFFF, 0) + 1
+            wanted = {number: NUMBERED_ROWS for number in range(NUMBERED_FRAMES)}
+            if counts.pop(NUMBERED_FRAMES, 0) == 0 or counts != wanted:
+                raise ValueError(f"frame_numbers: {kind} records a frame {counts}")
+        if len(outcome[records.FRAME]) != 1:
+            raise ValueError("frame_numbers: no frame record of the whole frame")
+    return check
+
+
+RUNS.update({"cut_sweep": cut_sweep, "cut_twice": cut_twice, "frame_numbers": frame_numbers})
 
 # Frames of cut_trace and cut_gate: rows of the cut frame, the cut after its last beat, camera B's
 # lag and the rows of the frame that cuts it
@@ -1398,6 +1456,7 @@ PHASED = {
     "profile_load": (profile_load, disable_in_flight),
     "cut_frame": (cut_frame, cut_trace, cut_gate),
     "negative_pivot": (negative_pivot, reset_edge),
+    "cut_twice": (cut_twice, frame_numbers),
 }
 
 
