@@ -862,7 +862,65 @@ def _against(offset, latency):
     return "after the write"
 
 
-RUNS.update({"cut_sweep": cut_sweep, "cut_twice": cut_twice})
+# Frames of frame_numbers: short frames cut after their points are written, enough of them that
+# the whole frame after them has bit 5 of its frame number set
+NUMBERED_FRAMES = 40
+NUMBERED_ROWS = 2
+NUMBERED_CUT = 40
+
+
+def frame_numbers():
+    run = Run("frame_numbers", f"Both cameras deliver {NUMBERED_FRAMES} frames of "
+                               f"{NUMBERED_ROWS} rows, camera B {SWEEP_SKEW} cycles behind "
+                               f"camera A, and the next tuser cuts each frame {NUMBERED_CUT} "
+                               f"cycles after its last beat. The last tuser starts whole frame "
+                               f"{NUMBERED_FRAMES}, whose update ends the run.")
+    run.covers = [f"point records of frames 0 to {NUMBERED_FRAMES - 1}, whose frame numbers "
+                  f"reach bit 5, on both rails",
+                  f"first pass of frame {NUMBERED_FRAMES}, which takes its points only when "
+                  f"the whole frame number matches, bits 3 and 5 included",
+                  "whole frame with open windows after a run of cut frames, and its update"]
+    run.setup()
+    pose = Pose(0.2, 0.35, 0.12)
+    short = [run.descriptor(rail, pose, 9400 + rail, wear=WEAR[rail]) for rail in (0, 1)]
+
+    # cut each short frame once its points are written
+    cycle = FIRST_TUSER
+    for number in range(NUMBERED_FRAMES):
+        for rail in (0, 1):
+            run.frame(cycle + SWEEP_SKEW * rail, rail, short[rail], NUMBERED_ROWS,
+                      note=f"rail {'AB'[rail]} frame {number}, cut {NUMBERED_CUT} cycles "
+                           f"after its last beat")
+        cycle += NUMBERED_ROWS * 64 - 1 + NUMBERED_CUT
+
+    # start a whole frame on each rail at the last cut
+    pose = pose.moved(0.02, 0.05)
+    for rail in (0, 1):
+        descriptor = run.descriptor(rail, pose, 9410 + rail, wear=WEAR[rail])
+        run.frame(cycle + SWEEP_SKEW * rail, rail, descriptor,
+                  note=f"rail {'AB'[rail]} frame {NUMBERED_FRAMES}")
+    run.scenario.end = cycle + SWEEP_SKEW + FRAME_CYCLES + TAIL
+    run.check = _number_check()
+    return run
+
+
+def _number_check():
+    """Check that every row of the short frames and the whole frame give point records on
+    both rails."""
+    def check(outcome):
+        for kind in (records.POINT_A, records.POINT_B):
+            counts = {}
+            for beats, _ in outcome[kind]:
+                counts[beats[0] & 0xFFFF] = counts.get(beats[0] & 0xFFFF, 0) + 1
+            wanted = {number: NUMBERED_ROWS for number in range(NUMBERED_FRAMES)}
+            if counts.pop(NUMBERED_FRAMES, 0) == 0 or counts != wanted:
+                raise ValueError(f"frame_numbers: {kind} records a frame {counts}")
+        if len(outcome[records.FRAME]) != 1:
+            raise ValueError("frame_numbers: no frame record of the whole frame")
+    return check
+
+
+RUNS.update({"cut_sweep": cut_sweep, "cut_twice": cut_twice, "frame_numbers": frame_numbers})
 
 # Frames of cut_trace and cut_gate: rows of the cut frame, the cut after its last beat, camera B's
 # lag and the rows of the frame that cuts it
@@ -1254,11 +1312,14 @@ def _restart_check():
 
 # Frames of disable_in_flight: a row pitch of 0.1 mm, so that every row lies on the profile, and
 # the cycle after each frame's tuser at which the disables are sent
+# Camera B is turned round, so that its rows cover the same span from the far end with a pitch of
+# -0.1 mm. Only a negative pitch sets the upper bits of the row pitch below the sign bit.
 FLIGHT_ROW_PITCH = 26
 FLIGHT_DISABLE = 20000
 
 # Calibration and outlier gate of the disables, which the point of row 511 must not take
-# The columns per mm stay, because the update that starts at the disable reads them.
+# The columns per mm stay, because the update that starts at the disable reads them. The row
+# origin moves in the direction of the rows, so that camera B's row 511 also lands beyond the gate.
 FLIGHT_ROW_ORIGIN_MM = 1.0
 FLIGHT_COLUMN_ORIGIN_MM = -0.5
 FLIGHT_COLUMN_PITCH = 1
@@ -1269,7 +1330,8 @@ FLIGHT_PAIRS = (((1, 0),), ((0, 0), (1, 1)))
 
 
 def disable_in_flight():
-    run = Run("disable_in_flight", "Both rails traced, every row on the profile. In the middle "
+    run = Run("disable_in_flight", "Both rails traced, every row on the profile, camera B "
+                                   "turned round with a row pitch of -0.1 mm. In the middle "
                                    "of each of rail B's frames and of rail A's second frame the "
                                    "host sends a disable of the rail with another calibration "
                                    "and a narrower outlier gate, which waits for the frame's "
@@ -1283,13 +1345,14 @@ def disable_in_flight():
                   "row 511's point in the first-pass sums of its frame, with the frame's own "
                   "calibration and outlier gate, not the disable's",
                   "second pass of the disabled rail discarded, and the rail re-enabled at its "
-                  "next tuser"]
-    cameras = [Camera(camera.row_origin, FLIGHT_ROW_PITCH, camera.column_origin,
-                      camera.column_pitch) for camera in CAMERAS]
+                  "next tuser",
+                  "negative row pitch on rail B, in the first pass of its frames and of row "
+                  "511 after the disable"]
+    cameras = [_flight_camera(rail) for rail in (0, 1)]
     for rail in (0, 1):
         run.packet(16, config.profile_packet(rail, DESIGN), f"rail {'AB'[rail]} design-profile load")
         run.packet(16, config.rail_packet(rail, rail_settings(rail, camera=cameras[rail])),
-                   f"rail {'AB'[rail]} settings, row pitch 0.1 mm")
+                   f"rail {'AB'[rail]} settings, row pitch {'-' if rail else ''}0.1 mm")
     run.packet(16, config.pose_packet(pose_settings()), "pose settings")
     run.packet(16, config.sample_packet(SAMPLE), "inertial sample")
     pose = Pose(0.2, 0.35, 0.12)
@@ -1322,9 +1385,19 @@ def disable_in_flight():
     return run
 
 
+def _flight_camera(rail):
+    camera = CAMERAS[rail]
+    if rail == 0:
+        return Camera(camera.row_origin, FLIGHT_ROW_PITCH, camera.column_origin,
+                      camera.column_pitch)
+    return Camera(camera.row_origin + 511 * FLIGHT_ROW_PITCH, -FLIGHT_ROW_PITCH,
+                  camera.column_origin, camera.column_pitch)
+
+
 def _flight_disable(rail, trace, camera):
     return rail_settings(rail, enable=0, trace=trace, camera=camera,
-                         row_origin=camera.row_origin + q8(FLIGHT_ROW_ORIGIN_MM),
+                         row_origin=camera.row_origin
+                         + q8(math.copysign(FLIGHT_ROW_ORIGIN_MM, camera.row_pitch)),
                          column_origin=camera.column_origin + q8(FLIGHT_COLUMN_ORIGIN_MM),
                          column_pitch=camera.column_pitch + FLIGHT_COLUMN_PITCH,
                          outlier_gate=q8(FLIGHT_GATE_MM))
@@ -1383,6 +1456,7 @@ PHASED = {
     "profile_load": (profile_load, disable_in_flight),
     "cut_frame": (cut_frame, cut_trace, cut_gate),
     "negative_pivot": (negative_pivot, reset_edge),
+    "cut_twice": (cut_twice, frame_numbers),
 }
 
 
