@@ -677,6 +677,16 @@ def cut_sweep():
     return run
 
 
+def _whole_pair(run, cycle, pose, seed, number):
+    """A whole frame on each rail from cycle, camera B SWEEP_SKEW cycles behind, to the end of
+    the run."""
+    for rail in (0, 1):
+        descriptor = run.descriptor(rail, pose, seed + rail, wear=WEAR[rail])
+        run.frame(cycle + SWEEP_SKEW * rail, rail, descriptor,
+                  note=f"rail {'AB'[rail]} frame {number}")
+    run.scenario.end = cycle + SWEEP_SKEW + FRAME_CYCLES + TAIL
+
+
 def cut_twice():
     first, second = DOUBLE_CUT
     run = Run("cut_twice", f"Both cameras deliver a frame of {SWEEP_ROWS} rows that the next "
@@ -698,12 +708,7 @@ def cut_twice():
     whole = _double_cut(run, FIRST_TUSER, 0, short, cuts)
 
     # start a whole frame on each rail at the second tuser
-    pose = pose.moved(0.02, 0.05)
-    for rail in (0, 1):
-        descriptor = run.descriptor(rail, pose, 9210 + rail, wear=WEAR[rail])
-        run.frame(whole + SWEEP_SKEW * rail, rail, descriptor,
-                  note=f"rail {'AB'[rail]} frame 2")
-    run.scenario.end = whole + SWEEP_SKEW + FRAME_CYCLES + TAIL
+    _whole_pair(run, whole, pose.moved(0.02, 0.05), 9210, 2)
 
     # note the fault of releases 1.1 and 1.2
     # Their RTL tells a cut frame's point by its point buffer alone. Frames 0 and 2 write the same
@@ -894,12 +899,7 @@ def frame_numbers():
         cycle += NUMBERED_ROWS * 64 - 1 + NUMBERED_CUT
 
     # start a whole frame on each rail at the last cut
-    pose = pose.moved(0.02, 0.05)
-    for rail in (0, 1):
-        descriptor = run.descriptor(rail, pose, 9410 + rail, wear=WEAR[rail])
-        run.frame(cycle + SWEEP_SKEW * rail, rail, descriptor,
-                  note=f"rail {'AB'[rail]} frame {NUMBERED_FRAMES}")
-    run.scenario.end = cycle + SWEEP_SKEW + FRAME_CYCLES + TAIL
+    _whole_pair(run, cycle, pose.moved(0.02, 0.05), 9410, NUMBERED_FRAMES)
     run.check = _number_check()
     return run
 
@@ -1204,31 +1204,45 @@ STEP_PAUSE = 1248
 STEP_RESTART = FIRST_TUSER + (STEP_STOP_FRAME + 1) * PERIOD - STEP_PAUSE
 
 
-def reacquire():
+def _step(name, seed, stop_summary="", stop_covers=(), restart=False):
+    """Frame pairs on the design profile with a vertical step beyond the outlier gate, camera A
+    stopping and restarting during the update that reaches the open count when restart is set."""
     before, after = STEP_PAIRS
-    run = Run("reacquire", f"Stripes on the design profile with an outlier gate of "
-                           f"{STEP_GATE} mm, a minimum of 8 points and an open count of 2. "
-                           f"{before} frame pairs update every axis, then the stripe is "
-                           f"{STEP_MM:.0f} mm higher on both rails for {after} frame pairs, a "
-                           f"step of the head's vertical offset beyond the gate.")
+    run = Run(name, f"Stripes on the design profile with an outlier gate of "
+                    f"{STEP_GATE} mm, a minimum of 8 points and an open count of 2. "
+                    f"{before} frame pairs update every axis, then the stripe is "
+                    f"{STEP_MM:.0f} mm higher on both rails for {after} frame pairs, a "
+                    f"step of the head's vertical offset beyond the gate.{stop_summary}")
     run.covers = [f"vertical step of {STEP_MM:.0f} mm beyond the outlier gate: every point an "
                   "outlier and no axis updated until the miss count reaches the open count",
                   "frames that reacquire the offsets: the first pass takes every in-range point "
                   "whatever the gate, and the update regains the vertical offset",
+                  *stop_covers,
                   "tracking after the reacquisition"]
     _step_settings(run)
     cycle = FIRST_TUSER
     for number in range(before + after):
         pose = Pose(vertical=STEP_MM if number >= before else 0.0)
         for rail in (0, 1):
-            descriptor = run.descriptor(rail, pose, 9800 + 10 * number + rail, wear=(0.0, 0.0))
-            run.frame(cycle, rail, descriptor,
-                      note=f"rail {'AB'[rail]} frame {number}"
-                      + (f", {STEP_MM:.0f} mm higher" if number >= before else ""))
+            descriptor = run.descriptor(rail, pose, seed + 10 * number + rail, wear=(0.0, 0.0))
+            note = f"rail {'AB'[rail]} frame {number}" \
+                + (f", {STEP_MM:.0f} mm higher" if number >= before else "")
+            if restart and rail == 0 and number == STEP_STOP_FRAME:
+                run.frame(cycle, rail, descriptor, STEP_STOP_ROWS,
+                          note=f"{note}, camera stops after {STEP_STOP_ROWS} rows")
+            elif restart and rail == 0 and number == STEP_STOP_FRAME + 1:
+                run.frame(STEP_RESTART, rail, descriptor, flags=pause_flags(1, STEP_PAUSE),
+                          note=f"{note}, paused for {STEP_PAUSE} cycles before row 1")
+            else:
+                run.frame(cycle, rail, descriptor, note=note)
         cycle += PERIOD
     run.scenario.end = cycle - BLANKING + TAIL
-    run.check = _step_check(before, "reacquire")
+    run.check = _step_check(before, name)
     return run
+
+
+def reacquire():
+    return _step("reacquire", 9800)
 
 
 def _step_settings(run):
@@ -1243,43 +1257,15 @@ def _step_settings(run):
 
 
 def offset_step():
-    before, after = STEP_PAIRS
-    run = Run("offset_step", f"Stripes on the design profile with an outlier gate of "
-                             f"{STEP_GATE} mm, a minimum of 8 points and an open count of 2. "
-                             f"{before} frame pairs update every axis, then the stripe is "
-                             f"{STEP_MM:.0f} mm higher on both rails for {after} frame pairs, a "
-                             f"step of the head's vertical offset beyond the gate. Camera A "
-                             f"stops after {STEP_STOP_ROWS} rows of frame {STEP_STOP_FRAME}, "
-                             f"so that rail B alone takes part in the update that reaches the "
-                             f"open count, and starts its next frame while that update runs, "
-                             f"{STEP_PAUSE} cycles ahead of camera B.")
-    run.covers = [f"vertical step of {STEP_MM:.0f} mm beyond the outlier gate: every point an "
-                  "outlier and no axis updated until the miss count reaches the open count",
-                  "frames that reacquire the offsets: the first pass takes every in-range point "
-                  "whatever the gate, and the update regains the vertical offset",
-                  "reacquisition latched at each rail's own frame start: rail A's frame starts "
-                  "while the update that reaches the open count runs and is gated, rail B's "
-                  "starts after it and reacquires",
-                  "tracking after the reacquisition"]
-    _step_settings(run)
-    cycle = FIRST_TUSER
-    for number in range(before + after):
-        pose = Pose(vertical=STEP_MM if number >= before else 0.0)
-        for rail in (0, 1):
-            descriptor = run.descriptor(rail, pose, 9700 + 10 * number + rail, wear=(0.0, 0.0))
-            note = f"rail {'AB'[rail]} frame {number}" \
-                + (f", {STEP_MM:.0f} mm higher" if number >= before else "")
-            if rail == 0 and number == STEP_STOP_FRAME:
-                run.frame(cycle, rail, descriptor, STEP_STOP_ROWS,
-                          note=f"{note}, camera stops after {STEP_STOP_ROWS} rows")
-            elif rail == 0 and number == STEP_STOP_FRAME + 1:
-                run.frame(STEP_RESTART, rail, descriptor, flags=pause_flags(1, STEP_PAUSE),
-                          note=f"{note}, paused for {STEP_PAUSE} cycles before row 1")
-            else:
-                run.frame(cycle, rail, descriptor, note=note)
-        cycle += PERIOD
-    run.scenario.end = cycle - BLANKING + TAIL
-    run.check = _step_check(before, "offset_step")
+    run = _step("offset_step", 9700,
+                f" Camera A stops after {STEP_STOP_ROWS} rows of frame {STEP_STOP_FRAME}, so "
+                f"that rail B alone takes part in the update that reaches the open count, and "
+                f"starts its next frame while that update runs, {STEP_PAUSE} cycles ahead of "
+                f"camera B.",
+                ["reacquisition latched at each rail's own frame start: rail A's frame starts "
+                 "while the update that reaches the open count runs and is gated, rail B's "
+                 "starts after it and reacquires"],
+                restart=True)
     run.corner_check = _restart_check()
     return run
 
