@@ -40,16 +40,24 @@ flip-flops (the trace bit that a row keeps and the reacquisition flag, on
 each rail), the write-side reset synchronizer's two stages replace those of
 the synchronizer that they remove, and every latency is kept.
 
-The figures come from run full-2 (runs/full-2.rst): the flow and its
-repair rounds from a clean checkout of bbca102, and the sign-off and the
-project's checks on that database at 0c79ccf. The release run at the
-release commit has not been made.
+The release run, release-1.4 (runs/release-1.4.rst), is one `make signoff
+NUM_CORES=8` from a clean checkout of 0cbc35a with `build/` empty. It
+rebuilt run full-2's databases exactly, so every layout figure below is the
+same in both runs.
 
 * Verdict: SIGNOFF PASS at level `rpe` with 28 checks passed; `record`
   wrote the run's figures into runs/signoff.csv.
-* Every new bench case fails on release 1.3's RTL and on its synthesized
-  and final netlists, in the five runs that hold them
-  (runs/release-1.4-bench-1.3.txt).
+* Sign-off's bench is the testbench of release 1.1, held fixed in tb/. The
+  cases that need a core reset pulse between clock edges, a camera pause or
+  a deeper frame ring run on the extended testbench (tests/bench/README.rst)
+  in `make bench-ext`, outside sign-off.
+* On the held bench, four of the twelve runs fail on release 1.3's RTL and
+  on its synthesized and final netlists
+  (runs/release-1.4-held-bench-1.3.txt). On the extended bench, the runs
+  offset_step, reset_pulse and core_reset also fail on release 1.3's RTL.
+* The tests that catch two more of sign-off's mutants came after the
+  release commit (231481d, cases only). Sign-off's function checks at that
+  commit give the mutant figures of the last column.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +65,7 @@ release commit has not been made.
    * - Figure
      - Target
      - Release 1.2 (release-1.2)
-     - Release 1.4 (full-2)
+     - Release 1.4 (release-1.4)
    * - Power at the workload, clock network
      - at most 45.0 mW, 15.0 mW
      - 42.42 mW, 13.78 mW
@@ -89,7 +97,8 @@ release commit has not been made.
    * - Coverage of lines and branches; mutants
      - at least 90%; 85% and 70%
      - 99.1%, 98.3%; 28 of 30, 16 of 20
-     - 99.1%, 98.3%; 27 of 30, 16 of 20
+     - 99.1%, 98.2%; 28 of 30, 16 of 20 (at 231481d; 26 of 30 and 16 of
+       20 in the release run)
 
 Release 1.3
 -----------
