@@ -324,12 +324,16 @@ After a core reset, x = v = 0, p00 = 16.0, p01 = 0 and p11 = 1.0 on each
 axis, and the offsets are zero.
 
 Trigger. An enabled rail arms when one of its frames completes. The update
-starts when every enabled rail has armed, or 192 cycles after the first
-rail armed, whichever comes first. A rail that has not armed by then is
+starts 80 cycles after every enabled rail has armed, so that the last points
+of the frames have left the residual unit, or 192 cycles after the first
+rail armed if a rail has not armed by then. A rail that has not armed by then is
 absent for this update, and its frame in progress never arms (a void frame
 never arms either). A rail whose frame's last beat comes at most 193 cycles
 after that of the first rail to arm is present. Starting clears every arm. A rail's accumulators are
-read at the start, and an absent rail counts as zero.
+read at the start, and an absent rail counts as zero. Every setting and
+sample that the update reads is the one in force in its start cycle, so a
+disable that applies at the frame end of the last rail to arm gives its own
+columns per mm.
 
 Solve. With n = nA + nB, the update fails when n is below the pose
 setting's minimum or n = 0. Otherwise the normal equations are formed as
