@@ -14,6 +14,12 @@ from .window import last_good_columns, window
 TRIGGER_WAIT = 192
 IDLE_DISABLE = 1500
 
+# Cycles from the last arm to the start of an update whose rails have all armed
+# The RTL waits for the last points to leave the residual unit and reads the sums, settings and
+# sample at the 83rd edge after the last beat. Camera events reach its units 2 edges after their
+# beat, so a latch 81 cycles after the beat, ahead of that cycle's other events, reads the same.
+SETTLE_WAIT = 80
+
 # Cycles either side of a second pass's modelled end in which a tuser on its buffer is refused
 # The RTL clears the pass's busy flag near that end, so the model cannot tell there whether the
 # tuser finds the pass busy and ends it.
@@ -126,6 +132,7 @@ class Update:
     result: pose.UpdateResult = None
     settings: config.PoseSettings = None
     sample: config.InertialSample = None
+    design: list = None
     passes: list = field(default_factory=lambda: [None, None])
     latency: list = field(default_factory=lambda: [0xFFFF, 0xFFFF])
 
@@ -162,6 +169,7 @@ class Block:
         self.update_count = 0
         self.packets_dropped = 0
         self.first_arm = None
+        self.last_arm = None
         self.trigger_id = 0
         self.busy = False
         self.deferred = False
@@ -551,6 +559,7 @@ class Block:
     def arm(self, rail_index):
         rail = self.rails[rail_index]
         rail.armed = True
+        self.last_arm = self.now
         self.note(self.now, f"rail {'AB'[rail_index]} armed")
         if self.first_arm is None:
             self.first_arm = self.now
@@ -580,20 +589,16 @@ class Block:
             if rail.applied.enable and not present[rail_index] and rail.current is not None:
                 rail.current.no_arm = True
                 self.note(self.now, f"rail {'AB'[rail_index]} absent")
-        if self.pending_pose is not None:
-            self.pose_settings = self.pending_pose
-            self.pending_pose = None
-        self.open_count = self.pose_settings.open_count
 
         frames = [rail.last_frame if present[index] else None
                   for index, rail in enumerate(self.rails)]
-        update = Update(self.update_count, self.now, present, frames,
-                        settings=self.pose_settings, sample=self.sample)
+        update = Update(self.update_count, self.now, present, frames)
         self.update_count += 1
-        sums = [rail.accumulators.snapshot() for rail in self.rails]
-        gains = [rail.applied.columns_per_mm for rail in self.rails]
-        update.pending_result = pose.run_update(self.pose_state, sums, present,
-                                                self.pose_settings, self.sample, gains)
+        latch = self.last_arm + SETTLE_WAIT + 1
+        if latch > self.now:
+            self.at(latch, 0, self.on_settings_latch, update)
+        else:
+            self.on_settings_latch(update)
         for rail_index, rail in enumerate(self.rails):
             rail.pass_pending = present[rail_index]
             rail.pass_discarded = False
@@ -604,6 +609,22 @@ class Block:
         self.updates.append(update)
         self.note(self.now, f"update {update.number} starts, present {present}")
         self.at(self.now + self.timing.program, 6, self.on_update_done, update)
+
+    def on_settings_latch(self, update):
+        """Read the sums, settings and sample of an update in the RTL's start cycle."""
+        if self.pending_pose is not None:
+            self.pose_settings = self.pending_pose
+            self.pending_pose = None
+        self.open_count = self.pose_settings.open_count
+        update.settings = self.pose_settings
+        update.sample = self.sample
+
+        # take K and Y14d as applied now, a disable at the last frame end included
+        update.design = [rail.applied.design_gauge_point for rail in self.rails]
+        gains = [rail.applied.columns_per_mm for rail in self.rails]
+        sums = [rail.accumulators.snapshot() for rail in self.rails]
+        update.pending_result = pose.run_update(self.pose_state, sums, update.present,
+                                                self.pose_settings, self.sample, gains)
 
     def on_update_done(self, update):
         result = update.pending_result
@@ -664,9 +685,7 @@ class Block:
 
     def on_measure(self, update):
         result = update.result
-        design = [frame.settings.design_gauge_point if frame is not None else 0
-                  for frame in update.frames]
-        figures = pose.measure(update.passes, design, update.settings.gauge_base,
+        figures = pose.measure(update.passes, update.design, update.settings.gauge_base,
                                update.sample.vertical_reference, result.estimated[2])
         update.figures = figures
         wear_valid = [(figures.vertical_wear[k] is not None, figures.lateral_wear[k] is not None)

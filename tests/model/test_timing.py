@@ -205,3 +205,44 @@ def test_row_of_fewer_than_32_beats_voids_the_frame(cache):
     assert 100 not in rows and 99 in rows and 101 in rows
     assert block.updates == []
     assert block.rails[0].written == [False, False]
+
+
+def shift_run(cache, columns_per_mm_b=3277, disable=None, disable_cycle=20000):
+    """One frame pair with a vertical rate change, and rail B disabled with its K from
+    disable_cycle on when disable is given; returns the shifts of the update."""
+    run = scenario()
+    run.add_packet(16, config.sample_packet(config.InertialSample((0, q16(0.1), q16(0.05)),
+                                                                  q16(2.0))))
+    if columns_per_mm_b != 3277:
+        run.add_packet(16, config.rail_packet(1, rail_settings(columns_per_mm=columns_per_mm_b)))
+    if disable is not None:
+        run.add_packet(disable_cycle, config.rail_packet(1, rail_settings(enable=0,
+                                                                          columns_per_mm=disable)))
+    frame(run, 2600, rail=0)
+    frame(run, 2600, rail=1)
+    run.end = 40000
+    block, _ = simulate(run, cache=cache)
+    return block, block.updates[0].result.shifts
+
+
+def test_update_takes_k_of_a_disable_at_the_last_frame_end(cache):
+    # The update starts after its settle wait, so the disable that applies at the frame end is in
+    # force at the start, and the shift is that of a rail that had the disable's K all along
+    block, shifts = shift_run(cache, disable=6554)
+    assert events(block, "rail B settings applied at once") == [2600 + FRAME_END]
+    assert events(block, "update 0 starts") == [2600 + FRAME_END]
+    _, kept = shift_run(cache, disable=3277)
+    _, doubled = shift_run(cache, columns_per_mm_b=6554)
+    assert kept[1] != 0 and shifts[1] != kept[1]
+    assert shifts == doubled
+
+
+@pytest.mark.parametrize("sent, read", [(2600 + FRAME_END + 20, True),
+                                        (2600 + FRAME_END + 150, False)])
+def test_update_takes_k_applied_up_to_80_cycles_after_the_last_arm(cache, sent, read):
+    block, shifts = shift_run(cache, disable=6554, disable_cycle=sent)
+    applied = events(block, "rail B settings applied at once")
+    assert len(applied) == 1 and (applied[0] - (2600 + FRAME_END) <= 80) == read
+    _, kept = shift_run(cache)
+    _, doubled = shift_run(cache, columns_per_mm_b=6554)
+    assert shifts == (doubled if read else kept)
