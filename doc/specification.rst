@@ -676,14 +676,15 @@ Latency budget
      - at most 32 (front end 6, network 12, divider 10, write 2, margin 2)
    * - Wait for the later rail's last beat
      - at most 193
-   * - Later rail's last point through the residual unit
-     - at most 64
+   * - Settle wait, for the later rail's last point to leave the residual
+       unit
+     - 80
    * - Solve, update and predict
      - at most 1,000
    * - First-row windows of both rails
      - at most 64
    * - A rail's last beat to the next frame's first-row window
-     - at most 1,353, against the bound of 1,500 less 8 cycles of lead
+     - at most 1,369, against the bound of 1,500 less 8 cycles of lead
 
 Both bounds come from the sensor, so pipelining cannot absorb them.
 
