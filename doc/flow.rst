@@ -963,7 +963,9 @@ thread.
 
 Release 1.4's run full-2 took 2:59 from a clean checkout to the repaired GDS, beside another
 flow run on the other threads for its first 80 minutes. Its detailed routing took 48 min 37 s and
-its clock tree step 19 min 24 s (runs/full-2.rst).
+its clock tree step 19 min 24 s (runs/full-2.rst). The release run release-1.4 repeated it in
+3:56:29 for the whole ``make signoff``, beside other jobs: 2:04 for the flow to GDS, 1:09 for the
+repair rounds and 44 min for sign-off and the project's checks (runs/release-1.4.rst).
 
 ``make ci`` runs its steps four at a time (``CI_JOBS``), listed longest path first, so the flow
 takes the first job. Its longest path is the flow through placement followed by

@@ -692,3 +692,7 @@ What the ports show changes in four ways:
 
 The scan chains hold 1,375 flip-flops on each `clk_core` chain and 586 on
 chain 7, so a pattern takes 1,375 shift cycles.
+
+Release 1.4's figures are those of its release run release-1.4 (run
+records, Release-1.4), whose routed databases are byte-identical to those of run
+full-2. Its timing views are written by `make views` from that database.

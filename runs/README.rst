@@ -331,6 +331,29 @@ database as sign-off reports it.
      - 0 markers on the main rules (sign-off)
      - 1,170,905
 
+   * - release-1.4
+     - 0cbc35a (`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`, clean
+       checkout, `build/` empty)
+     - the release run of version 1.4: to GDS with its repair rounds,
+       whole sign-off (SIGNOFF PASS at `rpe`, recorded in runs/signoff.csv), views, every project check;
+       full-2's databases repeated exactly
+     - +0.598 (sign-off, slow)
+     - 0 (sign-off)
+     - +0.0502 at the repair, +0.0391 (sign-off, fast)
+     - 0
+     - 0 markers on the main rules (sign-off)
+     - 1,170,905
+   * - function-1.4
+     - 231481d (`signoff run ... --only lock,design,bench,coverage,mutants`)
+     - sign-off's function checks on the cases with two more mutant tests
+       (all pass)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
 Runs eco2try (the flow on a known patch) and eco2-2 (stopped) are described
 in eco2.rst.
 
@@ -356,6 +379,11 @@ Records
    * - release-1.1.rst
      - the release run of version 1.1: its verdict and times, the repeat of
        full-1's databases and views, its figures
+   * - release-1.4.rst, release-1.4-held-bench-1.3.txt
+     - the release run of version 1.4 and its repeat of full-2's
+       databases, the held testbench, the function checks at 231481d
+       (function-1.4), and release 1.3's RTL and netlists on the held
+       bench
    * - full-2.rst
      - release 1.4 built in one run: its verdict and figures against
        release 1.3, the stopped first sign-off and the `scan_en`

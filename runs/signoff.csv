@@ -1,7 +1,5 @@
 name,figure,value
 rpe,bench_cam_stall_cycles,0
-rpe,bench_cut_points,4
-rpe,bench_held_points,6
 rpe,bench_profiles_per_s,3443
 rpe,bench_row_latency_cycles,20
 rpe,bench_window_latency_cycles,639
