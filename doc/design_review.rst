@@ -63,12 +63,13 @@ First review
      - With camera B 300 cycles behind camera A, A's next window comes 68
        cycles late, and a stopped camera stops every pose update.
      - serious
-     - The update starts when both enabled rails have ended, or 192 cycles
+     - The update starts when both enabled rails have ended, or 193 cycles
        after the first. A missing rail is flagged. The 128-cycle skew is an
        integration requirement, and window latency counts from each rail's
        own last beat.
      - bench runs `hidden_stripe` (128 cycles of skew) and `skew` (camera B
-       300 cycles late, a stopped camera and a short frame)
+       300 cycles late, a stopped camera, a short frame, and camera B's last
+       beat 193 cycles after camera A's, present, then 194, absent)
    * - R5
      - With every point gated out the normal equations are zero, the
        saturated quotient moves the pose by metres, and no window finds the

@@ -325,7 +325,7 @@ axis, and the offsets are zero.
 
 Trigger. An enabled rail arms when one of its frames completes. The update
 starts 80 cycles after every enabled rail has armed, so that the last points
-of the frames have left the residual unit, or 192 cycles after the first
+of the frames have left the residual unit, or 193 cycles after the first
 rail armed if a rail has not armed by then. A rail that has not armed by then is
 absent for this update, and its frame in progress never arms (a void frame
 never arms either). A rail whose frame's last beat comes at most 193 cycles

@@ -29,6 +29,9 @@ BLANKING = 1500
 PERIOD = FRAME_CYCLES + BLANKING
 FIRST_TUSER = 2600
 TAIL = 10500
+# Latest last beat of a present rail, in cycles after the first rail's (Specification, Pose filter,
+# Trigger)
+LATEST_PRESENT = 193
 
 CAMERAS = (
     Camera(row_origin=q8(-33.0), row_pitch=51, column_origin=q8(-32.0), column_pitch=20),
@@ -287,7 +290,11 @@ def skew():
                   "disable while the camera is stopped, applied after 1,500 idle cycles, with a "
                   "profile load waiting for it",
                   "R4 short frame after the restart",
-                  "roll not updated while only rail A takes part (p2 below the minimum pivot)"]
+                  "roll not updated while only rail A takes part (p2 below the minimum pivot)",
+                  "R4 camera B's last beat 193 cycles after camera A's: present, the update "
+                  "waits for it",
+                  "R4 camera B's last beat 194 cycles after camera A's: absent, its frame never "
+                  "arms"]
     run.setup()
     pose = Pose(0.2, 0.35, 0.12)
     late = 300
@@ -309,7 +316,18 @@ def skew():
     fourth = third + PERIOD
     descriptor = run.descriptor(1, pose.moved(0.06, 0.15), 5031, wear=WEAR[1])
     run.frame(fourth, 1, descriptor, 80, note="rail B frame 3, camera stops after 80 rows")
-    run.scenario.end = fourth + 80 * 64 + 700
+
+    # the trigger's boundary: camera B's last beat 193 cycles after camera A's, then 194
+    cycle = fourth + PERIOD
+    for number, skew in enumerate((LATEST_PRESENT, LATEST_PRESENT + 1)):
+        for rail in (0, 1):
+            descriptor = run.descriptor(rail, pose.moved(0.08 + 0.02 * number, 0.2 + 0.05 * number),
+                                        5040 + 10 * number + rail, wear=WEAR[rail])
+            run.frame(cycle + skew * rail, rail, descriptor,
+                      note=f"rail {'AB'[rail]} frame {3 + rail + number}, camera B {skew} "
+                           f"cycles late")
+        cycle += PERIOD + skew
+    run.scenario.end = cycle - PERIOD + FRAME_CYCLES + TAIL
     return run
 
 

@@ -11,7 +11,9 @@ from .pixels import render
 from .residual import Accumulators, residual, second_pass
 from .window import last_good_columns, window
 
-TRIGGER_WAIT = 192
+# Cycles from the first arm to the start of an update without a rail that has not armed
+# A rail that arms in the time-out's cycle is present, because its row end ranks before the time-out.
+TRIGGER_WAIT = 193
 IDLE_DISABLE = 1500
 
 # Cycles from the last arm to the start of an update whose rails have all armed

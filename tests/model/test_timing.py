@@ -114,8 +114,9 @@ def test_disable_pending_at_a_frame_end_applies_there_after_the_frame():
     assert block.updates[0].passes[1] is None
 
 
-@pytest.mark.parametrize("skew, present", [(191, [True, True]), (193, [True, False])])
-def test_update_waits_at_most_192_cycles(cache, skew, present):
+@pytest.mark.parametrize("skew, present", [(191, [True, True]), (193, [True, True]),
+                                           (194, [True, False])])
+def test_update_waits_at_most_193_cycles(cache, skew, present):
     run = scenario()
     frame(run, 2600, rail=0)
     frame(run, 2600 + skew, rail=1)
@@ -123,7 +124,7 @@ def test_update_waits_at_most_192_cycles(cache, skew, present):
     block, _ = simulate(run, cache=cache)
     update = block.updates[0]
     assert update.present == present
-    assert update.start == 2600 + FRAME_END + min(skew, 192)
+    assert update.start == 2600 + FRAME_END + min(skew, 193)
 
 
 def test_profile_load_without_a_disable_is_dropped_and_does_not_block(cache):
