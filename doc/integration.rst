@@ -323,7 +323,8 @@ Performance
      - 20 cycles
    * - Last beat of a frame to the next frame's first-row window
      - at most 1,500 cycles
-     - 639 cycles in `workload`, 767 at most over the eleven bench runs
+     - 639 cycles in `workload`, 832 at most over the twelve bench runs
+       (camera B's last beat 193 cycles after camera A's)
 
 The two cameras must start the frames of a pair within 128 cycles of each
 other, which a shared trigger gives, and must leave at least 1,500 cycles

@@ -353,6 +353,27 @@ database as sign-off reports it.
      - -
      - -
      - -
+   * - function-trigger
+     - 4980dbf (`signoff run ... --only lock,design,bench,coverage,mutants`)
+     - sign-off's function checks on the cases with the trigger's boundary
+       at 193 cycles (all pass)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - gatesim-trigger
+     - 4980dbf (`signoff run ... --only gatesim -D variant=eco`) on
+       release-1.4's netlists
+     - the cases of 4980dbf on the synthesized and final netlists of
+       release 1.4 (24 of 24 pass)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Runs eco2try (the flow on a known patch) and eco2-2 (stopped) are described
 in eco2.rst.
@@ -384,6 +405,10 @@ Records
        databases, the held testbench, the function checks at 231481d
        (function-1.4), and release 1.3's RTL and netlists on the held
        bench
+   * - trigger-193.rst
+     - the model's time-out at the trigger's boundary of 193 cycles, the
+       `skew` run's two new pairs and their failure with the old model, the
+       function checks and release 1.4's netlists on the new cases
    * - full-2.rst
      - release 1.4 built in one run: its verdict and figures against
        release 1.3, the stopped first sign-off and the `scan_en`
