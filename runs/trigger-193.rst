@@ -85,3 +85,7 @@ Runs at 4980dbf
        synthesized netlist and `6_final.odb`, built from 0cbc35a)
      - PASS, 24 of 24 items (the twelve runs on the synthesized and the
        final netlist), 223 s
+   * - hand-written mutants
+     - `make hand-mutants NUM_CORES=8` on the working checkout at 4980dbf
+       (documents only edited beside it), 14:46 to 15:54
+     - 24 caught, 0 survived, 0 broken of 24
